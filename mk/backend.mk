@@ -1,6 +1,6 @@
 # ROUTING, FILL AND GDS
 
-.PHONY: grt drt final gds route-figures route-clock-report vt-share views signoff
+.PHONY: grt drt final gds route-figures route-clock-report ir-drop vt-share views signoff
 
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
@@ -38,6 +38,8 @@ $(BUILD)/final/par.gds: $(BUILD)/final/par.odb
 	@grep -E '^\[(INFO|WARNING)\]' $(BUILD)/final/gds.log | grep -v "^\[INFO\] '" | sort | uniq -c
 
 # REPORTS ON THE ROUTED DATABASE
+# Every routed database is followed by its GDS, rule figures and static drop.
+final: gds route-figures ir-drop
 
 route-figures: $(BUILD)/final/reports/rules.rpt
 $(BUILD)/final/reports/rules.rpt: $(BUILD)/final/par.odb flow/scripts/rule_figures.tcl
@@ -57,6 +59,11 @@ $(BUILD)/final/reports/clock.rpt: $(BUILD)/final/par.odb flow/scripts/clock_repo
 	cat $@.tmp; \
 	if [ $$status -eq 0 ]; then mv $@.tmp $@; else rm -f $@.tmp; exit 1; fi
 
+ir-drop: $(BUILD)/final/reports/ir.rpt
+$(BUILD)/final/reports/ir.rpt: $(BUILD)/final/par.odb flow/scripts/ir_drop.tcl
+	$(OPENROAD) flow/scripts/ir_drop.tcl > $(BUILD)/final/ir.log 2>&1 || { tail -20 $(BUILD)/final/ir.log; exit 1; }
+	@grep -E 'Net|Worstcase IR|Percentage' $@
+
 vt-share: $(BUILD)/final/par.odb
 	VT_DB=$< VT_REPORT=$(BUILD)/final/reports/vt_share.rpt $(OPENROAD) flow/scripts/vt_share.tcl \
 	  > $(BUILD)/final/vt_share.log 2>&1 || { tail -20 $(BUILD)/final/vt_share.log; exit 1; }
@@ -65,8 +72,7 @@ vt-share: $(BUILD)/final/par.odb
 # HAND-OFF VIEWS
 # Every timing model and each mode's SDC comes from a session of its own, with one corner loaded.
 
-VIEWS := build/par/views
-VIEW_CORNERS := SS TT FF
+VIEWS := $(BUILD)/views
 VIEW_FILES := $(VIEWS)/par.gds $(VIEWS)/par.lef $(VIEWS)/par.v $(VIEWS)/par.pins \
   $(foreach corner,ss tt ff,$(VIEWS)/par_$(corner).lib $(VIEWS)/par_$(corner).spef) \
   $(VIEWS)/par_func.sdc $(VIEWS)/par_shift.sdc

@@ -12,17 +12,17 @@ if {![grt::have_routes]} {
 # The kit's LEFs state no antenna rule, so the check must come back empty and no diode is inserted.
 check_antennas -report_file $reports/antennas_grt.rpt
 
-# DECAP
-# Decap cells carry M1 shapes of their own, so they go in before the router and every gap of four
-# sites or more takes one. Plain fill closes the rest after routing. A gap takes the flavour of
-# its neighbours' implant, so both flavours are offered.
-set decap_masters {}
+# FILL
+# Decap cells carry M1 shapes of their own, so fill goes in before the router rather than after it.
+# Decap takes every gap that it fits and plain fill the rest, padding gaps included. A gap takes
+# the flavour of its neighbours' implant, so both flavours are offered.
+set fill_masters {}
 foreach vt $kit(vt) {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
-    lappend decap_masters ${name}_ASAP7_75t_$vt
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
   }
 }
-filler_placement -prefix DECAP_ $decap_masters
+filler_placement -prefix FILL_ $fill_masters
 check_placement -verbose
 global_connect
 

@@ -7,13 +7,8 @@ load_stage drt {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 
-# FILL
-# Every gap that the decap left, padding included, is closed with plain fill.
-set fill_masters {}
-foreach vt $kit(vt) {
-  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement -prefix FILLER_ $fill_masters
+# CHECKS
+# Fill went in before detailed routing.
 check_placement -verbose
 global_connect
 

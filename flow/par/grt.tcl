@@ -9,16 +9,42 @@ read_constraints func
 set_kit_dont_use
 apply_kit_padding
 
+# NET NAMES
+# A net that shares its name with an instance loses its parasitics when a SPEF is read back, because
+# SPEF writes an inner node as net:index and the reader takes it for an instance pin. The clock tree
+# names each buffer and its output net alike, so such nets get a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # ROUTING LAYERS
 # The global router gives its clock range to clock nets that clock no register, which is the trunk
 # from the port to the gates and leaf drivers, so the trunk is held to M6 and M7 here.
-set_kit_routing
 set_routing_layers -signal [join $layers(signal) -] -clock M6-M7
 foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Each M5 strap rises to M8 through M6 and M7 pads inside the width of the M8 straps. A double-spaced
+# trunk wire on M6 finds no track between those pads, and the detailed router then drops it to M4
+# under every stack. M6 is therefore closed under the M8 straps, which takes about a third of its
+# capacity.
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+          -layer M6 -adjustment 1.0
+      }
+    }
+  }
+}
+
 # GLOBAL ROUTE
+file delete {*}[glob -nocomplain $reports/congestion*.rpt]
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 tee -file $reports/timing_routed.rpt -quiet {report_worst_slack -max -digits 1}
@@ -27,18 +53,28 @@ tee -file $reports/timing_routed.rpt -quiet -append {report_worst_slack -min -di
 tee -file $reports/timing_routed.rpt -quiet -append {report_tns -min -digits 1}
 
 # REPAIR ON ROUTED WIRES
+# Every net keeps its global-route parasitics, and only the nets that repair changes are estimated
+# again from placement. With the global route as their source, the resizer would route the design
+# again after every hold buffer, which takes hours here. The changed nets are routed together at the
+# end of the incremental round.
+est::set_parasitics_src placement
+global_route -start_incremental
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-global_route -start_incremental
+# Hold buffers may not cost setup: a port input such as ras{r}_ready feeds both a hold-critical
+# register and the descriptor register's enable, and buffers at its pin would break the enable.
+repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
+
+# The router writes a congestion report only where overflow is left, and detailed routing starts
+# only without any.
+foreach file [glob -nocomplain $reports/congestion*.rpt] {
+  if {[file size $file] > 0} {
+    error "global route left overflow: $file"
+  }
+}
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -35,7 +35,7 @@ proc edge_of {box die} {
   return $best
 }
 
-switch -glob -- $part {
+switch -- $part {
   layout {
     read_db $database
     read_kit_libs SS
@@ -48,14 +48,19 @@ switch -glob -- $part {
     # The kit has one set of extraction rules, so the three corners' files hold the same values.
     foreach corner {ss tt ff} {
       file copy -force $spef $out/par_$corner.spef
+      file mtime $out/par_$corner.spef [clock seconds]
     }
 
     # PIN ORDER
-    # Pins by edge, in order along it: west and east from north to south, north and south from west to east.
+    # Signal pins by edge, in order along it: west and east from north to south, north and south from
+    # west to east. The supply pins are the M9 straps over the whole block.
     set block [ord::get_db_block]
     set die [$block getDieArea]
     array set pins {west {} east {} north {} south {}}
     foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
       foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
         set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
