@@ -114,6 +114,11 @@ proc stack_m5_m8 {net} {
       if {$centre <= $mx0 || $centre >= $mx1 || $my0 < $sy0 || $my1 > $sy1} {
         continue
       }
+      # A V7 cut on a track next to the strap's end would stick out of it, and the notch breaks the
+      # deck's minimum M8 edge length, so that crossing gets no stack.
+      if {[lindex $tracks 0] - $pad_end < $mx0 || [lindex $tracks 1] + $pad_end > $mx1} {
+        continue
+      }
       foreach track $tracks {
         odb::dbSBox_create $swire $m7 [expr {$track - $half_width}] $my0 [expr {$track + $half_width}] $my1 STRIPE
       }
