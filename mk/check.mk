@@ -20,7 +20,7 @@ check:
 	test $$fail -eq 0
 
 check-function:
-	signoff run signoff/par.toml --only lock,design,bench,mutants -j 12 --out $(CHECK_OUT)/function
+	signoff run signoff/par.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CHECK_OUT)/function
 
 check-model:
 	python3 model/test_par_model.py
