@@ -324,8 +324,39 @@ Outline
 ~~~~~~~
 
 The outline comes from 48% utilization at a width-to-height ratio of 1.2.
-The cell area is an estimate and will be replaced by the first synthesis's
-figure, after which the outline is frozen at RTL freeze.
+The table below was sized from an estimate of the cell area, and the flow
+computes the real outline from the synthesized netlist with scan flops in
+the same way.
+
+The RTL and the outline are frozen. The frozen outline comes from the
+synthesized netlist at ``JOIN_DEPTH`` = 8 after the scan swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 206.226
+     - 172.530
+     - 35,580
+   * - core
+     - 201.906
+     - 168.210
+     - 33,963
+   * - cells at the start, macros included
+     -
+     -
+     - 16,303 (48.0% of the core)
+
+The die adds a 2.16 um ring on every side for the pins. The sign-off
+configuration holds the die's width and height and the core's area as
+goals. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test.
+
+The sizing that led to it:
 
 .. list-table::
    :header-rows: 1
@@ -707,9 +738,10 @@ Timing
   parasitics. 5% OCV on cells and nets, 10% on the RAMs. Uncertainty 30 ps
   for setup and 8 ps for hold.
 - ``scan_en`` is held by case analysis in each mode.
-- ``rst_n`` has a ``set_max_delay`` of one period to the synchronizer's
-  first stage and no hold check, because it is asynchronous to ``gclk``.
-  There is no false or multicycle path.
+- ``rst_n`` has a ``set_max_delay`` of 200 ps to the synchronizer's first
+  stage and no hold check, because it is asynchronous to ``gclk``. The
+  bound keeps the synchronizer beside the pin. There is no other false or
+  multicycle path.
 
 Port budgets count from the mean clock arrival at the registers. What is
 left inside the block is the period less the outside delay and the 30 ps

@@ -43,3 +43,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 32 chains after global placement"
+
+# OUTLINE
+# Frozen with the RTL: 48% starting utilisation at an aspect of 1.2 on the site grid.
+
+[[goal]]
+figure = "die_width_um"
+min = 206.2
+max = 206.3
+
+[[goal]]
+figure = "die_height_um"
+min = 172.5
+max = 172.6
+
+[[goal]]
+figure = "core_area_um2"
+min = 33962
+max = 33964
