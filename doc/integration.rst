@@ -83,15 +83,127 @@ In shift mode every port has 2.5 ns in and out against ``scan_clk``.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, a Liberty timing model for
-each corner, the netlist, the SPEF for each corner, the SDC of each mode and
-the pin order under ``build/par/views/``. Each Liberty view is written in a
-session with its one corner loaded, from constraints without a driving cell
-on the clock port.
+``make views`` writes the views of the final routed database into
+``build/par/views/``. The GDS, netlist and SPEF are copies of the final
+stage's files. ``flow/scripts/views.tcl`` writes the others, each in an
+OpenROAD session of its own, and the target fails on a tool error, an error
+line in a log, or a missing or empty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - use at the top
+   * - layout
+     - ``par.gds``
+     - all
+     - merged into the chip's GDS (the RAM cells are empty)
+   * - abstract
+     - ``par.lef``
+     - all
+     - placement and routing
+   * - pin order
+     - ``par.pins``
+     - all
+     - pin and channel planning
+   * - timing model
+     - ``par_ss.lib``
+     - SS
+     - setup
+   * - timing model
+     - ``par_tt.lib``
+     - TT
+     - typical timing and power estimates
+   * - timing model
+     - ``par_ff.lib``
+     - FF
+     - hold
+   * - netlist
+     - ``par.v``
+     - all
+     - flat timing, equivalence and simulation
+   * - parasitics
+     - ``par.spef``
+     - all
+     - flat timing with ``par.v``
+   * - constraints
+     - ``par_func.sdc``, ``par_shift.sdc``
+     - SS
+     - the block's own timing in each mode
+
+The abstract is the size of the die. Signal pins lie on the die edge, on M4
+along the west and east edges and on M5 along the north and south edges.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, and M9 has no other
+obstruction, so the top straps onto them directly. M1 to M5 and M8 are
+obstructed over the whole block. On M6 and M7 the obstructions leave a
+0.096 um corridor along every reserved track for the chip's feeds, centred
+at 0.208 um plus a multiple of 0.256 um from the block's lower-left corner
+(in y on M6, in x on M7). The abstract is written only when the rule figures
+find no shape on those tracks.
+
+``par.pins`` gives one signal pin a line: edge, position along it, name,
+layer and centre in um. The west and east edges are listed from north to
+south, the north and south edges from west to east.
+
+Each timing model is written with only its own corner's libraries loaded.
+With several corners loaded, the fast model takes the slow corner's clock to
+output and hides hold misses at the top. The models come from the functional
+constraints without ``set_driving_cell``, because ``write_timing_model``
+would add the driver's delay to every arc, that of ``gclk`` included, and the
+top drives each port with its own cell. Every input has setup and hold arcs
+to ``gclk`` and every output a clock-to-output arc from it. The arcs include
+the block's derates (5%, and 10% on the RAMs) and its clock insertion, which
+the models also give on ``gclk`` as the minimum and maximum clock tree path.
+``scan_en`` has no arc, since functional mode holds it at 0, and ``rst_n``
+has no hold arc, since its hold check is false. ``VDD`` and ``VSS`` appear as
+inputs without arcs.
+
+The SDC files are the constraints of each mode as read on the final layout
+at SS. Every port delay there names the register clock pin that stands for
+the mean clock arrival, so the files need only the block's netlist. The
+netlist has no physical-only cells. The kit has one set of extraction rules,
+so one SPEF serves every corner.
+
+The first routed trial database (``r1``) gave the figures below, with the
+output loaded by 11.52 fF (the table point next to the block's own 10 fF).
+The clock nets of that database lost part of their parasitics to a net
+naming fault, so its insertion and clock-to-output figures are low. They
+show the spread between corners rather than final values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to output (ps)
+     - clock tree path (ps)
+     - largest setup arc (ps)
+     - largest hold arc (ps)
+   * - SS
+     - 292.6 to 431.9
+     - 166.1 to 235.4
+     - 173.7
+     - 126.8
+   * - TT
+     - 217.8 to 314.7
+     - 129.4 to 181.6
+     - 108.8
+     - 100.7
+   * - FF
+     - 177.5 to 253.0
+     - 110.9 to 155.4
+     - 78.8
+     - 92.4
+
+At FF every output's clock to output is 0.55 to 0.63 of its SS value. With
+SS and FF loaded in one session, the FF model of the same database gave 282.0
+to 414.6 ps, close to the SS figures.
 
 The two SRAMs are the kit's ``fakeregfile_128x64`` (reorder buffers) and
 ``fakeram_256x128`` (attribute banks). The kit gives them only a typical
-Liberty view (218 ps clock to output, 50 ps setup) and no GDS, so every
-timing figure that rests on them carries a 10% derate and is an estimate.
-IR-drop analysis counts 4 mW for each reorder-buffer RAM and 6 mW for each
-bank.
+Liberty view (218 ps clock to output, 50 ps setup) and no GDS. Every corner's
+model therefore uses that typical view for the RAMs, with a 10% derate, so
+every timing figure that rests on them is an estimate. IR-drop analysis
+counts 4 mW for each ``fakeregfile_128x64`` and 6 mW for each
+``fakeram_256x128``, 40 mW for the eight RAMs.

@@ -30,11 +30,11 @@ $(BUILD)/final/par.gds: $(BUILD)/final/par.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BUILD)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/final
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=par -rd in_def=$(BUILD)/final/par.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD)/final/par.tmp.gds -rd tech_file=$(BUILD)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 \
-	  || { grep -E 'ERROR|rror' $(BUILD)/final/gds.log | head -20; rm -f $@.tmp; exit 1; }
-	@! grep -q '^\[ERROR\]' $(BUILD)/final/gds.log || { grep '^\[ERROR\]' $(BUILD)/final/gds.log | head; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	  || { grep -E 'ERROR|rror' $(BUILD)/final/gds.log | head -20; rm -f $(BUILD)/final/par.tmp.gds; exit 1; }
+	@! grep -q '^\[ERROR\]' $(BUILD)/final/gds.log || { grep '^\[ERROR\]' $(BUILD)/final/gds.log | head; rm -f $(BUILD)/final/par.tmp.gds; exit 1; }
+	mv $(BUILD)/final/par.tmp.gds $@
 	@grep -E '^\[(INFO|WARNING)\]' $(BUILD)/final/gds.log | grep -v "^\[INFO\] '" | sort | uniq -c
 
 # REPORTS ON THE ROUTED DATABASE
@@ -70,39 +70,49 @@ vt-share: $(BUILD)/final/par.odb
 	@cat $(BUILD)/final/reports/vt_share.rpt
 
 # HAND-OFF VIEWS
-# Every timing model and each mode's SDC comes from a session of its own, with one corner loaded.
+# Every timing model and each mode's SDC comes from a session of its own, with one corner loaded. A view
+# fails on the tool's status, on an error line in its log and on a missing or empty file.
 
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(VIEWS)/par.gds $(VIEWS)/par.lef $(VIEWS)/par.v $(VIEWS)/par.pins \
-  $(foreach corner,ss tt ff,$(VIEWS)/par_$(corner).lib $(VIEWS)/par_$(corner).spef) \
-  $(VIEWS)/par_func.sdc $(VIEWS)/par_shift.sdc
+VIEW_FILES := $(addprefix $(VIEWS)/,par.gds par.lef par.pins par.v par.spef par_ss.lib par_tt.lib par_ff.lib \
+  par_func.sdc par_shift.sdc)
 VIEW_INPUTS := $(BUILD)/final/par.odb flow/scripts/views.tcl $(FLOW_COMMON)
 
 define view_run
-	@mkdir -p $(VIEWS)
-	VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/$(1).log 2>&1 \
-	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+	@mkdir -p $(VIEWS)/work
+	@start=$$(date +%s); \
+	VIEWS_PART=$(1) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/work/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS)/work/$(1).log; exit 1; }; \
+	echo "views $(1): $$(( $$(date +%s) - start )) s"
+	@! grep -E '^(\[ERROR|Error)' $(VIEWS)/work/$(1).log
+	@for file in $(2); do test -s $$file || { echo "$$file: missing or empty"; exit 1; }; done
 endef
 
 views: $(VIEW_FILES)
-	@ls -l $(VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "$$file: missing or empty"; exit 1; }; done
+	@ls -l $^
 
-$(VIEWS)/par.gds: $(BUILD)/final/par.gds
+$(VIEWS)/par.gds $(VIEWS)/par.v $(VIEWS)/par.spef: $(VIEWS)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
+	@test -s $@ || { echo "$@: empty"; exit 1; }
 
-$(VIEWS)/par.lef $(VIEWS)/par.v $(VIEWS)/par.pins $(VIEWS)/par_ss.spef $(VIEWS)/par_tt.spef $(VIEWS)/par_ff.spef &: $(VIEW_INPUTS)
-	$(call view_run,layout)
+# The abstract leaves the reserved tracks open, so it is written only once none of them holds a shape.
+# The other rule figures may miss, because views are also handed off from a database not signed off.
+$(VIEWS)/par.lef $(VIEWS)/par.pins &: $(VIEW_INPUTS) $(BUILD)/kit/rules.tcl flow/scripts/rule_figures.tcl
+	@mkdir -p $(VIEWS)/work
+	@rm -f $(VIEWS)/work/rules.rpt
+	FIGURES_DB=$(BUILD)/final/par.odb FIGURES_REPORT=$(VIEWS)/work/rules.rpt $(OPENROAD) flow/scripts/rule_figures.tcl \
+	  > $(VIEWS)/work/rules.log 2>&1 || echo "views: a rule figure misses its target, see $(VIEWS)/work/rules.rpt"
+	@grep -q '^shapes on reserved tracks *0 ' $(VIEWS)/work/rules.rpt \
+	  || { grep '^shapes on reserved' $(VIEWS)/work/rules.rpt; tail -5 $(VIEWS)/work/rules.log; exit 1; }
+	$(call view_run,layout,$(VIEWS)/par.lef $(VIEWS)/par.pins)
 
-$(VIEWS)/par_%.sdc: $(VIEW_INPUTS) constraints/par_%.sdc
-	$(call view_run,$*)
+$(VIEWS)/par_%.sdc: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_%.sdc
+	$(call view_run,$*,$@)
 
-$(VIEWS)/par_ss.lib: $(VIEW_INPUTS) constraints/par_func.sdc
-	$(call view_run,SS)
-$(VIEWS)/par_tt.lib: $(VIEW_INPUTS) constraints/par_func.sdc
-	$(call view_run,TT)
-$(VIEWS)/par_ff.lib: $(VIEW_INPUTS) constraints/par_func.sdc
-	$(call view_run,FF)
+$(VIEWS)/par_%.lib: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_func.sdc
+	$(call view_run,$*,$@)
 
 # SIGN-OFF
 # The level is rebuilt from nothing to GDS, then judged by the sign-off command and by the project's
@@ -135,10 +145,11 @@ signoff:
 
 layout: $(BUILD)/final/par.gds
 
-# Only a full pass signs the level off; OPEN and FAIL both leave this step failed.
+# Only a full pass signs the level off; OPEN and FAIL both leave this step failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 signoff-run:
 	@mkdir -p $(BUILD)
-	signoff run signoff/par.toml -j 8 2>&1 | tee $(BUILD)/signoff.log
+	signoff run signoff/par.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
 	@tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 start-utilisation: floorplan-check

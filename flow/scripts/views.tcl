@@ -1,25 +1,11 @@
 source flow/lib/flow.tcl
 source flow/par/setup.tcl
 
-# Each run writes one part of the hand-off, chosen by VIEWS_PART: layout (abstract, netlist, parasitics,
-# pin order), a mode's SDC (func, shift) or a corner's timing model (SS, TT, FF).
 set part $::env(VIEWS_PART)
 set out [file normalize $::env(VIEWS_DIR)]
-file mkdir $out
-set database $build/final/par.odb
+set work $out/work
+file mkdir $work
 set spef $build/final/par.spef
-
-proc physical_masters {} {
-  set names {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-        lappend names [$master getName]
-      }
-    }
-  }
-  return $names
-}
 
 proc edge_of {box die} {
   set distances [list \
@@ -35,26 +21,80 @@ proc edge_of {box die} {
   return $best
 }
 
+read_db $build/final/par.odb
+
 switch -- $part {
   layout {
-    read_db $database
-    read_kit_libs SS
-
-    # ABSTRACT AND NETLIST
-    write_abstract_lef -bloat_occupied_layers $out/par.lef
-    write_verilog -remove_cells [physical_masters] $out/par.v
-
-    # PARASITICS
-    # The kit has one set of extraction rules, so the three corners' files hold the same values.
-    foreach corner {ss tt ff} {
-      file copy -force $spef $out/par_$corner.spef
-      file mtime $out/par_$corner.spef [clock seconds]
+    # ABSTRACT
+    # write_abstract_lef also covers the implants and M9 with obstructions. M9 holds nothing but the
+    # supply straps, which are the pins, so both are taken out and the top can strap onto the pins.
+    set block [ord::get_db_block]
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M9" &&
+              [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $pin_boxes} {
+            error "M9 shape of [$net getName] is not a pin"
+          }
+        }
+      }
     }
 
+    write_abstract_lef -bloat_occupied_layers $work/par_bloated.lef
+    set file [open $work/par_bloated.lef]
+    set lef [read $file]
+    close $file
+    regsub -all -line {^    LAYER (?!M[1-8] )\S+ ;\n(?:     RECT .*\n)+} $lef {} lef
+
+    # The chip's feeds cross the block on the reserved M6 and M7 tracks, so the obstructions of those
+    # layers leave each track's corridor open, as wide as the rule figures count it.
+    read_kit_rules
+    set die [$block getDieArea]
+    foreach entry $kit_rules(reserved) {
+      lassign $entry layer axis offset pitch period phase width spacing
+      set length [expr {$axis eq "x" ? [$die dx] : [$die dy]}]
+      set across [um [expr {$axis eq "x" ? [$die dy] : [$die dx]}]]
+      set first [expr {[dbu $offset] + $phase * [dbu $pitch]}]
+      set step [expr {$period * [dbu $pitch]}]
+      set half [expr {[dbu $width] / 2 + [dbu $spacing]}]
+      set stripes {}
+      set low 0
+      for {set centre $first} {$centre - $half < $length} {incr centre $step} {
+        lappend stripes [list $low [expr {$centre - $half}]]
+        set low [expr {$centre + $half}]
+      }
+      if {$low < $length} {
+        lappend stripes [list $low $length]
+      }
+      set obstruction "    LAYER $layer ;\n"
+      foreach stripe $stripes {
+        lassign $stripe low high
+        if {$axis eq "x"} {
+          append obstruction [format "     RECT  %.3f 0 %.3f %.3f ;\n" [um $low] [um $high] $across]
+        } else {
+          append obstruction [format "     RECT  0 %.3f %.3f %.3f ;\n" [um $low] $across [um $high]]
+        }
+      }
+      if {![regsub -line "^    LAYER $layer ;\n(?:     RECT .*\n)+" $lef $obstruction lef]} {
+        error "no $layer obstruction in the abstract"
+      }
+    }
+
+    set file [open $out/par.lef w]
+    puts -nonewline $file $lef
+    close $file
+
     # PIN ORDER
-    # Signal pins by edge, in order along it: west and east from north to south, north and south from
-    # west to east. The supply pins are the M9 straps over the whole block.
-    set block [ord::get_db_block]
+    # West and east edges run north to south, north and south edges west to east.
     set die [$block getDieArea]
     array set pins {west {} east {} north {} south {}}
     foreach bterm [$block getBTerms] {
@@ -86,7 +126,6 @@ switch -- $part {
 
   func -
   shift {
-    read_db $database
     read_kit_libs SS
     set ::clock_tree_built 1
     read_spef $spef
@@ -94,42 +133,35 @@ switch -- $part {
     write_sdc -no_timestamp $out/par_$part.sdc
   }
 
-  SS -
-  TT -
-  FF {
-    read_db $database
-    read_kit_libs $part
+  ss -
+  tt -
+  ff {
+    # One corner a session: with several loaded, the fast model takes the slow corner's clock to output.
+    read_kit_libs [string toupper $part]
     set ::clock_tree_built 1
 
-    # write_timing_model would count the clock port's driving cell into every arc, so the clock
-    # port is left without one here. Every other input keeps the SDC's driver.
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {
-      set clock_ports {}
-      foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-          lappend clock_ports [get_name $source]
-        }
-      }
-      set kept {}
-      foreach port [lindex $args end] {
-        if {[get_name $port] ni $clock_ports} {
-          lappend kept $port
-        }
-      }
-      sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    # MODEL CONSTRAINTS
+    # The functional SDC without its input drivers: write_timing_model adds the driver's delay into every
+    # arc, that of the clock port too, and the top puts its own driver in front of each port.
+    set file [open $constraints(func)]
+    set text [read $file]
+    close $file
+    regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+    if {[regexp -line {^[^#]*set_driving_cell} $text]} {
+      error "set_driving_cell left in the model's copy of $constraints(func)"
     }
+    set sdc $work/model_$part.sdc
+    set file [open $sdc w]
+    puts -nonewline $file $text
+    close $file
 
-    # The port delays take their reference pins from the propagated tree, so parasitics come first,
-    # and again after the SDC's loads.
+    # The port budgets measure the propagated tree, so the parasitics are read before the SDC. They
+    # are read again after it because a load set later is timed wrongly until then.
     read_spef $spef
-    read_sdc $constraints(func)
+    read_sdc $sdc
     read_spef $spef
-    rename set_driving_cell {}
-    rename sdc_set_driving_cell set_driving_cell
 
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name par_[string tolower $part] -cell_name par $out/par_[string tolower $part].lib
+    write_timing_model -library_name par_$part -cell_name par $out/par_$part.lib
   }
 
   default {
