@@ -30,13 +30,16 @@ foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.15 M7 0.15} {
 
 # Each M5 strap rises to M8 through M6 and M7 pads inside the width of the M8 straps. A double-spaced
 # trunk wire on M6 finds no track between those pads, and the detailed router then drops it to M4
-# under every stack. M6 is therefore closed under the M8 straps, which takes about a third of its
-# capacity.
+# under every stack. M6 is therefore closed under the M8 straps. A gcell that a strap only partly
+# covers kept its M6 capacity, and the trunk ran along a strap's edge there, so the closed band reaches
+# one gcell (0.57 um) beyond each edge. M6 keeps about half its capacity and is a sixth used.
+set strap_margin 0.6
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-        set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+        set_global_routing_region_adjustment [list [um [$box xMin]] [expr {[um [$box yMin]] - $strap_margin}] \
+          [um [$box xMax]] [expr {[um [$box yMax]] + $strap_margin}]] \
           -layer M6 -adjustment 1.0
       }
     }
