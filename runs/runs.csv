@@ -8,3 +8,9 @@ clock trunk with 100 um segments and unmatched legs (no repair),cts,,,,,,,cts_tr
 clock tree with SLVT leaf trees and a 5 ps hold margin,cts,7.4,0,3.1,,,17971,cts_balance.rst
 clock tree with leaf buffers moved and no hold margin,cts,2.4,0,0.0,,,17710,cts_balance.rst
 global route of the clock stage database (trunk detoured),grt,,,,0,,,cts_global_route.rst
+global route and hold repair with a 10 ps margin (r1),grt,6.9,0,4.0,0,,18298,route_global.rst
+detailed route and extraction of r1 (nets renamed),final,34.1,0,-1.1,0,0,,route_detailed.rst
+full rebuild r2: global route,grt,2.4,0,9.3,0,,18282,route_second.rst
+full rebuild r2: detailed route and extraction,final,26.3,0,-2.2,0,0,18282,route_second.rst
+r2 global route with M6 closed one gcell beyond the M8 straps,grt,2.1,0,7.5,0,,18230,route_second.rst
+r2 global route with a 20% slew margin as well,grt,2.1,0,7.5,0,,18241,route_second.rst

@@ -62,7 +62,9 @@ tee -file $reports/timing_routed.rpt -quiet -append {report_tns -min -digits 1}
 # end of the incremental round.
 est::set_parasitics_src placement
 global_route -start_incremental
-repair_design
+# Extraction read slews up to a third above the router's estimate on long nets from weak drivers (a
+# NAND2x1 to a clock gate's enable, a scan hop between banks), so slew is repaired with 20% to spare.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 # Hold buffers may not cost setup: a port input such as ras{r}_ready feeds both a hold-critical
 # register and the descriptor register's enable, and buffers at its pin would break the enable.
