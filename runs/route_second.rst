@@ -160,3 +160,34 @@ the same clock-tree database that found 59 nets, inserted 106 buffers and
 took the two pins to 38 and 24 ps. Hold repair then needed 7,104 buffers
 instead of 8,242, and global route gave setup +2.1 ps and hold +7.5 ps.
 Like the M6 change, it awaits a detailed route.
+
+Clock edges at the far registers
+--------------------------------
+
+Sign-off's ``clocks`` check on the rebuilt block failed the clock pin slew
+at TT (75.5 ps against 60 ps on 4 of 17,220 pins), on the same last tree
+buffer of bank writer 2. The clock stage now splits a last buffer whose
+registers spread over more than 30 um: each further cluster of registers
+gets a copy of the buffer on the same input net, and the copies move to
+their registers' middle before the latency balance. On the placement of this
+rebuild that made 8 copies, and no register clock net spans more than 50 um
+(half perimeter) any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock stage
+     - insertion at TT, global route (ps)
+     - skew at TT, global route (ps)
+     - clock pin slew at TT, global route (ps)
+   * - as built
+     - 300.6
+     - 77.0
+     - 119.1 (``u_bank2.write_record[82]_reg``)
+   * - last buffers split at 30 um
+     - 290.8
+     - 65.3
+     - 33.2 (a RAM clock pin)
+
+At the clock stage the split left SS insertion and skew as they were (333.6
+and 65.3 ps). It has not been routed yet.

@@ -28,6 +28,7 @@ set clock(delay_step) 25.0                     ;# ps at SS for one delay cell, u
 set clock(balance_tolerance) 6.0               ;# ps, groups this close to the target are left alone
 set clock(balance_rounds) 10
 set clock(leaf_buffer_offset) 5.0              ;# um, a last tree buffer further from its registers' middle moves
+set clock(leaf_span) 30.0                      ;# um, a last tree buffer's registers spread wider than this are split
 set clock(hold_margin) 0.0                     ;# ps, the scan hops sit at 0 to 5 ps of hold slack at FF
 set clock(trunk_ndr) [dict get $kit_rules(trunk_ndr) name]
 
@@ -256,6 +257,54 @@ foreach root $groups {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $clock(tree_cells) -root_buf [lindex $clock(tree_cells) end] \
   -apply_ndr none -sink_clustering_enable -dont_use_dummy_load
+
+# LEAF SPLIT
+# The tree builder can give one last buffer registers on both sides of a RAM (bank writer 2 had eight
+# at x = 110 and 155 um), and the far ones then saw 76 ps clock edges at TT after routing. A last buffer
+# whose registers spread wider than the leaf span gets a copy for each further cluster of them, on the
+# same input net.
+set split 0
+foreach root $groups {
+  lassign [clock_tree_below [$root getNet]] nets -
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq $root} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[clock_passes $iterm]} {
+          set loads {}
+          break
+        }
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set points [lmap load $loads {clock_pin_position $load}]
+    set clusters [clock_clusters $points $clock(leaf_span) 1]
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[clock_input $buffer] getNet]
+    foreach cluster [lrange $clusters 1 end] {
+      set name [$buffer getName]_split_[incr split]
+      set middle [clock_free_point [clock_centroid [lmap index $cluster {lindex $points $index}]]]
+      set copy [clock_cell $name [[$buffer getMaster] getName] $middle]
+      set copy_net [clock_net ${name}_net]
+      clock_connect [clock_input $copy] $input_net
+      clock_connect [clock_output $copy] $copy_net
+      foreach index $cluster {
+        clock_connect [lindex $loads $index] $copy_net
+      }
+    }
+  }
+}
+puts "leaf buffers split: $split copies"
 
 # LEAF BUFFERS
 # The tree builder moves a branch point that falls on a RAM to the nearest free row, which can leave
