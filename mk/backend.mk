@@ -1,20 +1,22 @@
 # ROUTING, FILL AND GDS
 
-.PHONY: grt drt final gds route-figures route-clock-report ir-drop vt-share views signoff
+.PHONY: grt drt eco final gds route-figures route-clock-report ir-drop vt-share views signoff
 
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,eco,flow/par/eco.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,final,flow/par/final.tcl $(FLOW_COMMON) $(SDC)))
 
 $(eval $(call stage,grt,$(BUILD)/cts/par.odb))
-$(eval $(call stage,final,$(BUILD)/drt/par.odb))
+$(eval $(call stage,final,$(BUILD)/eco/par.odb))
 
-# Detailed routing alone runs on eight threads.
+# Detailed routing alone runs on eight threads, in its own stage and in the timing ECO.
 SAVED_OPENROAD := $(OPENROAD)
 SAVED_THREADS := $(THREADS)
 OPENROAD := openroad -exit -no_init -threads 8
 THREADS := 8
 $(eval $(call stage,drt,$(BUILD)/grt/par.odb))
+$(eval $(call stage,eco,$(BUILD)/drt/par.odb))
 OPENROAD := $(SAVED_OPENROAD)
 THREADS := $(SAVED_THREADS)
 

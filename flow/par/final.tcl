@@ -3,7 +3,7 @@ source flow/par/setup.tcl
 set out [stage_dir final]
 set reports $out/reports
 
-load_stage drt {SS FF}
+load_stage eco {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 

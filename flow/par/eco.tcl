@@ -1,0 +1,433 @@
+source flow/lib/flow.tcl
+source flow/par/setup.tcl
+set out [stage_dir eco]
+set reports $out/reports
+
+load_stage drt {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+set_kit_dont_use
+apply_kit_padding
+set block [ord::get_db_block]
+file delete $reports/timing.rpt
+
+# Extraction rewrites every routed wire in its own order. The detailed router then reads some
+# 700,000 violations, and a database saved afterwards keeps the rewritten wires. Parasitics are
+# therefore extracted from a saved database in a session of its own.
+# A net that SPEF cannot name again keeps only its pin capacitance, so an unannotated driver stops
+# the stage rather than passing as a fast net.
+proc extract_and_read {database spef} {
+  set script [file rootname $spef]_extract.tcl
+  set stream [open $script w]
+  puts $stream "source flow/lib/flow.tcl
+source flow/par/setup.tcl
+read_db $database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file \$kit(platform_dir)/rcx_patterns.rules
+write_spef $spef"
+  close $stream
+  exec openroad -exit -no_init -threads 4 $script >& [file rootname $spef]_extract.log
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  tee -variable annotation -quiet {report_parasitic_annotation}
+  if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
+    error "extracted parasitics do not cover every driver:\n$annotation"
+  }
+}
+
+# The router assigns tracks to every net that has a guide, which on a routed block is all 516,000
+# wires of a full route. Only the nets that it must route keep their guides.
+proc keep_guides {names} {
+  foreach name $names {
+    set keep($name) 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![info exists keep([$net getName])]} {
+      $net clearGuides
+    }
+  }
+}
+
+proc report_slack {title} {
+  set report [open $::reports/timing.rpt a]
+  puts $report $title
+  puts $report [format "  setup SS  WNS %7.1f  TNS %8.1f" [worst_slack -max -scene ss] \
+    [total_negative_slack -max -scene ss]]
+  puts $report [format "  hold FF   WNS %7.1f  TNS %8.1f" [worst_slack -min -scene ff] \
+    [total_negative_slack -min -scene ff]]
+  close $report
+  tee -file $::reports/timing.rpt -append -quiet {report_checks -path_delay min -scenes ff -slack_max 0 \
+    -group_path_count 100 -endpoint_path_count 1 -format end -digits 1}
+  tee -file $::reports/timing.rpt -append -quiet {report_checks -path_delay max -scenes ss -slack_max 0 \
+    -group_path_count 100 -endpoint_path_count 1 -format end -digits 1}
+}
+
+# TIMING AS ROUTED
+extract_and_read $build/drt/par.odb $out/par.spef
+report_slack "as routed"
+tee -file $reports/hold_paths_routed.rpt -quiet {report_checks -path_delay min -scenes ff -group_path_count 10 \
+  -endpoint_path_count 1 -format full_clock_expanded -digits 1}
+set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < 0}]
+
+if {!$repair} {
+  set report [open $reports/timing.rpt a]
+  puts $report "no setup or hold violation, database saved unchanged"
+  close $report
+  save_stage eco
+} else {
+  # Every net's pins as routed, with their cells' master and location.
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+
+  proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  proc count_names {names} {
+    set counts {}
+    foreach name $names {
+      dict incr counts $name
+    }
+    return $counts
+  }
+
+  # Cells that are not in the routed database, by master.
+  proc added_cells {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![info exists ::routed_cell([$inst getName])] && ![[$inst getMaster] isFiller]} {
+        lappend masters [[$inst getMaster] getName]
+      }
+    }
+    return [lsort -stride 2 -index 0 [count_names $masters]]
+  }
+
+  # Empty sites of every row, each with its row's orientation and the flavour of the cells on
+  # either side, and the number of cells that overlap another.
+  proc row_gaps {} {
+    set block [ord::get_db_block]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set width [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lappend segments([$box yMin]) [list [$box xMin] [$box xMax]]
+      set orient([$box yMin]) [$row getOrient]
+    }
+    set base [lindex [lsort -integer [array names segments]] 0]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set master [[$inst getMaster] getName]
+      set flavour [expr {[string match *_SL $master] ? "SL" : ([string match *_L $master] ? "L" : "")}]
+      set y [expr {$base + (([$box yMin] - $base) / $height) * $height}]
+      for {} {$y < [$box yMax]} {incr y $height} {
+        if {[info exists segments($y)]} {
+          lappend cells($y) [list [$box xMin] [$box xMax] $flavour]
+        }
+      }
+    }
+    set gaps {}
+    set overlaps 0
+    foreach y [array names segments] {
+      set sorted {}
+      if {[info exists cells($y)]} {
+        set sorted [lsort -integer -index 0 $cells($y)]
+      }
+      foreach segment $segments($y) {
+        lassign $segment start end
+        set covered $start
+        set left ""
+        set seen 0
+        foreach cell $sorted {
+          lassign $cell x0 x1 flavour
+          if {$x1 <= $start || $x0 >= $end} {
+            continue
+          }
+          if {$x0 < $covered && $seen} {
+            incr overlaps
+          } elseif {$x0 > $covered} {
+            lappend gaps [list $y $covered $x0 $left $flavour $orient($y)]
+          }
+          set covered [expr {max($covered, $x1)}]
+          set left $flavour
+          set seen 1
+        }
+        if {$covered < $end} {
+          lappend gaps [list $y $covered $end $left "" $orient($y)]
+        }
+      }
+    }
+    foreach gap $gaps {
+      if {([lindex $gap 2] - [lindex $gap 1]) % $width != 0} {
+        error "gap off the site grid: $gap"
+      }
+    }
+    return [list $gaps $overlaps]
+  }
+
+  # Fill is put back as routed after legalisation, so it is recorded before it is removed. The gap
+  # fill below assumes that every site of the routed database is taken.
+  lassign [row_gaps] gaps overlaps
+  if {[llength $gaps] > 0 || $overlaps > 0} {
+    error "routed database has [llength $gaps] empty gaps and $overlaps overlaps in its rows"
+  }
+  set routed_fill {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend routed_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  remove_fillers
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set routed_pins([$net getName]) [net_pins $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set routed_cell([$inst getName]) [cell_state $inst]
+  }
+
+  # ROUTING LAYERS
+  set_routing_layers -signal [join $layers(signal) -] -clock M6-M7
+  foreach {layer adjustment} {M2 0.45 M3 0.30 M4 0.25 M5 0.25 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # REPAIR ON EXTRACTED PARASITICS
+  # Unchanged nets keep their extracted parasitics, and a net that repair changes is estimated again
+  # from placement until it is routed. A hold margin of 2 ps covers the difference between that
+  # estimate and the routed wire of a new hold buffer, which is mostly shorter.
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin 0
+  puts "cells added by setup repair: [added_cells]"
+  repair_timing -hold -hold_margin 2
+  puts "cells added by setup and hold repair: [added_cells]"
+
+  # LEGALISATION
+  # Cells that repair left alone are locked, so only new and resized cells move.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists routed_cell($name)] && $routed_cell($name) eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # FILL
+  # The routed wires were drawn around the decap's own M1 shapes, so the routed fill goes back
+  # unchanged wherever it clears every new, resized or moved cell and that cell's padding. Only
+  # plain fill goes into the gaps left over, because new decap would put M1 under routed wires.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach name $kit_rules(padded_masters) {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      set padded($name) 1
+    }
+  }
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists routed_cell($name)]} {
+      if {$routed_cell($name) eq [cell_state $inst]} {
+        continue
+      }
+      if {[lindex $routed_cell($name) 0] ne [[$inst getMaster] getName]} {
+        incr resized
+      } else {
+        incr moved
+      }
+    }
+    set padding 0
+    if {[info exists padded([[$inst getMaster] getName])]} {
+      set padding [expr {$kit_rules(padding_sites) * $site_width}]
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      lappend keepout($y) [list [expr {[$box xMin] - $padding}] [expr {[$box xMax] + $padding}]]
+    }
+  }
+  set restored 0
+  set dropped {}
+  foreach entry $routed_fill {
+    lassign $entry name master_name x y orient status
+    if {![info exists fill_master($master_name)]} {
+      set fill_master($master_name) [[ord::get_db] findMaster $master_name]
+    }
+    set master $fill_master($master_name)
+    set clear 1
+    if {[info exists keepout($y)]} {
+      foreach span $keepout($y) {
+        if {$x < [lindex $span 1] && $x + [$master getWidth] > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {!$clear} {
+      lappend dropped $master_name
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne [list $x $y]} {
+      error "fill $name placed at [$inst getLocation] instead of $x $y"
+    }
+    incr restored
+  }
+
+  # The placer keeps the cells that it read for the legalisation above, so filler_placement would
+  # not see the fill put back since and would cover it. The gaps are filled here instead.
+  set gaps [lindex [row_gaps] 0]
+  set added_fill 0
+  foreach gap $gaps {
+    lassign $gap y x end left right orient
+    set flavour [expr {$left ne "" ? $left : ($right ne "" ? $right : "L")}]
+    while {$x < $end} {
+      set name [expr {$end - $x >= 2 * $site_width ? "FILLER" : "FILLERxp5"}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour] ECO_FILL_$added_fill]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+      incr added_fill
+    }
+  }
+  lassign [row_gaps] gaps overlaps
+  if {[llength $gaps] > 0 || $overlaps > 0} {
+    error "fill left [llength $gaps] gaps and $overlaps overlaps"
+  }
+  set_placement_padding -masters [array names padded] -left 0 -right 0
+  check_placement -verbose
+  global_connect
+
+  # CHANGED NETS
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]} {
+      lappend changed $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set report [open $reports/timing.rpt a]
+  puts $report "cells added by master"
+  foreach {master count} [added_cells] {
+    puts $report [format "  %-28s %5d" $master $count]
+  }
+  puts $report "cells resized $resized, moved $moved, nets rerouted [llength $changed]"
+  puts $report "fill cells kept $restored of [llength $routed_fill], removed [llength $dropped], plain fill added $added_fill"
+  foreach {master count} [lsort -stride 2 -index 0 [count_names $dropped]] {
+    puts $report [format "  removed %-20s %5d" $master $count]
+  }
+  close $report
+
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
+    error "global route left overflow: $reports/congestion_eco.rpt"
+  }
+  keep_guides $changed
+
+  # DETAILED ROUTE
+  # The router can stop with DRT-1231 on a pin beside a new cell whose own net was not touched.
+  # That net is then routed again as well, after a new global route, which the reconnection of
+  # one of its pins starts.
+  for {set attempt 1} {1} {incr attempt} {
+    # tee runs its command without substitution, so the paths go in as a list.
+    set failed [catch {tee -file $out/route_$attempt.log [list detailed_route -output_drc $reports/drc.rpt \
+      -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1]} message]
+    if {!$failed} {
+      break
+    }
+    set log [read [set stream [open $out/route_$attempt.log]]]
+    close $stream
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || $pins eq ""} {
+      error "detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "detailed route failed on $pin, which is not in the database"
+      }
+      set net [$iterm getNet]
+      puts "no access point on $pin, rerouting [$net getName]"
+      lappend changed [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    keep_guides $changed
+  }
+
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "$markers router violations left, see $reports/drc.rpt"
+  }
+
+  # TIMING AFTER REPAIR
+  save_stage eco
+  extract_and_read $build/eco/par.odb $out/par.spef
+  report_slack "after repair"
+}
+
+tee -file $reports/hold_paths.rpt -quiet {report_checks -path_delay min -scenes ff -group_path_count 10 \
+  -endpoint_path_count 1 -format full_clock_expanded -digits 1}
+tee -file $reports/paths.rpt -quiet {report_checks -path_delay max -scenes ss -group_path_count 10 \
+  -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+
+# SHIFT MODE
+# The shift constraints need a session of their own, so hold in shift mode is read by a second
+# run on the saved database, at the fast corner alone. read_constraints frees scan_en there,
+# because with the SDC's case analysis OpenSTA passes no clock edge through the gates and about
+# 27,000 endpoints go untimed. Sign-off holds scan_en at 1, so only its own port paths to the SE
+# pins are left out of the hold check.
+set check [open $out/shift_hold.tcl w]
+puts $check "source flow/lib/flow.tcl
+source flow/par/setup.tcl
+load_stage eco FF
+set ::clock_tree_built 1
+read_constraints shift
+set_false_path -hold -from \[get_ports scan_en\]
+read_spef $out/par.spef
+set report \[open $reports/timing.rpt a\]
+puts \$report \"shift mode\"
+puts \$report \[format {  hold FF   WNS %7.1f  TNS %8.1f} \[worst_slack -min\] \[total_negative_slack -min\]\]
+close \$report
+tee -file $reports/timing.rpt -append -quiet {report_checks -path_delay min -slack_max 0 -group_path_count 100 \\
+  -endpoint_path_count 1 -format end -digits 1}
+tee -file $reports/shift_hold_paths.rpt -quiet {report_checks -path_delay min -group_path_count 10 \\
+  -endpoint_path_count 1 -format full_clock_expanded -digits 1}"
+close $check
+exec openroad -exit -no_init -threads 4 $out/shift_hold.tcl >& $out/shift_hold.log
