@@ -638,6 +638,16 @@ the late ``ras{r}_ready``.
    * - total
      - 67 ps against 80 ps
 
+As built, the trunk runs from a BUFx16f root through one repeater to a
+BUFx24 centre buffer, BUFx24 quadrant nodes and taps, all SLVT, on 24 nets
+and about 2,190 um of M6 and M7. A clock gate whose registers spread over
+more than 60 um is copied once for each cluster of them, which turns the
+148 gates of the RTL into 197 ICGx4 cells. The tree builder then buffers
+below each gate and leaf driver, a last buffer whose registers spread over
+more than 30 um is split, and delay cells bring every group to the latest
+group's mean latency. After routing, the first full run read 322.7 ps of
+insertion and 74.5 ps of skew at SS (``runs/signoff_first.rst``).
+
 Port registers must also lie within 5% of the period (47 ps) of the mean
 clock arrival, since the port budgets count from that mean. Trunk buffers
 and clock gates may be SLVT.
