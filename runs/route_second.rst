@@ -191,3 +191,50 @@ rebuild that made 8 copies, and no register clock net spans more than 50 um
 
 At the clock stage the split left SS insertion and skew as they were (333.6
 and 65.3 ps). It has not been routed yet.
+
+Detailed route with both global-route changes
+---------------------------------------------
+
+We routed the same clock-tree database again with the wider M6 band and the
+slew margin (build folder ``g2``, without the split of last buffers).
+Detailed routing reached 0 violations at eight threads (peak 14.4 GB). After
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first rebuild
+     - both changes
+   * - setup WNS at SS, flow's session (ps)
+     - +26.3
+     - +17.3
+   * - hold WNS at FF, flow's session (ps)
+     - -2.2
+     - +0.6
+   * - slew at ``u_bank1.u_data_icg.u_cell/ENA`` (ps)
+     - 365.1
+     - 31.5
+   * - slew at ``u_bank0.attr_rsp_data[21]_reg/SI`` (ps)
+     - 335.1
+     - 22.1
+   * - pins over Liberty's slew or capacitance limit at SS
+     - 2
+     - 0
+   * - clock trunk on M6/M7
+     - 99.46%
+     - 99.09%
+
+The slew margin did what it was for. The trunk share did not improve. No
+trunk wire runs along an M8 strap on M6 any more, but the centre net now
+runs 17.8 um on M5 at x = 52.46 um (y = 86.1 to 103.8 um), where its global
+route was on M7 above an M5 strap. The stack's two M7 pads beside that strap
+block a double-spaced wire at every M8 crossing, the same cause as on M6 in
+the other direction. In the first rebuild 43 trunk M7 guides ran over an M5
+strap and the router found room beside the pads. Here 56 did, and one did
+not.
+
+Closing M7 along every M5 strap in the same way left global route in its
+overflow iterations (36 of 100 after 10 minutes, against 5 without it), so
+we stopped that run and kept the change out. A narrower band, or one only
+over the stacks themselves at each M8 crossing, is the next thing to try.
