@@ -236,5 +236,8 @@ not.
 
 Closing M7 along every M5 strap in the same way left global route in its
 overflow iterations (36 of 100 after 10 minutes, against 5 without it), so
-we stopped that run and kept the change out. A narrower band, or one only
-over the stacks themselves at each M8 crossing, is the next thing to try.
+we stopped that run and kept the change out. Closing M7 only over the stack
+pads at each M8 crossing cost far less capacity (M7 kept 529,484 of 539,616
+derated resources) but still left global route in its overflow iterations
+(27 after 5 minutes), and we stopped that run too. Why the trunk, which may
+use only M6 and M7, overflows there is not found yet.
