@@ -241,3 +241,44 @@ pads at each M8 crossing cost far less capacity (M7 kept 529,484 of 539,616
 derated resources) but still left global route in its overflow iterations
 (27 after 5 minutes), and we stopped that run too. Why the trunk, which may
 use only M6 and M7, overflows there is not found yet.
+
+Detailed route with all three changes
+-------------------------------------
+
+We then routed the clock-stage database with split last buffers through the
+current global-route stage (wider M6 band and slew margin), to a detailed
+route with 0 violations and extraction (build folder ``split``). The timing
+ECO was not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full run (bf39290)
+     - all three changes
+   * - insertion SS / TT / FF (ps)
+     - 322.7 / 263.3 / 234.6
+     - 322.7 / 262.5 / 233.8
+   * - skew SS / TT / FF (ps)
+     - 74.5 / 63.7 / 60.2
+     - 75.9 / 64.7 / 60.5
+   * - clock pin slew at TT (ps, limit 60)
+     - 75.5
+     - 31.0
+   * - pins over 320 ps slew at SS
+     - 2 (350.4 ps worst)
+     - 1 (``u_bank3.write_desc[60]_reg/D``, 323.3 ps)
+   * - setup / hold WNS, flow's session (ps)
+     - +23.0 / -2.3
+     - +33.6 / +3.3
+   * - clock trunk on M6/M7
+     - 99.47%
+     - 99.98% of 2,209.6 um
+
+The clock pin slew now passes with room. One new signal pin is 3.3 ps over
+the slew limit, which the global-route margin did not catch, and the timing
+ECO repairs no slew yet. The trunk has two M5 jogs of 0.216 um left, on
+``clock_trunk_node_0_1_net`` at (50.88, 129.16) and
+``clock_trunk_tap_2_1_net`` at (110.59, 65.09), each between two vias. They
+count against the 100% target, because they are neither via nor within
+1.5 um of a pin.

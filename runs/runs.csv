@@ -16,3 +16,4 @@ r2 global route with M6 closed one gcell beyond the M8 straps,grt,2.1,0,7.5,0,,1
 r2 global route with a 20% slew margin as well,grt,2.1,0,7.5,0,,18241,route_second.rst
 r2 clock stage with last buffers split at 30 um,grt,,,,0,,,route_second.rst
 g2: detailed route with the M6 band and the slew margin,final,17.3,0,0.6,0,0,18241,route_second.rst
+split: detailed route with split last buffers, M6 band and slew margin,final,33.6,0,3.3,0,0,,route_second.rst

@@ -24,9 +24,10 @@ see `doc/plan.rst`). One `make signoff` has run from a clean checkout to
 GDS and a full verdict in both modes: `SIGNOFF FAIL`, with 25 checks
 passed and `clocks` and `electrical` failed, and three of the project's ten
 own steps failed. Each miss stands in `signoff/pending` with its figure.
-Fixes for both slew misses were committed after that run and judged on trial
-databases (`runs/route_second.rst`, `runs/route_eco.rst`), but no full run
-has confirmed them yet. The trunk share on M6/M7 is still open.
+Fixes for all three were committed after that run and judged on trial
+routes (`runs/route_second.rst`, `runs/route_eco.rst`): the clock pin slew
+passes there, while one signal slew (323.3 ps) and the trunk share (99.98%)
+still miss. No full run has confirmed them yet.
 
 ## Targets and measured results
 
@@ -107,9 +108,10 @@ content of its inputs changes.
 - Clock skew at SS is 74.5 ps against 80 ps, and the flow's global-route
   estimate reads insertion and skew 30 to 40 ps too high, so the tree is
   judged on extracted parasitics only.
-- The fixes for the slew misses were judged on trial routes, not yet by a
-  full `make signoff`. The trunk share is still open: with M6 closed along
-  the M8 straps, a trial route moved one trunk run from M7 to M5 beside the
-  stack pads of an M5 strap (99.09%, `runs/route_second.rst`).
+- The fixes for the three misses were judged on trial routes, not yet by a
+  full `make signoff`. With all of them, a trial route read 31.0 ps of
+  clock pin slew at TT, one signal pin 3.3 ps over the slew limit, and a
+  trunk share of 99.98% (two M5 jogs of 0.216 um), so the slew repair and
+  the trunk remain open (`runs/route_second.rst`).
 - STATE affects only its own link. The mesh-shader units must send each
   draw's STATE on every link (`doc/integration.rst`).
