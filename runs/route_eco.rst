@@ -211,3 +211,31 @@ Not checked
 - A run of the stage after the last edits, which changed comments only.
 - Any later routing of the ECO database. It keeps guides only for the
   nets that it routed (114 MB against 131 MB).
+
+Slew repair
+-----------
+
+The stage now also repairs when a pin is over Liberty's slew limit, and runs
+``repair_design`` ahead of the timing repair. On the trial route with all
+three later fixes (``runs/route_second.rst``, build folder ``split``), one
+pin was 3.3 ps over 320 ps as routed:
+
+.. code-block:: text
+
+   as routed
+     setup SS  WNS    33.6  TNS      0.0
+     hold FF   WNS     3.3  TNS      0.0
+     max slew  slack/limit -0.010
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   after repair
+     setup SS  WNS    33.7  TNS      0.0
+     hold FF   WNS     3.3  TNS      0.0
+   shift mode
+     hold FF   WNS     3.3  TNS      0.0
+
+One BUFx6f went in, one fill cell came out, two nets were rerouted, and the
+incremental route reached 0 violations after two iterations (17 minutes of
+routing, peak 15.5 GB). After extraction no pin was over the slew or
+capacitance limit at SS (worst slew at 89% of the limit). Sign-off has not
+read this database.

@@ -67,7 +67,13 @@ extract_and_read $build/drt/par.odb $out/par.spef
 report_slack "as routed"
 tee -file $reports/hold_paths_routed.rpt -quiet {report_checks -path_delay min -scenes ff -group_path_count 10 \
   -endpoint_path_count 1 -format full_clock_expanded -digits 1}
-set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < 0}]
+# A slew over Liberty's limit is repaired here too, since extraction reads some long nets up to a third
+# slower than the global router's estimate.
+set slew_ratio [sta::max_slew_check_slack_limit]
+set report [open $reports/timing.rpt a]
+puts $report [format "  max slew  slack/limit %.3f" $slew_ratio]
+close $report
+set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < 0 || $slew_ratio < 0}]
 
 if {!$repair} {
   set report [open $reports/timing.rpt a]
@@ -209,6 +215,8 @@ if {!$repair} {
   # estimate and the routed wire of a new hold buffer, which is mostly shorter.
   global_route -start_incremental
   est::set_parasitics_src placement
+  repair_design
+  puts "cells added by design repair: [added_cells]"
   repair_timing -setup -setup_margin 0
   puts "cells added by setup repair: [added_cells]"
   repair_timing -hold -hold_margin 2

@@ -26,8 +26,8 @@ passed and `clocks` and `electrical` failed, and three of the project's ten
 own steps failed. Each miss stands in `signoff/pending` with its figure.
 Fixes for all three were committed after that run and judged on trial
 routes (`runs/route_second.rst`, `runs/route_eco.rst`): the clock pin slew
-passes there, while one signal slew (323.3 ps) and the trunk share (99.98%)
-still miss. No full run has confirmed them yet.
+and every signal slew pass there after the timing ECO, while the trunk share
+(99.98%) still misses. No full run has confirmed them yet.
 
 ## Targets and measured results
 
@@ -110,8 +110,9 @@ content of its inputs changes.
   judged on extracted parasitics only.
 - The fixes for the three misses were judged on trial routes, not yet by a
   full `make signoff`. With all of them, a trial route read 31.0 ps of
-  clock pin slew at TT, one signal pin 3.3 ps over the slew limit, and a
-  trunk share of 99.98% (two M5 jogs of 0.216 um), so the slew repair and
-  the trunk remain open (`runs/route_second.rst`).
+  clock pin slew at TT, one signal pin 3.3 ps over the slew limit, which
+  the timing ECO stage then repaired, and a trunk share of 99.98% (two M5
+  jogs of 0.216 um), so the trunk remains open (`runs/route_second.rst`,
+  `runs/route_eco.rst`).
 - STATE affects only its own link. The mesh-shader units must send each
   draw's STATE on every link (`doc/integration.rst`).
