@@ -79,3 +79,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_prims_per_cycle"   # unicast workload, steady-state window
 min = 1.9
+
+# OUTLINE
+# Frozen with the RTL: 48% starting utilization at an aspect of 1.2, die 206.226 x 172.530 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 35600
