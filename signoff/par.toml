@@ -22,6 +22,15 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# BENCHES
+# The clock gate check reads gate outputs inside the design, so it runs as a second bench. It counts
+# for coverage and mutants but not at a release, and the netlist simulations leave it out.
+
+[[extra_bench]]
+top = "par_tb"
+files = ["tb/par_tb_port_check.sv", "tb/par_tb.sv", "tb/par_tb_gate_check.sv"]
+plusargs = ["+test=workload", "+test=credits +seed=5"]
+
 # CROSSINGS
 
 [[crossing]]
