@@ -41,7 +41,50 @@ proc save_images {database out} {
   gui::set_display_controls "Nets/Ground" visible true
   save_image -area $area -resolution $resolution $out/power.png
 
-  foreach image {layout density power} {
+  # FLOORPLAN
+  # Only a routed database has the clock trunk's wires, so a placed one gets no floorplan picture.
+  set images {layout density power}
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Misc/Highlight selected" visible true
+
+    # Unit cells by name prefix
+    # Groups 0, 8, 2, 3 and 4 draw green, orange, cyan, magenta and red. The RAMs stay out of every
+    # group, so they show as outlines.
+    array set group {u_input 0 u_xbar 8 u_rob 2 u_join 3 u_bank 4}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {^(u_[a-z]+)} [$inst getName] -> unit] && [info exists group($unit)]} {
+        gui::highlight_inst [$inst getName] $group($unit)
+      }
+    }
+
+    # Clock trunk
+    # The trunk is selected rather than highlighted, because the selection is drawn in yellow over
+    # every highlight group.
+    if {[select -type Net -name clock_trunk_*] == 0} {
+      error "no clock_trunk_* nets in $database"
+    }
+    select -type Inst -name clock_trunk_*
+    select -type Net -name [[[$block findBTerm gclk] getNet] getName]
+
+    save_image -area $area -resolution [expr {[lindex $area 2] / 560.0}] $out/floorplan.png
+    lappend images floorplan
+  }
+
+  foreach image $images {
     if {![file exists $out/$image.png]} {
       error "$out/$image.png was not written"
     }
