@@ -84,10 +84,10 @@ set earliest {}
 foreach pin $sinks {
   lassign $latency($pin) late early
   if {$latest eq {} || $late > [lindex $latest 0]} {
-    set latest [list $late [get_full_name $pin]]
+    set latest [list $late [get_full_name $pin] $pin]
   }
   if {$earliest eq {} || $early < [lindex $earliest 0]} {
-    set earliest [list $early [get_full_name $pin]]
+    set earliest [list $early [get_full_name $pin] $pin]
   }
 }
 set insertion [lindex $latest 0]
@@ -173,6 +173,53 @@ foreach pin [dict keys $port_registers] {
   }
 }
 
+# SPREAD BY GROUP
+# Each sink belongs to the clock gate or leaf driver above it, and to the trunk tap above that. The
+# sinks within 5 ps of either end of the spread show whether one group sets it.
+proc sink_group {iterm} {
+  set group {}
+  set tap {}
+  while {1} {
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set name [$driver getName]
+    if {$group eq {} && ([clock_is_gate [$driver getMaster]] || [string match clock_leaf_* $name])} {
+      set group $name
+    }
+    if {[string match clock_trunk_tap_* $name]} {
+      set tap $name
+      break
+    }
+    set iterm [clock_input $driver]
+  }
+  if {$group eq {} || $tap eq {}} {
+    error "no clock gate, leaf driver or trunk tap above [[$iterm getInst] getName]"
+  }
+  return [list $group $tap]
+}
+
+set band 5.0
+set ends {}
+foreach {side index sign} {latest 0 1 earliest 1 -1} {
+  set edge [lindex $latency([lindex [set $side] 2]) $index]
+  set groups [dict create]
+  set count 0
+  foreach pin $sinks {
+    if {$sign * ([lindex $latency($pin) $index] - $edge) >= -$band} {
+      incr count
+      dict incr groups [lindex [sink_group [sta::sta_to_db_pin $pin]] 0]
+    }
+  }
+  lappend ends $side [list [sink_group [sta::sta_to_db_pin [lindex [set $side] 2]]] $count [dict size $groups]]
+}
+
 # CLOCK PIN SLEW
 set worst_slew {0.0 {}}
 foreach pin $sinks {
@@ -199,8 +246,12 @@ puts $report "corner                             $corner"
 puts $report [format "clock pins                         %d (%d registers, %d RAM)" [llength $sinks] [llength $registers] $macro_pins]
 puts $report [judge "insertion delay" $insertion $limit(insertion) ps]
 puts $report "  latest                           [lindex $latest 1]"
+puts $report [format "    below %s, tap %s; %d sinks within %.0f ps, in %d groups" \
+  {*}[lindex [dict get $ends latest] 0] [lindex [dict get $ends latest] 1] $band [lindex [dict get $ends latest] 2]]
 puts $report [judge "skew, with OCV below the branch" $skew $limit(skew) ps]
 puts $report "  earliest                         [lindex $earliest 1]"
+puts $report [format "    below %s, tap %s; %d sinks within %.0f ps, in %d groups" \
+  {*}[lindex [dict get $ends earliest] 0] [lindex [dict get $ends earliest] 1] $band [lindex [dict get $ends earliest] 2]]
 puts $report [format "  common path to %s: late %.1f, early %.1f ps" $common_name $common_late $common_early]
 puts $report [format "%-34s %8.1f ps" "latency spread, nominal" $spread]
 puts $report [format "%-34s %8.1f ps" "mean register latency" $mean]
