@@ -73,11 +73,19 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 set report [open $reports/timing.rpt a]
 puts $report [format "  max slew  slack/limit %.3f" $slew_ratio]
 close $report
-set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < 0 || $slew_ratio < 0}]
+# HOLD TARGET
+# Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
+# block keeps 5 ps of hold at FF. The scan hops are timed in functional mode too, so one repair serves
+# both modes. The make target runs the stage again with violations alone repaired if the router
+# cannot close the target's buffers within the iterations given.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target || $slew_ratio < 0}]
 
 if {!$repair} {
   set report [open $reports/timing.rpt a]
-  puts $report "no setup or hold violation, database saved unchanged"
+  puts $report "no setup or hold violation and hold above $hold_target ps, database saved unchanged"
   close $report
   save_stage eco
 } else {
@@ -211,15 +219,14 @@ if {!$repair} {
 
   # REPAIR ON EXTRACTED PARASITICS
   # Unchanged nets keep their extracted parasitics, and a net that repair changes is estimated again
-  # from placement until it is routed. A hold margin of 2 ps covers the difference between that
-  # estimate and the routed wire of a new hold buffer, which is mostly shorter.
+  # from placement until it is routed.
   global_route -start_incremental
   est::set_parasitics_src placement
   repair_design
   puts "cells added by design repair: [added_cells]"
   repair_timing -setup -setup_margin 0
   puts "cells added by setup repair: [added_cells]"
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin $hold_margin
   puts "cells added by setup and hold repair: [added_cells]"
 
   # LEGALISATION
@@ -367,7 +374,7 @@ if {!$repair} {
   for {set attempt 1} {1} {incr attempt} {
     # tee runs its command without substitution, so the paths go in as a list.
     set failed [catch {tee -file $out/route_$attempt.log [list detailed_route -output_drc $reports/drc.rpt \
-      -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1]} message]
+      -output_maze $out/maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]} message]
     if {!$failed} {
       break
     }
