@@ -153,7 +153,10 @@ alone. The extra time is mostly its two Verilator builds, for coverage and
 for the mutants. Its two runs take about 0.2 s each, and the design's twelve
 runs still take 2.1 s together.
 
-Not run: the final-netlist ``gatesim`` (this machine has no final
-database), the whole ``make check``, and a release run. At a release the
-second bench does not count, and the tool's note above gives 95% of the
-control mutants for the design's bench alone.
+Later runs: ``make check`` on a clean clone of commit 4b42f5d passed its
+five steps in 871 s, and the closing ``make signoff`` at the same commit
+(``runs/signoff_closing.rst``) caught 30 of 30 and 20 of 20 mutants and
+passed ``gatesim`` on the final netlist, which runs the design's bench only.
+Not run: a release run. At a release the second bench does not count, and
+the tool's note above gives 95% of the control mutants for the design's
+bench alone.

@@ -24,3 +24,6 @@ t2: trunk alone with M4/M5/M8 closed outside pin access,drt,,,,,0,,route_trunk.r
 t3: trunk in two passes along the tree (stopped),drt,,,,,183,,route_trunk.rst
 t4: as t3 with the grid and RAMs left open (stopped),drt,,,,,649,,route_trunk.rst
 f1: trunk buffers mirrored to face their drivers,drt,7.3,0,9.2,0,0,,route_trunk.rst
+e1: ECO hold margin 9 ps on f1 (nets left open),eco,22.5,0,-1.4,0,43,,route_eco_hold.rst
+e2: ECO hold margin 6 ps on f1 (nets left open),eco,22.5,0,-1.4,0,1,,route_eco_hold.rst
+closing full make signoff at 4b42f5d,final,12.0,0,2.5,0,0,,signoff_closing.rst

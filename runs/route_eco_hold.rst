@@ -1,0 +1,88 @@
+Hold target in the timing ECO
+=============================
+
+The block is to keep 5 ps of hold at FF in both modes, because flat timing
+at the chip reads hold inside a hard block a few ps worse than the block
+alone. The second full run ended at +3.9 ps, on a scan hop inside
+``u_bank1``. We tried the target in the ECO stage on a trial database: the
+detailed route of commit c7386a8's clock stage (trunk buffers mirrored, trial
+f1 of ``runs/route_trunk.rst``), taken as the routed database and given to
+``flow/par/eco.tcl``. As routed, it read setup +22.5 ps at SS and hold
+-1.4 ps at FF on the flow's own extraction, with three endpoints below 0.
+
+The scan hops are timed in functional mode as well (the SI check of the
+scan flop has no condition on SE), so a repair in functional mode covers
+both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold margin
+     - endpoints below it
+     - cells added
+     - nets rerouted
+     - router violations by iteration
+     - result
+   * - e1
+     - 9 ps
+     - 338
+     - 324 BUFx2, 1 BUFx6f
+     - 649
+     - 271, 21, 12, 10, ... 7 ... 16, 54, 96, 103, 43 (45 iterations)
+     - stopped after 3,812 s at 8 threads: ``416 nets left unrouted``
+   * - e2
+     - 6 ps
+     - 57
+     - 54 BUFx2, 1 BUFx6f
+     - 110
+     - 62, then 1 in each of 20 iterations
+     - stopped after 1,835 s at 6 threads: ``418 nets left unrouted``
+
+Both trials left about 417 nets without wires, although only 649 and 110
+nets had been changed, and the same number in both. The ECO clears the
+guides of every net that it does not change, so that the router does not
+route the whole block again. When the router rips up a neighbour's wire to
+make room for a new buffer, that neighbour has no guide to be routed again
+by, and stays open. The one short left in e2 (M3, between
+``attr1_rsp_data[75]`` and ``rec_data[487]`` at (132.1, 2.2) um) lies at the
+south pin edge, away from any new buffer.
+
+The stage as committed for the closing run aims at 5 ps with a 6 ps margin
+and 20 router iterations. If that attempt fails, it runs again from the
+routed database and repairs violations only, as in the second run.
+
+Closing run and diagnosis
+-------------------------
+
+In the closing run (``runs/signoff_closing.rst``) the routed block read
+hold +2.1 ps at FF (+1.1 ps in shift mode). The first attempt added
+35 BUFx2, one BUFx4f and one BUFx6f for the 36 endpoints below 6 ps,
+rerouted 73 nets, and the router ended with 0 violations. The stage still
+stopped on ``Error: eco.tcl, 418 nets left unrouted``, and the second
+attempt found no violation and saved the routed database unchanged.
+
+Two more trials on f1 looked at the open nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - e3
+     - every signal net with a pin within 3 um of a new cell also rerouted,
+       with a fresh global route (7,250 nets)
+     - stopped by hand in the first router iteration (9,442 violations),
+       to free the machine for the closing run's checks
+   * - e4
+     - as e2, 3 router iterations, the open nets listed before the check
+     - 4 nets without any wire (``u_bank1._762_``, ``u_bank2._199_``,
+       ``u_bank3._938_``, ``u_xbar._279_``), each unchanged by the ECO, of
+       three pins and without a guide; ``design_is_routed`` counted 430
+       nets not routed, so the rest have wires that no longer reach every
+       pin
+
+This supports the cause above. The next attempt keeps the guides of every
+net within reach of the new cells, without rerouting them, so that the
+router can repair what it rips up.
