@@ -134,12 +134,12 @@ $(VIEWS)/par_%.lib: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_func.
 	$(call view_run,$*,$@)
 
 # SIGN-OFF
-# The level is rebuilt from nothing to GDS, then judged by the sign-off command and by the project's
-# own checks of the targets that the command does not measure. Every step runs whatever the others
-# give, and the summary counts them.
+# The level is rebuilt from nothing to GDS and its views, then judged by the sign-off command, which
+# also holds the committed views to the new ones, and by the project's own checks of the targets that
+# the command does not measure. Every step runs whatever the others give, and the summary counts them.
 
-SIGNOFF_STEPS := layout signoff-run scan-sim xcheck route-clock-report route-figures scan-en-timing route-images \
-  floorplan-check start-utilisation vt-share views
+SIGNOFF_STEPS := layout views signoff-run scan-sim xcheck route-clock-report route-figures scan-en-timing \
+  route-images floorplan-check start-utilisation vt-share
 
 signoff:
 	rm -rf $(BUILD)

@@ -31,6 +31,25 @@ top = "par_tb"
 files = ["tb/par_tb_port_check.sv", "tb/par_tb.sv", "tb/par_tb_gate_check.sv"]
 plusargs = ["+test=workload", "+test=credits +seed=5"]
 
+# HAND-OFF VIEWS
+# The committed text views are rebuilt by make views before the sign-off run and must equal it.
+
+[[rebuilt]]
+committed = "views/par.lef"
+built = "build/par/views/par.lef"
+
+[[rebuilt]]
+committed = "views/par.pins"
+built = "build/par/views/par.pins"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/par/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/par/views/*.sdc"
+
 # CROSSINGS
 
 [[crossing]]
