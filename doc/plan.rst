@@ -750,7 +750,18 @@ Timing
 - Setup and hold at SS (0.63 V, 100 C) and FF, with extracted
   parasitics. 5% OCV on cells and nets, 10% on the RAMs. Uncertainty 30 ps
   for setup and 8 ps for hold.
-- ``scan_en`` is held by case analysis in each mode.
+- The block keeps at least 5 ps of hold at FF in both modes, because flat
+  timing at the chip reads hold inside a hard block a few ps worse than the
+  block alone. The timing ECO repairs to that target with 1 ps to spare.
+  If the router cannot close the ECO's buffers within 20 iterations, the
+  stage starts again from the routed database and repairs violations only,
+  and the target is then missed.
+- ``scan_en`` is held by case analysis in each mode, so sign-off times no
+  path from it. ``make scan-en-timing`` measures its arrival at every SE
+  pin on the routed database at SS and FF. The tester must allow at most
+  2,500 ps (half a shift period) between switching ``scan_en`` and the next
+  ``scan_clk`` edge, and ``scan_en`` may change no earlier than 500 ps after
+  an edge.
 - ``rst_n`` has a ``set_max_delay`` of 200 ps to the synchronizer's first
   stage and no hold check, because it is asynchronous to ``gclk``. The
   bound keeps the synchronizer beside the pin. There is no other false or

@@ -203,6 +203,44 @@ What failed and what follows
 Not covered by this run:
 
 - The DRC deck ran on 76 of the die's 378 windows, the tool's default draw.
-  Two further draws on this database are recorded below.
+  Two further draws on this database are recorded below; 213 windows have
+  still not been checked.
 - Every figure that involves the RAMs rests on their typical-only Liberty
   with a 10% derate, and on the specification's RAM power for IR drop.
+
+Further DRC draws
+-----------------
+
+On the closing database we ran the drc check twice more, each with its own
+draw and folder::
+
+    signoff run signoff/par.toml --only drc --seed 2 -j 4 --out <folder>
+    signoff run signoff/par.toml --only drc --seed 3 -j 4 --out <folder>
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - violations
+     - markers of stock-block rules, not judged
+     - run time
+   * - default (in the run)
+     - 76
+     - 0
+     - 32,136
+     - 2,290 s
+   * - ``--seed 2``
+     - 76
+     - 0
+     - 33,546
+     - 1,954 s
+   * - ``--seed 3``
+     - 76
+     - 0
+     - 32,434
+     - 1,917 s
+
+We told the windows apart by the extent of their clipped layout, read from
+each window's GDS. The three draws overlap, and together they checked 165
+distinct windows of the die's 378, with no violation.
