@@ -43,6 +43,51 @@ The clock enters on the south edge within 10 um of the southwest corner,
 from the chip's spine. The clock controller switches ``gclk`` between the
 two clocks, so they never run together.
 
+Scan enable
+-----------
+
+Both modes hold ``scan_en`` by case analysis, so the block's own timing
+bounds no path from it. The tester must therefore keep ``scan_en`` steady
+for a while on either side of a ``scan_clk`` edge. ``make scan-en-timing``
+measures it on the routed database at SS and FF, from the ``scan_en`` edge
+at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
+edge at ``gclk``, with the block's derates. The budgets are half a shift
+period before the edge and 500 ps after it. The figures below come from the
+``make signoff`` run at commit 4b42f5d (``runs/signoff_closing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget (ps)
+     - SS (ps)
+     - FF (ps)
+   * - latest arrival at an SE pin (``u_join3.port_desc[126]_reg``)
+     -
+     - 2,192.8
+     - 1,507.1
+   * - earliest arrival at an SE pin (``u_input3.port_flit[63]_reg``)
+     -
+     - 21.4
+     - 12.1
+   * - latest arrival at a clock gate (``u_join3.u_port_icg``)
+     -
+     - 1,875.5
+     - 1,275.6
+   * - ``scan_en`` steady before the next ``scan_clk`` edge
+     - 2,500
+     - 1,989.7
+     - 1,355.7
+   * - ``scan_en`` steady after a ``scan_clk`` edge
+     - 500
+     - 279.5
+     - 197.8
+
+The figures cover the 17,415 SE pins of 17,218 scan flops and 197 clock
+gates. The shift SDC's own input delay on ``scan_en`` (0 ps after the
+register mean) would leave 34 ps of hold missing at SS, which is why the
+second figure is a requirement on the tester and not a port budget.
+
 Port timing
 -----------
 
@@ -80,11 +125,153 @@ with 10 fF in the block's own timing.
 
 In shift mode every port has 2.5 ns in and out against ``scan_clk``.
 
+Clock insertion and port hold
+-----------------------------
+
+The clock tree path of the timing models gives the insertion from ``gclk``
+to the registers, without OCV. The block's own clock report, with 5% OCV,
+reads the latest arrival at 320.1, 258.7 and 229.9 ps at SS, TT and FF.
+Each input must stay steady after the ``gclk`` edge at the pin for the
+largest hold arc of its interface. The figures come from the views and the
+clock report of the ``make signoff`` run at commit 4b42f5d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, min to max (ps)
+     - ``geo`` hold (ps)
+     - ``vtx`` hold (ps)
+     - ``ras`` hold (ps)
+     - ``attr`` hold (ps)
+     - ``scan_in`` hold (ps)
+   * - SS
+     - 242.4 to 296.9
+     - 188.7
+     - 197.6
+     - 208.7
+     - 208.1
+     - 194.9
+   * - TT
+     - 195.6 to 240.9
+     - 157.7
+     - 165.5
+     - 163.8
+     - 168.1
+     - 165.9
+   * - FF
+     - 172.4 to 214.9
+     - 145.9
+     - 152.6
+     - 146.5
+     - 153.3
+     - 150.7
+
+Memories
+--------
+
+The kit's RAMs carry only a typical Liberty view and no layout. We use that
+view at every corner with a 10% derate on cell delays (late 1.10, early
+0.90), so every figure that rests on the RAMs is an estimate. Their pins
+are all on one edge, on M4. Positions are the lower-left corners of the
+placed outlines in the closing database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - RAM
+     - size (um)
+     - position (um)
+     - orientation, pin edge
+     - clock to output, setup (ps, every corner)
+     - power for IR (mW)
+   * - ``u_rob0.u_ram.u_macro``
+     - ``fakeregfile_128x64``, 128 x 64
+     - 8.36 x 33.60
+     - 42.174, 129.600
+     - R0, west
+     - 218 (196 to 240 derated), 50
+     - 4
+   * - ``u_rob1.u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 42.174, 90.720
+     - R0, west
+     - as above
+     - 4
+   * - ``u_rob2.u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 42.174, 49.680
+     - R0, west
+     - as above
+     - 4
+   * - ``u_rob3.u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 42.174, 8.640
+     - R0, west
+     - as above
+     - 4
+   * - ``u_bank0.u_ram.u_macro``
+     - ``fakeram_256x128``, 256 x 128
+     - 16.72 x 84.00
+     - 81.162, 17.280
+     - MY, east
+     - 218 (196 to 240 derated), 50
+     - 6
+   * - ``u_bank1.u_ram.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 115.884, 17.280
+     - R0, west
+     - as above
+     - 6
+   * - ``u_bank2.u_ram.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 136.620, 17.280
+     - MY, east
+     - as above
+     - 6
+   * - ``u_bank3.u_ram.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 171.342, 17.280
+     - R0, west
+     - as above
+     - 6
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
+pitch of 10.752 um, where the chip's grid lands. The block's static drop
+was computed with every M9 pin shape as an ideal source (19 a rail), the
+workload's activity at TT and the RAM power above. The closing run read
+1.97% on VDD and 1.90% on VSS, both worst at reorder-buffer RAM 1. The
+chip's own drop to the pins adds to these, so the chip may lose only the
+rest of the 3% allowed on each rail, about 1.0 point, before the M9 pins.
+
+Routing over the block
+----------------------
+
+Signals use M2 to M7, and supplies M1, M2, M5, M8 and M9. One track in four
+on M6 and M7 is reserved for the chip's feeds to the raster engines and
+holds no shape of the block, supply included, so the block must be placed
+on a 0.256 um grid. Over the block the chip may route on those corridors
+and on M9 between the supply pins. The abstract below gives the corridors'
+positions.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final routed database into
-``build/par/views/``. The GDS, netlist and SPEF are copies of the final
+``build/par/views/``. The text views (LEF, pin order, Liberty and SDC) are
+also committed under ``views/``, and ``make signoff`` builds the views
+before the sign-off run, whose ``rebuilt`` check holds the committed copies
+to the new build. The GDS, netlist and SPEF are copies of the final
 stage's files. ``flow/scripts/views.tcl`` writes the others, each in an
 OpenROAD session of its own, and the target fails on a tool error, an error
 line in a log, or a missing or empty view.
@@ -166,8 +353,8 @@ the mean clock arrival, so the files need only the block's netlist. The
 netlist has no physical-only cells. The kit has one set of extraction rules,
 so one SPEF serves every corner.
 
-The views of the ``make signoff`` run at commit 846dc06
-(``runs/signoff_second.rst``) give the figures below, with each output
+The views of the ``make signoff`` run at commit 4b42f5d
+(``runs/signoff_closing.rst``) give the figures below, with each output
 loaded by 11.52 fF (the table point next to the block's own 10 fF) and the
 larger of its rise and fall. The 1,209 outputs and 906 inputs include the
 scan ports.
@@ -181,20 +368,23 @@ scan ports.
      - largest setup arc (ps)
      - largest hold arc (ps)
    * - SS
-     - 373.4 to 503.0
-     - 239.9 to 299.4
-     - 84.6
-     - 209.3
+     - 375.4 to 507.9
+     - 242.4 to 296.9
+     - 104.2
+     - 208.7
    * - TT
-     - 285.1 to 379.6
-     - 193.2 to 244.4
-     - 37.6
-     - 168.9
+     - 287.3 to 383.8
+     - 195.6 to 240.9
+     - 53.0
+     - 168.1
    * - FF
-     - 238.8 to 312.6
-     - 169.9 to 218.5
-     - 18.0
-     - 153.4
+     - 241.0 to 316.6
+     - 172.4 to 214.9
+     - 33.1
+     - 153.3
+
+The largest setup arc is that of ``ras3_ready``, whose path to the bank 3
+descriptor register has 12.0 ps of setup slack inside the block.
 
 The hold arcs are large because an input port reaches its first register
 with little logic while that register's clock arrives 200 to 300 ps after
