@@ -341,8 +341,10 @@ constraints without ``set_driving_cell``, because ``write_timing_model``
 would add the driver's delay to every arc, that of ``gclk`` included, and the
 top drives each port with its own cell. Every input has setup and hold arcs
 to ``gclk`` and every output a clock-to-output arc from it. The arcs include
-the block's derates (5%, and 10% on the RAMs) and its clock insertion, which
-the models also give on ``gclk`` as the minimum and maximum clock tree path.
+the block's clock insertion, which the models also give on ``gclk`` as the
+minimum and maximum clock tree path, but not its derates (5%, and 10% on the
+RAMs), which ``write_timing_model`` leaves out. The check below shows what
+that costs.
 ``scan_en`` has no arc, since functional mode holds it at 0, and ``rst_n``
 has no hold arc, since its hold check is false. ``VDD`` and ``VSS`` appear as
 inputs without arcs.
@@ -385,6 +387,102 @@ scan ports.
 
 The largest setup arc is that of ``ras3_ready``, whose path to the bank 3
 descriptor register has 12.0 ps of setup slack inside the block.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` times the final netlist with its SPEF flat, under the
+same port conditions as the models (functional constraints without
+``set_driving_cell``, 10 fF on every output), and sets the worst setup, hold
+and clock-to-output figure of each interface beside the model's, at SS and
+FF, one session a corner. The flat figures are taken once with the block's
+derates and once without. The check judges the models against flat timing
+without derates, to 3 ps or 1%, and to 4 ps and 12 ps for the clock to
+output of ``geo`` and ``vtx``. It failed on FF flat timing against the SS
+model (14 lines over, ``geo`` clock to output 182.7 ps apart). The figures
+below come from the closing database of commit 4b42f5d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - corner
+     - setup, model / flat (ps)
+     - hold, model / flat (ps)
+     - clock to output, model / flat (ps)
+     - flat with derates: setup / hold / clock to output (ps)
+   * - ``geo``
+     - SS
+     - -107.6 / -107.6
+     - 188.7 / 188.5
+     - 477.9 / 481.5
+     - -86.9 / 205.9 / 505.6
+   * - ``vtx``
+     - SS
+     - -101.2 / -101.2
+     - 197.6 / 197.6
+     - 453.2 / 461.5
+     - -80.2 / 216.2 / 484.5
+   * - ``ras``
+     - SS
+     - 104.2 / 104.2
+     - 208.7 / 208.7
+     - 504.6 / 505.2
+     - 133.7 / 225.7 / 530.4
+   * - ``attr``
+     - SS
+     - -87.1 / -87.1
+     - 208.1 / 208.1
+     - 467.1 / 467.9
+     - -66.6 / 225.5 / 491.3
+   * - ``scan``
+     - SS
+     - -117.9 / -117.9
+     - 194.9 / 194.9
+     - 463.5 / 464.2
+     - -98.7 / 213.3 / 487.4
+   * - ``geo``
+     - FF
+     - -100.6 / -100.6
+     - 145.9 / 145.9
+     - 292.1 / 295.2
+     - -87.4 / 157.7 / 310.0
+   * - ``vtx``
+     - FF
+     - -103.7 / -103.7
+     - 152.6 / 152.5
+     - 287.3 / 298.6
+     - -90.6 / 164.6 / 313.5
+   * - ``ras``
+     - FF
+     - 33.1 / 33.1
+     - 146.5 / 146.5
+     - 315.0 / 315.6
+     - 52.4 / 158.1 / 331.4
+   * - ``attr``
+     - FF
+     - -98.1 / -98.1
+     - 153.3 / 153.3
+     - 290.2 / 291.0
+     - -84.5 / 164.8 / 305.5
+   * - ``scan``
+     - FF
+     - -110.0 / -110.0
+     - 150.7 / 150.7
+     - 279.5 / 280.1
+     - -97.6 / 162.6 / 294.1
+
+Two differences are larger than a few ps.
+
+- The clock to output of ``vtx`` (8.3 ps at SS, 11.3 ps at FF) and of
+  ``geo`` (3.6 and 3.1 ps). Their ready outputs are driven by buffers far
+  from the pins (``vtx2_ready`` about 67 um away), and the model lumps that
+  wire into the buffer's load, so it misses the delay of the port load
+  through the wire.
+- The derates. Against flat timing with the block's derates the models
+  are optimistic by 19 to 30 ps in setup at SS, 11.5 to 12.1 ps in hold at
+  FF, and 24 to 31 ps in clock to output at SS. Until the models carry the
+  derates, a top timed with them must add these margins.
 
 The hold arcs are large because an input port reaches its first register
 with little logic while that register's clock arrives 200 to 300 ps after

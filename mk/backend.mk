@@ -138,8 +138,8 @@ $(VIEWS)/par_%.lib: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_func.
 # also holds the committed views to the new ones, and by the project's own checks of the targets that
 # the command does not measure. Every step runs whatever the others give, and the summary counts them.
 
-SIGNOFF_STEPS := layout views signoff-run scan-sim xcheck route-clock-report route-figures scan-en-timing \
-  route-images floorplan-check start-utilisation vt-share
+SIGNOFF_STEPS := layout views model-check signoff-run scan-sim xcheck route-clock-report route-figures \
+  scan-en-timing route-images floorplan-check start-utilisation vt-share
 
 signoff:
 	rm -rf $(BUILD)

@@ -27,9 +27,10 @@ database are in `runs/route_layout.png`.*
 `par` (28 checks passed, 6 not applicable), and all twelve of the
 project's own steps passed, so the block is signed off at that commit in
 both modes. Later commits add the run's records, the documents and the
-committed hand-off views, and `make signoff` now builds the views before the
-sign-off run so that its `rebuilt` check can compare them; no full run has
-been made of those commits yet. The RTL and the outline are frozen (die 206.226 x 172.530
+committed hand-off views, and `make signoff` now builds the views and checks
+the timing models against flat timing before the sign-off run, so that its
+`rebuilt` check can compare them; no full run has been made of those commits
+yet. The RTL and the outline are frozen (die 206.226 x 172.530
 um, 35,580 um2; core 201.906 x 168.210 um, 33,963 um2; see `doc/plan.rst`).
 One project target is not met and stands in `signoff/pending`: the block
 keeps 5 ps of hold at FF for flat timing at the chip, and this run has
@@ -90,6 +91,7 @@ the floorplan check.
 | `make drt`, `make eco`, `make final` | global and detailed routing with fill, the timing ECO on extracted parasitics, DEF, netlist and SPEF |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
 | `make route-clock-report`, `make route-figures`, `make scan-en-timing`, `make route-images` | the clock report, trunk and track figures, `scan_en` timing and the pictures of the routed database |
+| `make model-check` | the SS and FF timing models against flat timing of the final netlist, by interface |
 | `make signoff` | a clean rebuild to GDS, then `signoff run signoff/par.toml` and the project's own checks; about three hours |
 
 `build/` may be a link to a cache folder; every stage is redone when the
@@ -118,6 +120,12 @@ content of its inputs changes.
 - `scan_en` reaches its last SE pin 2.2 ns after the pin at SS, through a
   long chain of repeaters. It meets the tester's budget of 2,500 ps with
   about 500 ps to spare, but the tree is slow for its 17,415 pins.
+- The timing models carry the block's clock insertion but not its derates,
+  so against flat timing with the derates they are optimistic by up to
+  30 ps in setup and clock to output at SS and 12 ps in hold at FF. The
+  ready outputs of `vtx` and `geo` are driven from buffers far from
+  their pins, which the models time 11.3 ps and 3.6 ps short
+  (`doc/integration.rst`, `make model-check`).
 - Mutant 109 (a crossbar clock-gate enable stuck at 1) changes no port. The
   second bench, which checks every crossbar and reorder-buffer clock gate,
   catches it. That bench reads inside the design, so it does not count at
