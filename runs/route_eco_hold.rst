@@ -39,12 +39,12 @@ both modes.
      - 62, then 1 in each of 20 iterations
      - stopped after 1,835 s at 6 threads: ``418 nets left unrouted``
 
-Both trials left about 417 nets without wires, although only 649 and 110
-nets had been changed, and the same number in both. The ECO clears the
-guides of every net that it does not change, so that the router does not
-route the whole block again. When the router rips up a neighbour's wire to
-make room for a new buffer, that neighbour has no guide to be routed again
-by, and stays open. The one short left in e2 (M3, between
+Both trials left about 417 nets not routed, although only 649 and 110
+nets had been changed, and nearly the same number in both. The ECO clears
+the guides of every net that it does not change, so that the router does
+not route the whole block again. Our first reading was that a neighbour
+whose wire the router rips up has no guide to be routed again by; trial e5
+below does not bear that out. The one short left in e2 (M3, between
 ``attr1_rsp_data[75]`` and ``rec_data[487]`` at (132.1, 2.2) um) lies at the
 south pin edge, away from any new buffer.
 
@@ -62,7 +62,7 @@ rerouted 73 nets, and the router ended with 0 violations. The stage still
 stopped on ``Error: eco.tcl, 418 nets left unrouted``, and the second
 attempt found no violation and saved the routed database unchanged.
 
-Two more trials on f1 looked at the open nets.
+Three more trials on f1 looked at the open nets.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,16 @@ Two more trials on f1 looked at the open nets.
        three pins and without a guide; ``design_is_routed`` counted 430
        nets not routed, so the rest have wires that no longer reach every
        pin
+   * - e5
+     - as e2, with the guides of the 7,250 signal nets within 3 um of a
+       new cell kept
+     - 0 violations after three iterations, 500 nets counted not routed,
+       the same 4 without any wire
 
-This supports the cause above. The next attempt keeps the guides of every
-net within reach of the new cells, without rerouting them, so that the
-router can repair what it rips up.
+Trial e5 repeated e2 with the guides of every signal net within 3 um of a
+new cell kept (7,250 nets), without rerouting them. The router went from 79
+violations to 0 in three iterations, and still ``design_is_routed`` counted
+500 nets not routed, and the same four nets as in e4 were left without any
+wire. So the missing guides of the neighbours are not the cause, or not the
+only one. What removes those four wires, and what the check counts in the
+others, is still open. Each trial ran about 45 minutes.

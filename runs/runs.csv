@@ -27,3 +27,4 @@ f1: trunk buffers mirrored to face their drivers,drt,7.3,0,9.2,0,0,,route_trunk.
 e1: ECO hold margin 9 ps on f1 (nets left open),eco,22.5,0,-1.4,0,43,,route_eco_hold.rst
 e2: ECO hold margin 6 ps on f1 (nets left open),eco,22.5,0,-1.4,0,1,,route_eco_hold.rst
 closing full make signoff at 4b42f5d,final,12.0,0,2.5,0,0,,signoff_closing.rst
+e5: ECO hold margin 6 ps on f1 with neighbour guides kept (nets left open),eco,22.5,0,-1.4,0,0,,route_eco_hold.rst

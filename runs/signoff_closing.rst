@@ -191,10 +191,9 @@ What failed and what follows
 - Hold at FF is +2.5 ps against the 5 ps that the block keeps for flat
   timing at the chip. The ECO's first attempt added 35 BUFx2, one BUFx4f
   and one BUFx6f, and the router finished with 0 violations, but 418 nets
-  were left open. The trials in ``runs/route_eco_hold.rst`` show the cause:
-  the ECO clears the guides of every net it does not change, and a
-  neighbour whose wire the router rips up has no guide to be routed again
-  by. The next attempt must give those neighbours their guides.
+  were left open. The trials in ``runs/route_eco_hold.rst`` have not yet
+  found why: keeping the guides of every net near the new cells still left
+  the same four nets without any wire.
 - The signal slew at SS has 3.7 ps left against its limit.
 - ``scan_en`` reaches its last SE pin 2.2 ns after the pin at SS, through a
   long chain of repeaters. It is within the tester's budget, but the tree is

@@ -111,8 +111,8 @@ content of its inputs changes.
 
 - Hold at FF is +2.5 ps, 2.5 ps short of the margin that the block keeps
   for flat timing at the chip. The ECO's buffers for it routed without
-  violations, but neighbouring nets whose wires the router ripped up had
-  no guide and stayed open, so the stage fell back (`runs/route_eco_hold.rst`).
+  violations, but the router left other nets open, for a reason not yet
+  found, so the stage fell back (`runs/route_eco_hold.rst`).
 - Setup fell from +30.6 to +12.0 ps and the worst signal slew rose from
   283.5 to 316.3 ps (limit 320) between the second and the closing run,
   both in the bank writers. The share of the new grid stacks and of the
