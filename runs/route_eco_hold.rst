@@ -95,3 +95,51 @@ violations to 0 in three iterations, and still ``design_is_routed`` counted
 wire. So the missing guides of the neighbours are not the cause, or not the
 only one. What removes those four wires, and what the check counts in the
 others, is still open. Each trial ran about 45 minutes.
+
+Correction and cause
+--------------------
+
+The counts above are not counts. ``Error: eco.tcl, 418 nets left
+unrouted`` names the line of ``flow/par/eco.tcl`` that raised the error
+(418, and 430 and 500 in later versions of the script), followed by its
+message; the records of e1, e2, e4, e5 and of the closing run read that
+line number as the number of open nets. What the trials did show is:
+
+- ``global_route -end_incremental`` takes the wire off a few nets that the
+  repair marked dirty although their pins did not change (``u_xbar._279_``
+  on the closing run's database, four nets on f1). Such a net is then left
+  with neither wire nor guide, and the detailed router does not see it.
+- In the closing run the first detailed route stopped with DRT-1231 (no
+  access point on ``u_join0.port_desc[108]_reg/SE``, beside a new buffer,
+  on a net of the ``scan_en`` tree). The script then rerouted that net and
+  ran the router again in the same session. That second route ended with 0
+  violations, but left nets without a complete wire: trial e6 on the
+  closing run's routed database repeated it and counted more than a
+  thousand such nets in the ODB-0232 warnings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - e6
+     - closing run's routed database, 6 threads, 20 iterations; every net
+       left without wire by the global route given a guide again
+     - 35 BUFx2, one BUFx4f, one BUFx6f, 73 nets rerouted, one net without
+       wire repaired; DRT-1231 on the same pin, then the second route in
+       the same session left more than a thousand nets without wire
+   * - e7
+     - as e6, with the second route in a fresh session from the routed
+       database, the nets of the failed pins rerouted as well
+     - cut off in its second session when the build machine was shut down;
+       no result
+
+The stage now (1) gives every signal net that has its routed pins but no
+wire a new guide, before and after the incremental global route, and
+fails if a net to be routed has no guide; (2) on DRT-1231 writes the nets
+of the failed pins to a file and starts the stage again in a new session
+from the routed database, with those nets rerouted too, three sessions at
+most; (3) names the incomplete nets with ``design_is_routed -verbose``
+when the check fails. The next full run's ECO is the first that runs this
+version from the start.

@@ -32,8 +32,10 @@ beside it.
    * - timing ECO
      - 2,236 s at 8 threads
      - as routed: setup +16.7 ps, hold +2.1 ps (+1.1 ps in shift mode);
-       the 5 ps target's 37 cells routed with 0 violations but left 418
-       nets open, so the stage ran again and changed nothing
+       the 5 ps target's 37 cells routed with 0 violations but the check
+       after the route found nets without a complete wire, so the stage ran
+       again and changed nothing (the "418" in its message is the script's
+       line, not a count; see ``runs/route_eco_hold.rst``)
    * - final stage
      - 211 s
      -
@@ -190,10 +192,10 @@ What failed and what follows
 
 - Hold at FF is +2.5 ps against the 5 ps that the block keeps for flat
   timing at the chip. The ECO's first attempt added 35 BUFx2, one BUFx4f
-  and one BUFx6f, and the router finished with 0 violations, but 418 nets
-  were left open. The trials in ``runs/route_eco_hold.rst`` have not yet
-  found why: keeping the guides of every net near the new cells still left
-  the same four nets without any wire.
+  and one BUFx6f, and the router finished with 0 violations, but nets were
+  left without a complete wire. (This record first read the error's "418"
+  as a count of nets; it is the line of the script that raised it.) The
+  cause and the fix are in ``runs/route_eco_hold.rst``.
 - The signal slew at SS has 3.7 ps left against its limit.
 - ``scan_en`` reaches its last SE pin 2.2 ns after the pin at SS, through a
   long chain of repeaters. It is within the tester's budget, but the tree is

@@ -82,6 +82,13 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target || $slew_ratio < 0}]
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set access_nets {}
+if {[info exists ::env(ECO_ACCESS_NETS)]} {
+  set stream [open $::env(ECO_ACCESS_NETS)]
+  set access_nets [split [string trim [read $stream]] \n]
+  close $stream
+}
 
 if {!$repair} {
   set report [open $reports/timing.rpt a]
@@ -336,17 +343,36 @@ if {!$repair} {
   global_connect
 
   # CHANGED NETS
+  # Repair can leave a net with the pins that it had as routed and no wire: a buffer that it tried
+  # on the net and took out again takes the net's wire with it. Such a net is routed again too, and
+  # one of its pins is connected again so that the global router gives it a guide.
   set changed {}
+  set bared {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]} {
       lappend changed $name
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    } elseif {$terms >= 2 && [$net getWire] eq "NULL"} {
+      lappend changed $name
+      lappend bared $name
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    } elseif {$name in $access_nets} {
+      lappend changed $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   set report [open $reports/timing.rpt a]
@@ -354,7 +380,7 @@ if {!$repair} {
   foreach {master count} [added_cells] {
     puts $report [format "  %-28s %5d" $master $count]
   }
-  puts $report "cells resized $resized, moved $moved, nets rerouted [llength $changed]"
+  puts $report "cells resized $resized, moved $moved, nets rerouted [llength $changed] (session $attempt, [llength $access_nets] for pin access)"
   puts $report "fill cells kept $restored of [llength $routed_fill], removed [llength $dropped], plain fill added $added_fill"
   foreach {master count} [lsort -stride 2 -index 0 [count_names $dropped]] {
     puts $report [format "  removed %-20s %5d" $master $count]
@@ -365,46 +391,86 @@ if {!$repair} {
   if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
     error "global route left overflow: $reports/congestion_eco.rpt"
   }
+  # A net that the global router took up again may have lost its wire there as well.
+  foreach name $changed {
+    set rerouted($name) 1
+  }
+  set late {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && ![info exists rerouted($name)] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend late $name
+      lappend changed $name
+      lappend bared $name
+    }
+  }
+  if {[llength $late] > 0} {
+    puts "nets without wire after the global route: [llength $late] $late"
+    global_route -start_incremental
+    foreach name $late {
+      set net [$block findNet $name]
+      if {[llength [$net getGuides]] == 0} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental
+  }
+  set report [open $reports/timing.rpt a]
+  puts $report "nets with their routed pins but no wire after repair: [llength $bared] [lsort $bared]"
+  close $report
   keep_guides $changed
+  set unguided {}
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
+  }
 
   # DETAILED ROUTE
-  # The router can stop with DRT-1231 on a pin beside a new cell whose own net was not touched.
-  # That net is then routed again as well, after a new global route, which the reconnection of
-  # one of its pins starts.
-  for {set attempt 1} {1} {incr attempt} {
-    # tee runs its command without substitution, so the paths go in as a list.
-    set failed [catch {tee -file $out/route_$attempt.log [list detailed_route -output_drc $reports/drc.rpt \
-      -output_maze $out/maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]} message]
-    if {!$failed} {
-      break
-    }
+  # The router can stop with DRT-1231 on a pin beside a new cell whose own net was not touched. A
+  # second route in the same session then left about a thousand nets without wire, so the stage
+  # starts again in a session of its own, from the routed database, with the nets of those pins
+  # rerouted as well (ECO_ACCESS_NETS), three sessions at most.
+  set failed [catch {tee -file $out/route_$attempt.log [list detailed_route -output_drc $reports/drc.rpt \
+    -output_maze $out/maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]} message]
+  if {$failed} {
     set log [read [set stream [open $out/route_$attempt.log]]]
     close $stream
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || $pins eq ""} {
+    if {$attempt >= 3 || $pins eq ""} {
       error "detailed route failed: $message"
     }
-    global_route -start_incremental
+    set names $access_nets
     foreach {- pin} $pins {
       set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "detailed route failed on $pin, which is not in the database"
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route failed on $pin, which has no net in the database"
       }
-      set net [$iterm getNet]
-      puts "no access point on $pin, rerouting [$net getName]"
-      lappend changed [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $iterm disconnect
-      $iterm connect $net
+      puts "no access point on $pin, whose net [[$iterm getNet] getName] is rerouted in the next session"
+      lappend names [[$iterm getNet] getName]
     }
-    global_route -end_incremental
-    keep_guides $changed
+    set list_file $out/access_nets_$attempt.txt
+    set stream [open $list_file w]
+    puts $stream [join [lsort -unique $names] \n]
+    close $stream
+    set ::env(ECO_ACCESS_NETS) $list_file
+    set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+    set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] \
+      >& $out/eco_session_[expr {$attempt + 1}].log} result]
+    puts [exec tail -5 $out/eco_session_[expr {$attempt + 1}].log]
+    exit $status
   }
 
-  if {![design_is_routed]} {
-    error "nets left unrouted"
+  if {![design_is_routed -verbose]} {
+    error "nets left without a complete wire, named in the ODB-0232 warnings above"
   }
   set markers [detailed_route_num_drvs]
   if {$markers > 0} {
