@@ -342,9 +342,23 @@ would add the driver's delay to every arc, that of ``gclk`` included, and the
 top drives each port with its own cell. Every input has setup and hold arcs
 to ``gclk`` and every output a clock-to-output arc from it. The arcs include
 the block's clock insertion, which the models also give on ``gclk`` as the
-minimum and maximum clock tree path, but not its derates (5%, and 10% on the
-RAMs), which ``write_timing_model`` leaves out. The check below shows what
-that costs.
+minimum and maximum clock tree path.
+
+``write_timing_model`` leaves out the block's derates (5% on every cell and
+wire, 10% on the RAMs), so ``flow/scripts/views.tcl`` adds them to each arc
+after writing it. A second session at the same corner reads each port's
+worst slack (inputs) or arrival (outputs) with the derates and without them,
+and each setup and hold table takes the difference at its port, for rise and
+fall. Each output table is shifted so that at the block's own port load
+(10 fF plus the model's pin capacitance) it gives the port's arrival with
+the derates; the rest of the table keeps the slope that
+``write_timing_model`` gave it. That shift also covers a delay that
+``write_timing_model`` misses on a long port wire that feeds gates inside
+the block as well: ``vtx2_ready`` is driven from a buffer 67 um from its pin,
+and the model alone came out 12.8 ps short of flat timing at FF. The clock
+tree paths scale by the derate of the tree (x1.05 for the maximum, x0.95
+for the minimum). The model as ``write_timing_model`` wrote it stays in the
+build (``views/work/par_CORNER_underated.lib``).
 ``scan_en`` has no arc, since functional mode holds it at 0, and ``rst_n``
 has no hold arc, since its hold check is false. ``VDD`` and ``VSS`` appear as
 inputs without arcs.

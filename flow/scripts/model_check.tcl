@@ -122,8 +122,9 @@ switch -- $part {
     puts $file [list set flat(held) $held]
 
     # FLAT FIGURES
-    # First with the block's derates, as sign-off and the chip's flat timing see the block, then with
-    # the derates set aside, as write_timing_model sets them aside while it writes the arcs.
+    # First with the block's derates, as sign-off and the chip's flat timing see the block, which the
+    # models are judged against, then with the derates set aside, as write_timing_model writes its arcs
+    # before the views add the derates.
     foreach derates {with without} {
       if {$derates eq "without"} {
         unset_timing_derate
@@ -192,18 +193,10 @@ switch -- $part {
     set_input_delay 0 -clock $flat(clock) $inputs
     set_output_delay 0 -clock $flat(clock) [all_outputs]
 
-    # TOLERANCES
-    # A model figure may differ from the flat one by 3 ps or 1% of it, whichever is larger. The ready
-    # outputs of vtx and geo are driven through up to 65 um of wire from their output buffers. The model
-    # lumps that wire into the buffer's load and so misses the delay of the port load through the wire's
-    # resistance, which is why their clock to output is allowed 12 ps on vtx and 4 ps on geo.
-    set wide_outputs {vtx 12.0 geo 4.0}
+    # TOLERANCE
+    # A model figure may differ from the flat one by 3 ps or 1% of it, whichever is larger.
     proc allowed {interface figure flat_figure} {
-      set tolerance [expr {max(3.0, 0.01 * abs($flat_figure))}]
-      if {$figure eq "clock_to_output" && [dict exists $::wide_outputs $interface]} {
-        set tolerance [expr {max($tolerance, [dict get $::wide_outputs $interface])}]
-      }
-      return $tolerance
+      return [expr {max(3.0, 0.01 * abs($flat_figure))}]
     }
 
     # COMPARISON
@@ -238,16 +231,16 @@ switch -- $part {
           lappend coverage "$interface $figure: [llength $missing] of [llength $expected] ports without an arc, first [lindex $missing 0]"
           incr failures
         }
-        set difference [expr {[lindex $model 0] - [lindex $bare 0]}]
-        set tolerance [allowed $interface $figure [lindex $bare 0]]
+        set difference [expr {[lindex $model 0] - [lindex $derated 0]}]
+        set tolerance [allowed $interface $figure [lindex $derated 0]]
         set verdict [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
         if {$verdict eq "FAIL"} {
           incr failures
         }
         set model_pin [lindex $model [expr {$figure eq "clock_to_output" ? 2 : 1}]]
         lappend lines [format "%-9s  %-15s %7.1f %7.1f %6.1f %7.1f  %-7s %9.1f %6.1f  %s; %s -> %s" \
-          $interface $figure [lindex $model 0] [lindex $bare 0] [expr {round(10 * $difference) / 10.0}] $tolerance $verdict \
-          [lindex $derated 0] [expr {[lindex $model 0] - [lindex $derated 0]}] $model_pin {*}[lrange $bare 1 2]]
+          $interface $figure [lindex $model 0] [lindex $derated 0] [expr {round(10 * $difference) / 10.0}] $tolerance $verdict \
+          [lindex $bare 0] [expr {[lindex $model 0] - [lindex $bare 0]}] $model_pin {*}[lrange $derated 1 2]]
       }
     }
 
@@ -260,11 +253,11 @@ switch -- $part {
     puts $report "flat timing           $netlist_file with $spef"
     puts $report "port conditions       $constraints(func) without set_driving_cell, clock propagated,"
     puts $report "                      outputs loaded by $flat(load) fF, held inputs: [join $flat(held) {, }]"
-    puts $report "compared              flat figures with the derates set aside, as in the model's arcs;"
+    puts $report "compared              flat figures with the block's derates, which the views add to the model's arcs;"
     puts $report "                      the model's clock to output at $flat(load) fF plus its own pin capacitance"
     puts $report ""
     puts $report [format "%-9s  %-15s %7s %7s %6s %7s  %-7s %9s %6s  %s" interface figure model flat \
-      diff allowed verdict derated gap "model pin; flat path"]
+      diff allowed verdict underated gap "model pin; flat path"]
     foreach line $lines {
       puts $report $line
     }
@@ -272,7 +265,7 @@ switch -- $part {
       puts $report "ports: $line"
     }
     puts $report ""
-    puts $report "figures in ps; derated is the flat figure with the block's derates, gap the model's difference to it"
+    puts $report "figures in ps; underated is the flat figure with the derates set aside, gap the model's difference to it"
     puts $report [format "sessions              flat %d s, model %d s" $flat(session) [expr {[clock seconds] - $start}]]
     puts $report "model check at $corner: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
     close $report

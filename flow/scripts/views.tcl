@@ -161,7 +161,182 @@ switch -- $part {
     read_sdc $sdc
     read_spef $spef
 
-    write_timing_model -library_name par_$part -cell_name par $out/par_$part.lib
+    # DERATES
+    # write_timing_model leaves the SDC's set_timing_derate out of every arc, so the model would be
+    # optimistic against the block as sign-off and the chip's flat timing see it. Each arc therefore
+    # gets the difference that the derates make at its port, read from the port's worst slack or
+    # arrival with the derates and without, for rise and fall alike:
+    #   setup   figure = period - uncertainty - input delay - launch latency (late) - slack
+    #   hold    figure = launch latency (early) + input delay - uncertainty - slack
+    # where the launch latency is that of the reference pin of the port delays, which the derates also
+    # move. An output arc is shifted so that, at the port's own load (the SDC's set_load plus the
+    # model's pin capacitance, as a top reads it), it gives the port's arrival with the derates: besides
+    # the derates, write_timing_model misses part of the delay of a long port wire that also feeds
+    # gates inside the block (12 ps at FF for vtx2_ready, driven from 67 um away). The rest of each
+    # output table keeps the model's own slope. The clock tree paths scale with the derate of the
+    # tree's cells and wires, which is uniform, so they take the ratio of the reference pin's latency
+    # with and without the derates.
+    # The figures come from a session of their own: a model written after them, or figures read after
+    # the model, came out different, so each comes from a session that has timed nothing else.
+    if {[info exists ::env(VIEWS_FIGURES)]} {
+      set references [array names ::clock_arrival::chosen]
+      if {[llength $references] != 1} {
+        error "expected one reference pin for the port delays, found [llength $references]"
+      }
+      set reference [get_pins [lindex [split [lindex $references 0] ,] 1]]
+      set clock_ports [lmap source [get_property [get_clocks *] sources] {get_full_name $source}]
+      set inputs {}
+      foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} {
+          lappend inputs $port
+        }
+      }
+      proc number {object property} {
+        set value [get_property $object $property]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+          return {}
+        }
+        return $value
+      }
+      proc port_figures {inputs reference} {
+        set figures {}
+        foreach side {max min} {
+          dict set figures latency,$side [number $reference arrival_${side}_rise]
+        }
+        foreach port $inputs {
+          set name [get_full_name $port]
+          foreach side {max min} {
+            foreach edge {rise fall} {
+              dict set figures $name,$side,$edge [number [sta::get_port_pin $port] slack_${side}_$edge]
+            }
+          }
+        }
+        foreach port [all_outputs] {
+          set name [get_full_name $port]
+          set pin [sta::get_port_pin $port]
+          foreach edge {rise fall} {
+            dict set figures $name,arrival,$edge [number $pin arrival_max_$edge]
+          }
+          dict set figures $name,load,- [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+        }
+        return $figures
+      }
+      set with [port_figures $inputs $reference]
+      unset_timing_derate
+      set without [port_figures $inputs $reference]
+      set file [open $work/derates_$part.tcl.tmp w]
+      puts $file [list set with $with]
+      puts $file [list set without $without]
+      close $file
+      file rename -force $work/derates_$part.tcl.tmp $work/derates_$part.tcl
+      exit 0
+    }
+
+    write_timing_model -library_name par_$part -cell_name par $work/par_${part}_underated.lib
+
+    file delete $work/derates_$part.tcl
+    set ::env(VIEWS_FIGURES) 1
+    exec openroad -exit -no_init -threads 4 [info script] >& $work/derates_$part.log
+    unset ::env(VIEWS_FIGURES)
+    source $work/derates_$part.tcl
+    foreach side {max min} {
+      if {[dict get $with latency,$side] eq {} || [dict get $without latency,$side] eq {}
+          || [dict get $without latency,$side] <= 0} {
+        error "no clock latency at the reference pin of the port delays"
+      }
+    }
+    set shift(max) [expr {[dict get $with latency,max] - [dict get $without latency,max]}]
+    set shift(min) [expr {[dict get $with latency,min] - [dict get $without latency,min]}]
+    set ratio(max_clock_tree_path) [expr {[dict get $with latency,max] / [dict get $without latency,max]}]
+    set ratio(min_clock_tree_path) [expr {[dict get $with latency,min] / [dict get $without latency,min]}]
+    # offset(pin,timing type,edge) in ps; an arc without one stops the view.
+    foreach key [dict keys $with *,*,*] {
+      lassign [split $key ,] name side edge
+      set a [dict get $with $key]
+      set b [dict get $without $key]
+      if {$a eq {} || $b eq {}} {
+        continue
+      }
+      switch -- $side {
+        max {set offset(\"$name\",setup_rising,$edge) [expr {($b - $a) - $shift(max)}]}
+        min {set offset(\"$name\",hold_rising,$edge) [expr {$shift(min) - ($a - $b)}]}
+        arrival {set arrival(\"$name\",$edge) $a}
+        load {set load(\"$name\") $a}
+      }
+    }
+
+    # Linear in the load between the table's points, and beyond its ends along the nearest two.
+    proc table_value {index values at} {
+      if {[llength $index] != [llength $values] || [llength $index] < 2} {
+        error "output table of [llength $values] values over [llength $index] loads"
+      }
+      set i 1
+      while {$i < [llength $index] - 1 && [lindex $index $i] < $at} {
+        incr i
+      }
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+    }
+
+    # The arcs' delay and constraint tables take the offsets; transitions and capacitances stay.
+    set file [open $work/par_${part}_underated.lib]
+    set lines [split [read $file] \n]
+    close $file
+    set pin {}
+    set type {}
+    set group {}
+    set capacitance {}
+    set index {}
+    set changed 0
+    set largest 0.0
+    set text {}
+    foreach line $lines {
+      if {[regexp {^\s*pin\((\S+)\)\s*\{} $line -> pin]} {
+        set type {}
+        set capacitance {}
+      } elseif {[regexp {^\s*capacitance\s*:\s*(\S+)\s*;} $line -> value] && $capacitance eq {}} {
+        set capacitance $value
+      } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+        set index [lmap value [split $index ,] {string trim $value}]
+      } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+      } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> group]} {
+      } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
+        set group {}
+      } elseif {[regexp {^(\s*)values\("([^"]*)"\);\s*$} $line -> indent values] && $group ne {}} {
+        set edge [expr {$group in {cell_rise rise_constraint} ? "rise" : "fall"}]
+        set values [split $values ,]
+        if {$type eq "rising_edge" && [info exists arrival($pin,$edge)]} {
+          set at [expr {$load($pin) + $capacitance}]
+          set offset($pin,$type,$edge) [expr {$arrival($pin,$edge) - [table_value $index $values $at]}]
+        }
+        if {[info exists ratio($type)]} {
+          set values [lmap value $values {format %.5f [expr {$value * $ratio($type)}]}]
+        } elseif {[info exists offset($pin,$type,$edge)]} {
+          set add $offset($pin,$type,$edge)
+          set largest [expr {max($largest, abs($add))}]
+          set values [lmap value $values {format %.5f [expr {$value + $add}]}]
+        } else {
+          error "no derate figure for the $type $group arc of pin $pin"
+        }
+        set line "${indent}values(\"[join $values ,]\");"
+        set group {}
+        incr changed
+      } elseif {[regexp {^\s*values\(} $line] && $group ne {}} {
+        error "table of $type $group at pin $pin spans lines, which the derate step does not read"
+      }
+      lappend text $line
+    }
+    if {$changed == 0} {
+      error "no arc took the derates"
+    }
+    set file [open $out/par_$part.lib w]
+    puts -nonewline $file [join $text \n]
+    close $file
+    puts [format "derates: %d tables, largest offset %.1f ps, clock tree paths x%.4f (max) x%.4f (min)" \
+      $changed $largest $ratio(max_clock_tree_path) $ratio(min_clock_tree_path)]
   }
 
   default {
