@@ -89,3 +89,11 @@ max = 172.6
 figure = "core_area_um2"
 min = 33962
 max = 33964
+
+# HOLD KEPT FOR THE CHIP
+# Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
+# block keeps 5 ps of hold at every corner and in both modes; the timing ECO repairs to it.
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
