@@ -199,3 +199,17 @@ proc make_kit_tracks {} {
     }
   }
 }
+
+# GLOBAL ROUTE ON ONE THREAD
+# The global router routes batches of nets on worker threads. Two runs of the grt stage on four
+# threads from the same clock-stage database gave different routes (526,115 and 526,365 vias, setup
+# -5.9 and -6.6 ps), while two runs of its global route on one thread both gave the second. Every
+# global route of the flow therefore runs on one thread, so that a rebuild gives the same block and
+# the same views. The stage's thread count is restored afterwards.
+proc global_route_serial {args} {
+  set threads [ord::thread_count]
+  set_thread_count 1
+  set failed [catch {uplevel 1 [list global_route {*}$args]} message options]
+  set_thread_count $threads
+  return -options $options $message
+}
