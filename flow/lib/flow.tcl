@@ -200,16 +200,18 @@ proc make_kit_tracks {} {
   }
 }
 
-# GLOBAL ROUTE ON ONE THREAD
-# The global router routes batches of nets on worker threads. Two runs of the grt stage on four
-# threads from the same clock-stage database gave different routes (526,115 and 526,365 vias, setup
-# -5.9 and -6.6 ps), while two runs of its global route on one thread both gave the second. Every
-# global route of the flow therefore runs on one thread, so that a rebuild gives the same block and
-# the same views. The stage's thread count is restored afterwards.
-proc global_route_serial {args} {
+# ONE THREAD
+# optimize_mirroring settles ties between orientations of equal wire length in the order of its
+# worker threads: four runs of the place stage on four threads from one database gave three sets of
+# orientations (two to five cells apart), while two runs on one thread gave the same one. The later
+# stages follow those orientations, so a rebuild could end in another route and other views.
+# Mirroring therefore runs on one thread, and so does every global route, whose router also works in
+# batches on worker threads (one grt stage on four threads and one on one thread from the same clock
+# stage database gave the same route). The stage's thread count is restored afterwards.
+proc on_one_thread {args} {
   set threads [ord::thread_count]
   set_thread_count 1
-  set failed [catch {uplevel 1 [list global_route {*}$args]} message options]
+  set failed [catch {uplevel 1 $args} message options]
   set_thread_count $threads
   return -options $options $message
 }

@@ -440,7 +440,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $clock(hold_margin)
 apply_kit_padding
 detailed_placement
-optimize_mirroring
+on_one_thread optimize_mirroring
 
 # Legalisation shifts the new hold buffers by a few sites, which left RAM inputs about 2 ps short.
 estimate_parasitics -placement

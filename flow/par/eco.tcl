@@ -227,7 +227,7 @@ if {!$repair} {
   # REPAIR ON EXTRACTED PARASITICS
   # Unchanged nets keep their extracted parasitics, and a net that repair changes is estimated again
   # from placement until it is routed.
-  global_route_serial -start_incremental
+  on_one_thread global_route -start_incremental
   est::set_parasitics_src placement
   repair_design
   puts "cells added by design repair: [added_cells]"
@@ -387,7 +387,7 @@ if {!$repair} {
   }
   close $report
 
-  global_route_serial -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  on_one_thread global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
   if {[file exists $reports/congestion_eco.rpt] && [file size $reports/congestion_eco.rpt] > 0} {
     error "global route left overflow: $reports/congestion_eco.rpt"
   }
@@ -407,7 +407,7 @@ if {!$repair} {
   }
   if {[llength $late] > 0} {
     puts "nets without wire after the global route: [llength $late] $late"
-    global_route_serial -start_incremental
+    on_one_thread global_route -start_incremental
     foreach name $late {
       set net [$block findNet $name]
       if {[llength [$net getGuides]] == 0} {
@@ -416,7 +416,7 @@ if {!$repair} {
         $iterm connect $net
       }
     }
-    global_route_serial -end_incremental
+    on_one_thread global_route -end_incremental
   }
   set report [open $reports/timing.rpt a]
   puts $report "nets with their routed pins but no wire after repair: [llength $bared] [lsort $bared]"

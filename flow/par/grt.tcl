@@ -48,7 +48,7 @@ foreach name {VDD VSS} {
 
 # GLOBAL ROUTE
 file delete {*}[glob -nocomplain $reports/congestion*.rpt]
-global_route_serial -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+on_one_thread global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 tee -file $reports/timing_routed.rpt -quiet {report_worst_slack -max -digits 1}
 tee -file $reports/timing_routed.rpt -quiet -append {report_tns -max -digits 1}
@@ -61,7 +61,7 @@ tee -file $reports/timing_routed.rpt -quiet -append {report_tns -min -digits 1}
 # again after every hold buffer, which takes hours here. The changed nets are routed together at the
 # end of the incremental round.
 est::set_parasitics_src placement
-global_route_serial -start_incremental
+on_one_thread global_route -start_incremental
 # Extraction read slews up to a third above the router's estimate on long nets from weak drivers (a
 # NAND2x1 to a clock gate's enable, a scan hop between banks), so slew is repaired with 20% to spare.
 repair_design -slew_margin 20
@@ -70,7 +70,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 # register and the descriptor register's enable, and buffers at its pin would break the enable.
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route_serial -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+on_one_thread global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 
 # The router writes a congestion report only where overflow is left, and detailed routing starts

@@ -15,7 +15,7 @@ repair_timing -setup -setup_margin $place(setup_margin)
 
 # LEGALISATION
 detailed_placement
-optimize_mirroring
+on_one_thread optimize_mirroring
 check_placement -verbose
 
 # REPORTS
