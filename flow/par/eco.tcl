@@ -35,19 +35,6 @@ write_spef $spef"
   }
 }
 
-# The router assigns tracks to every net that has a guide, which on a routed block is all 516,000
-# wires of a full route. Only the nets that it must route keep their guides.
-proc keep_guides {names} {
-  foreach name $names {
-    set keep($name) 1
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {![info exists keep([$net getName])]} {
-      $net clearGuides
-    }
-  }
-}
-
 proc report_slack {title} {
   set report [open $::reports/timing.rpt a]
   puts $report $title
@@ -76,10 +63,12 @@ close $report
 # HOLD TARGET
 # Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
 # block keeps 5 ps of hold at FF. The scan hops are timed in functional mode too, so one repair serves
-# both modes. The make target runs the stage again with violations alone repaired if the router
-# cannot close the target's buffers within the iterations given.
+# both modes. Shift mode read an input port's hold 0.6 ps worse than functional mode, and the route
+# cost 0.4 ps, so the repair aims 2 ps above the target. The make target runs the stage again with
+# violations alone repaired if the router cannot close the target's buffers within the iterations
+# given.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target || $slew_ratio < 0}]
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
@@ -421,7 +410,12 @@ if {!$repair} {
   set report [open $reports/timing.rpt a]
   puts $report "nets with their routed pins but no wire after repair: [llength $bared] [lsort $bared]"
   close $report
-  keep_guides $changed
+  # GUIDES
+  # Every net keeps its guide. The router then also assigns tracks to the nets that it does not have
+  # to route, which costs a few minutes, but where it rips up an unchanged wire beside a new cell or a
+  # rerouted net it can route that net again. With the guides of the changed nets alone, rerouting a
+  # scan_en net for pin access left 52 violations among its neighbours after 20 iterations; with
+  # every guide kept, the same repair routed to 0, and setup as routed was unchanged.
   set unguided {}
   foreach name $changed {
     set net [$block findNet $name]
