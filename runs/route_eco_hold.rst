@@ -135,11 +135,52 @@ line number as the number of open nets. What the trials did show is:
      - cut off in its second session when the build machine was shut down;
        no result
 
-The stage now (1) gives every signal net that has its routed pins but no
-wire a new guide, before and after the incremental global route, and
-fails if a net to be routed has no guide; (2) on DRT-1231 writes the nets
-of the failed pins to a file and starts the stage again in a new session
-from the routed database, with those nets rerouted too, three sessions at
-most; (3) names the incomplete nets with ``design_is_routed -verbose``
-when the check fails. The next full run's ECO is the first that runs this
-version from the start.
+With those changes (commit a9fa1ae) the stage ran again in a rebuild of
+the flow up to detailed route (r1 below), and then in two trials on r1's
+routed database, at 4 threads. The routed database of r1 read setup
++19.6 ps and hold -0.3 ps at FF (a ``wd_in`` pin of bank RAM 0); the repair
+added 29 BUFx2 for a 6 ps margin, and one net (``u_bank2._199_``) lost its
+wire in the incremental global route and got a guide again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - guides and wires
+     - result
+   * - r1
+     - guides of the changed nets only; DRT-1231 on
+       ``u_join0.port_desc[108]_reg/SE`` in the first session, its net
+       ``net1415`` rerouted in a second
+     - second session: 98, 8, 11, 11, 8 ... 8, then 52 violations in
+       iterations 12 to 15 (39 Lef58EolKeepOut, 5 Lef58SpacingEndOfLine,
+       4 spacing, 4 shorts), all among ``u_join0`` nets around (80, 132)
+       um where ``net1415`` runs; the stage fell back
+   * - C
+     - every net keeps its guide; same DRT-1231 and second session
+     - 67, 10, 12, 4, 4, 0 violations, routed in 13 minutes; setup
+       +19.6 ps, hold +5.6 ps at FF, +5.0 ps in shift mode
+   * - B
+     - every net keeps its guide and every signal wire is destroyed (a full
+       detailed route of the repaired block)
+     - no DRT-1231; 13,405, 1,206, 549, 1, 1, 0 violations, routed in
+       30 minutes; setup +17.9 ps, hold +5.0 ps at FF, +4.4 ps in shift
+       mode
+
+So the open nets of the earlier trials came from the neighbours: a net
+that the router rips up beside a new cell or a rerouted net has no guide
+once the script has cleared it, and the router can neither route it again
+nor leave it. Trial C keeps the routed wires of every unchanged net and
+its timing; trial B reroutes everything and lost 1.7 ps of setup and
+0.6 ps of hold. The stage takes C's way. In both, shift mode read the hold
+of an input port (``vtx2_desc[10]`` to ``u_join2.port_desc[10]_reg``)
+0.6 ps worse than functional mode, where the repair is made, so the stage
+now aims 7 ps (2 ps above the target).
+
+The stage now (1) keeps every net's guide; (2) gives every signal net that
+has its routed pins but no wire a new guide, before and after the
+incremental global route, and fails if a net to be routed has no guide;
+(3) on DRT-1231 writes the nets of the failed pins to a file and starts
+the stage again in a new session from the routed database, with those
+nets rerouted too, three sessions at most; (4) names the incomplete nets
+with ``design_is_routed -verbose`` when the check fails.

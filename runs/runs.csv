@@ -28,3 +28,6 @@ e1: ECO hold margin 9 ps on f1 (nets left open),eco,22.5,0,-1.4,0,43,,route_eco_
 e2: ECO hold margin 6 ps on f1 (nets left open),eco,22.5,0,-1.4,0,1,,route_eco_hold.rst
 closing full make signoff at 4b42f5d,final,12.0,0,2.5,0,0,,signoff_closing.rst
 e5: ECO hold margin 6 ps on f1 with neighbour guides kept (nets left open),eco,22.5,0,-1.4,0,0,,route_eco_hold.rst
+r1: rebuild to detailed route; ECO with a fresh session for pin access (52 violations left),eco,19.6,0,-0.3,0,52,,route_eco_hold.rst
+C: ECO on r1 with every guide kept,eco,19.6,0,5.0,0,0,,route_eco_hold.rst
+B: ECO on r1 with every guide kept and every signal wire rerouted,eco,17.9,0,4.4,0,0,,route_eco_hold.rst
