@@ -40,7 +40,7 @@ $(eval $(call stamp,kit,flow/scripts/kit_rules.tcl $(FLOW_COMMON) $(KIT_FILES)))
 $(eval $(call stamp,floorplan,flow/par/floorplan.tcl flow/par/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,pdn,flow/par/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,gpl,flow/par/gpl.tcl flow/scripts/scan_stitch.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,place,flow/par/place.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,place,flow/par/place.tcl $(FLOW_COMMON) $(SDC),threads=1))
 
 # STAGES
 synth: $(BUILD)/synth/par.v
@@ -65,7 +65,16 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/par.v $(BUILD)/kit/rules.tcl))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/par.odb))
 $(eval $(call stage,gpl,$(BUILD)/pdn/par.odb))
+# Placement and the clock tree run on one thread. On four threads the place stage gave three sets of
+# cell orientations in four runs from one database, and the clock stage two different trees in five
+# full rebuilds; three runs of both on one thread gave the same clock-stage database.
+SAVED_OPENROAD := $(OPENROAD)
+SAVED_THREADS := $(THREADS)
+OPENROAD := openroad -exit -no_init -threads 1
+THREADS := 1
 $(eval $(call stage,place,$(BUILD)/gpl/par.odb))
+OPENROAD := $(SAVED_OPENROAD)
+THREADS := $(SAVED_THREADS)
 
 # Every placed database is followed by its rule figures and pictures.
 place: figures images

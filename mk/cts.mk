@@ -6,8 +6,15 @@
 
 CLOCK_CORNERS := SS TT FF
 
-$(eval $(call stamp,cts,flow/par/cts.tcl flow/lib/clock.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,cts,flow/par/cts.tcl flow/lib/clock.tcl $(FLOW_COMMON) $(SDC),threads=1))
+# On one thread, as placement (see the Makefile).
+SAVED_OPENROAD := $(OPENROAD)
+SAVED_THREADS := $(THREADS)
+OPENROAD := openroad -exit -no_init -threads 1
+THREADS := 1
 $(eval $(call stage,cts,$(BUILD)/place/par.odb))
+OPENROAD := $(SAVED_OPENROAD)
+THREADS := $(SAVED_THREADS)
 
 cts: clock-report cts-figures
 

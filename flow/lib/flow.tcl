@@ -201,13 +201,12 @@ proc make_kit_tracks {} {
 }
 
 # ONE THREAD
-# optimize_mirroring settles ties between orientations of equal wire length in the order of its
-# worker threads: four runs of the place stage on four threads from one database gave three sets of
-# orientations (two to five cells apart), while two runs on one thread gave the same one. The later
-# stages follow those orientations, so a rebuild could end in another route and other views.
-# Mirroring therefore runs on one thread, and so does every global route, whose router also works in
-# batches on worker threads (one grt stage on four threads and one on one thread from the same clock
-# stage database gave the same route). The stage's thread count is restored afterwards.
+# A rebuild must give the same block and the same views. optimize_mirroring breaks ties between
+# orientations of equal wire length in an order that varied from run to run on four threads, also
+# when it alone ran on one, so the place and clock stages run on one thread as a whole (see the
+# Makefile). Every global route runs on one thread as well, since the router works in batches on
+# worker threads; one grt stage on four threads and one on one thread from the same clock-stage
+# database gave the same route. The stage's thread count is restored afterwards.
 proc on_one_thread {args} {
   set threads [ord::thread_count]
   set_thread_count 1
