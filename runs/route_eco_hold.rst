@@ -184,3 +184,42 @@ incremental global route, and fails if a net to be routed has no guide;
 the stage again in a new session from the routed database, with those
 nets rerouted too, three sessions at most; (4) names the incomplete nets
 with ``design_is_routed -verbose`` when the check fails.
+
+The stage at 7 ps
+-----------------
+
+Two builds ran the stage as committed at b5ae50f and a284109, from two
+different routed databases: the place and clock stages still ran on four
+threads then and gave two different clock trees in turn, which is why they
+now run on one thread (``flow/lib/flow.tcl``, ``Makefile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database
+     - as routed (setup, hold at FF)
+     - repair
+     - sessions
+     - after the ECO, flow (setup, hold func / shift)
+     - sign-off's slack check
+   * - that of the closing run (X)
+     - +16.7, +2.1 ps
+     - 59 BUFx2, one BUFx4f, one BUFx6f
+     - 2 (DRT-1231 on ``u_join0.port_desc[108]_reg/SE``); 111, 13, 7, 0
+       violations
+     - +16.7, +5.0 / +5.0 ps
+     - setup +10.3 ps, hold +5.04 ps
+   * - that of r1 (Y), as the one-thread stages give it
+     - +19.6, -0.3 ps
+     - 70 BUFx2
+     - 3 (DRT-1231 on ``u_join0.port_desc[108]_reg/SE``, then on
+       ``u_bank0.command_data[5]_reg/D`` in the second); 108, 19, 15, 4,
+       4, 0 violations in the third; 1,993 s at 8 threads
+     - +19.6, +5.6 / +5.6 ps
+     - setup +15.1 ps, hold +5.61 ps
+
+The second is the database of release 1.0; its views are committed, and
+the release run (``runs/release_1.0.rst``) rebuilt it from nothing. On
+both, the repair ended at 7.0 ps on its estimate, and the worst hold after
+the route was the path from ``u_xbar.out_flit[224]_reg`` into reorder-buffer
+RAM 3's ``wdata_in[32]``: the route took 2.0 ps back on X and 1.4 ps on Y.

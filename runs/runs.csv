@@ -31,3 +31,5 @@ e5: ECO hold margin 6 ps on f1 with neighbour guides kept (nets left open),eco,2
 r1: rebuild to detailed route; ECO with a fresh session for pin access (52 violations left),eco,19.6,0,-0.3,0,52,,route_eco_hold.rst
 C: ECO on r1 with every guide kept,eco,19.6,0,5.0,0,0,,route_eco_hold.rst
 B: ECO on r1 with every guide kept and every signal wire rerouted,eco,17.9,0,4.4,0,0,,route_eco_hold.rst
+ECO at 7 ps on the closing run's routed database (X),eco,16.7,0,5.0,0,0,,route_eco_hold.rst
+ECO at 7 ps on r1's routed database (Y; the release candidate),eco,19.6,0,5.6,0,0,,route_eco_hold.rst
