@@ -53,7 +53,7 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-``make signoff`` run at commit 4b42f5d (``runs/signoff_closing.rst``).
+release run (``make signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -64,20 +64,20 @@ period before the edge and 500 ps after it. The figures below come from the
      - FF (ps)
    * - latest arrival at an SE pin (``u_join3.port_desc[126]_reg``)
      -
-     - 2,192.8
-     - 1,507.1
+     - 2,172.5
+     - 1,486.5
    * - earliest arrival at an SE pin (``u_input3.port_flit[63]_reg``)
      -
      - 21.4
      - 12.1
    * - latest arrival at a clock gate (``u_join3.u_port_icg``)
      -
-     - 1,875.5
-     - 1,275.6
+     - 1,861.8
+     - 1,262.2
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 1,989.7
-     - 1,355.7
+     - 1,969.9
+     - 1,335.6
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
      - 279.5
@@ -129,11 +129,13 @@ Clock insertion and port hold
 -----------------------------
 
 The clock tree path of the timing models gives the insertion from ``gclk``
-to the registers, without OCV. The block's own clock report, with 5% OCV,
-reads the latest arrival at 320.1, 258.7 and 229.9 ps at SS, TT and FF.
-Each input must stay steady after the ``gclk`` edge at the pin for the
-largest hold arc of its interface. The figures come from the views and the
-clock report of the ``make signoff`` run at commit 4b42f5d.
+to the registers on the rising edge, with the block's derate on the tree
+(x0.95 on the earliest, x1.05 on the latest). The block's own clock report,
+with 5% OCV, reads the latest arrival at 319.8, 258.8 and 230.1 ps at SS, TT
+and FF. Each input must stay steady after the ``gclk`` edge at the pin for
+the largest hold arc of its interface, which includes the derates. The
+figures come from the views and the clock report of the release run (``make
+signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -146,26 +148,26 @@ clock report of the ``make signoff`` run at commit 4b42f5d.
      - ``attr`` hold (ps)
      - ``scan_in`` hold (ps)
    * - SS
-     - 242.4 to 296.9
-     - 188.7
-     - 197.6
-     - 208.7
-     - 208.1
-     - 194.9
+     - 229.6 to 311.4
+     - 206.3
+     - 205.5
+     - 224.1
+     - 206.6
+     - 205.9
    * - TT
-     - 195.6 to 240.9
-     - 157.7
-     - 165.5
-     - 163.8
-     - 168.1
-     - 165.9
+     - 185.3 to 253.1
+     - 171.5
+     - 170.5
+     - 176.0
+     - 169.3
+     - 175.3
    * - FF
-     - 172.4 to 214.9
-     - 145.9
-     - 152.6
-     - 146.5
-     - 153.3
-     - 150.7
+     - 163.3 to 225.9
+     - 157.7
+     - 160.4
+     - 156.5
+     - 156.1
+     - 159.5
 
 Memories
 --------
@@ -174,7 +176,7 @@ The kit's RAMs carry only a typical Liberty view and no layout. We use that
 view at every corner with a 10% derate on cell delays (late 1.10, early
 0.90), so every figure that rests on the RAMs is an estimate. Their pins
 are all on one edge, on M4. Positions are the lower-left corners of the
-placed outlines in the closing database.
+placed outlines in the database of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +251,10 @@ Power
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
 pitch of 10.752 um, where the chip's grid lands. The block's static drop
 was computed with every M9 pin shape as an ideal source (19 a rail), the
-workload's activity at TT and the RAM power above. The closing run read
-1.97% on VDD and 1.90% on VSS, both worst at reorder-buffer RAM 1. The
+workload's activity at TT and the RAM power above. The sign-off command's
+ir check in the release run read 1.97% (13.8 mV) on VDD and 1.90% (13.3 mV)
+on VSS, both worst at reorder-buffer RAM 1 (``u_rob1``, near x = 46.4 um,
+y = 107.7 um). The
 chip's own drop to the pins adds to these, so the chip may lose only the
 rest of the 3% allowed on each rail, about 1.0 point, before the M9 pins.
 
@@ -355,10 +359,11 @@ the derates; the rest of the table keeps the slope that
 ``write_timing_model`` gave it. That shift also covers a delay that
 ``write_timing_model`` misses on a long port wire that feeds gates inside
 the block as well: ``vtx2_ready`` is driven from a buffer 67 um from its pin,
-and the model alone came out 12.8 ps short of flat timing at FF. The clock
+and on the closing database of commit 4b42f5d the model as written came out
+11.3 ps short of flat timing without derates at FF. The clock
 tree paths scale by the derate of the tree (x1.05 for the maximum, x0.95
 for the minimum). The model as ``write_timing_model`` wrote it stays in the
-build (``views/work/par_CORNER_underated.lib``).
+build (``build/par/views/work/par_CORNER_underated.lib``).
 ``scan_en`` has no arc, since functional mode holds it at 0, and ``rst_n``
 has no hold arc, since its hold check is false. ``VDD`` and ``VSS`` appear as
 inputs without arcs.
@@ -369,11 +374,12 @@ the mean clock arrival, so the files need only the block's netlist. The
 netlist has no physical-only cells. The kit has one set of extraction rules,
 so one SPEF serves every corner.
 
-The views of the ``make signoff`` run at commit 4b42f5d
-(``runs/signoff_closing.rst``) give the figures below, with each output
-loaded by 11.52 fF (the table point next to the block's own 10 fF) and the
-larger of its rise and fall. The 1,209 outputs and 906 inputs include the
-scan ports.
+The views of the release run (``make signoff`` at commit 8faea6d,
+``runs/release_1.0.rst``) give the figures below, with each output loaded by
+11.52 fF (the table point next to the block's own 10 fF) and the larger of
+its rise and fall, and the clock tree path on the rising edge. All include
+the block's derates. The 1,209 outputs and 906 inputs include the scan
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -384,23 +390,24 @@ scan ports.
      - largest setup arc (ps)
      - largest hold arc (ps)
    * - SS
-     - 375.4 to 507.9
-     - 242.4 to 296.9
-     - 104.2
-     - 208.7
+     - 395.7 to 531.8
+     - 229.6 to 311.4
+     - 130.9
+     - 224.1
    * - TT
-     - 287.3 to 383.8
-     - 195.6 to 240.9
-     - 53.0
-     - 168.1
+     - 303.0 to 401.9
+     - 185.3 to 253.1
+     - 77.4
+     - 176.0
    * - FF
-     - 241.0 to 316.6
-     - 172.4 to 214.9
-     - 33.1
-     - 153.3
+     - 254.3 to 331.5
+     - 163.3 to 225.9
+     - 54.1
+     - 160.4
 
-The largest setup arc is that of ``ras3_ready``, whose path to the bank 3
-descriptor register has 12.0 ps of setup slack inside the block.
+The largest setup arc at SS is that of ``ras3_ready``, whose path to the
+bank 3 descriptor register sets the worst setup slack of the block's own
+port paths.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,12 +416,15 @@ Models against flat timing
 same port conditions as the models (functional constraints without
 ``set_driving_cell``, 10 fF on every output), and sets the worst setup, hold
 and clock-to-output figure of each interface beside the model's, at SS and
-FF, one session a corner. The flat figures are taken once with the block's
-derates and once without. The check judges the models against flat timing
-without derates, to 3 ps or 1%, and to 4 ps and 12 ps for the clock to
-output of ``geo`` and ``vtx``. It failed on FF flat timing against the SS
-model (14 lines over, ``geo`` clock to output 182.7 ps apart). The figures
-below come from the closing database of commit 4b42f5d.
+FF, one session a corner. It judges the models against flat timing with the
+block's derates, as sign-off and the chip's flat timing see the block, to
+3 ps or 1% of the figure, and also lists the flat figure with the derates
+set aside, which is what ``write_timing_model`` alone gives. Given the SS
+model in place of the FF one (``make model-check
+MODEL_CHECK_FF_LIB=build/par/views/par_ss.lib MODEL_CHECK_CORNERS=FF`` on
+the release run's build), it failed at FF with 13 of 15 lines over. The
+figures below come from the release run (``make signoff`` at commit
+8faea6d, ``runs/release_1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -424,79 +434,76 @@ below come from the closing database of commit 4b42f5d.
      - setup, model / flat (ps)
      - hold, model / flat (ps)
      - clock to output, model / flat (ps)
-     - flat with derates: setup / hold / clock to output (ps)
+     - flat without derates: setup / hold / clock to output (ps)
    * - ``geo``
      - SS
-     - -107.6 / -107.6
-     - 188.7 / 188.5
-     - 477.9 / 481.5
-     - -86.9 / 205.9 / 505.6
+     - -86.0 / -86.0
+     - 206.3 / 206.2
+     - 502.5 / 502.5
+     - -106.7 / 188.9 / 478.6
    * - ``vtx``
      - SS
-     - -101.2 / -101.2
-     - 197.6 / 197.6
-     - 453.2 / 461.5
-     - -80.2 / 216.2 / 484.5
+     - -78.5 / -78.5
+     - 205.5 / 205.5
+     - 483.9 / 483.9
+     - -99.5 / 187.6 / 460.9
    * - ``ras``
      - SS
-     - 104.2 / 104.2
-     - 208.7 / 208.7
-     - 504.6 / 505.2
-     - 133.7 / 225.7 / 530.4
+     - 130.9 / 130.9
+     - 224.1 / 224.1
+     - 528.5 / 528.5
+     - 101.6 / 207.0 / 503.3
    * - ``attr``
      - SS
-     - -87.1 / -87.1
-     - 208.1 / 208.1
-     - 467.1 / 467.9
-     - -66.6 / 225.5 / 491.3
+     - -65.2 / -65.2
+     - 206.6 / 206.6
+     - 492.7 / 492.7
+     - -85.7 / 188.3 / 469.2
    * - ``scan``
      - SS
-     - -117.9 / -117.9
-     - 194.9 / 194.9
-     - 463.5 / 464.2
-     - -98.7 / 213.3 / 487.4
+     - -98.8 / -98.8
+     - 205.9 / 205.9
+     - 489.7 / 489.7
+     - -117.9 / 187.0 / 466.4
    * - ``geo``
      - FF
-     - -100.6 / -100.6
-     - 145.9 / 145.9
-     - 292.1 / 295.2
-     - -87.4 / 157.7 / 310.0
+     - -86.7 / -86.7
+     - 157.7 / 157.7
+     - 308.2 / 308.2
+     - -99.8 / 146.2 / 293.5
    * - ``vtx``
      - FF
-     - -103.7 / -103.7
-     - 152.6 / 152.5
-     - 287.3 / 298.6
-     - -90.6 / 164.6 / 313.5
+     - -89.7 / -89.7
+     - 160.4 / 160.4
+     - 313.4 / 313.4
+     - -103.2 / 147.7 / 298.5
    * - ``ras``
      - FF
-     - 33.1 / 33.1
-     - 146.5 / 146.5
-     - 315.0 / 315.6
-     - 52.4 / 158.1 / 331.4
+     - 54.1 / 54.1
+     - 156.5 / 156.5
+     - 330.0 / 330.0
+     - 34.7 / 144.8 / 314.3
    * - ``attr``
      - FF
-     - -98.1 / -98.1
-     - 153.3 / 153.3
-     - 290.2 / 291.0
-     - -84.5 / 164.8 / 305.5
+     - -83.4 / -83.4
+     - 156.1 / 156.1
+     - 305.7 / 305.7
+     - -97.1 / 144.3 / 291.1
    * - ``scan``
      - FF
-     - -110.0 / -110.0
-     - 150.7 / 150.7
-     - 279.5 / 280.1
-     - -97.6 / 162.6 / 294.1
+     - -97.7 / -97.7
+     - 159.5 / 159.5
+     - 294.3 / 294.3
+     - -110.1 / 147.2 / 280.3
 
-Two differences are larger than a few ps.
-
-- The clock to output of ``vtx`` (8.3 ps at SS, 11.3 ps at FF) and of
-  ``geo`` (3.6 and 3.1 ps). Their ready outputs are driven by buffers far
-  from the pins (``vtx2_ready`` about 67 um away), and the model lumps that
-  wire into the buffer's load, so it misses the delay of the port load
-  through the wire.
-- The derates. Against flat timing with the block's derates the models
-  are optimistic by 19 to 30 ps in setup at SS, 11.5 to 12.1 ps in hold at
-  FF, and 24 to 31 ps in clock to output at SS. Until the models carry the
-  derates, a top timed with them must add these margins.
+Every model figure lies within 0.1 ps of flat timing. That is partly by
+construction: the derate offsets and the output shift are read from the
+same flat timing at the same port load, so at 10 fF the check confirms
+that the offsets reached the right tables, corner and ports; away from
+10 fF the output tables keep the slope that ``write_timing_model`` gave
+them, which this check does not test. Without the derates the models would
+be optimistic by 19.1 to 29.3 ps in setup and 23.0 to 25.2 ps in clock to
+output at SS, and by 11.6 to 12.7 ps in hold at FF (last column).
 
 The hold arcs are large because an input port reaches its first register
 with little logic while that register's clock arrives 200 to 300 ps after

@@ -157,6 +157,8 @@ Later runs: ``make check`` on a clean clone of commit 4b42f5d passed its
 five steps in 871 s, and the closing ``make signoff`` at the same commit
 (``runs/signoff_closing.rst``) caught 30 of 30 and 20 of 20 mutants and
 passed ``gatesim`` on the final netlist, which runs the design's bench only.
-Not run: a release run. At a release the second bench does not count, and
-the tool's note above gives 95% of the control mutants for the design's
-bench alone.
+The release run (``make signoff SIGNOFF_FLAGS=--release`` at commit
+8faea6d, ``runs/release_1.0.rst``), where the second bench does not count,
+caught 30 of 30 mutants (2 proved equivalent) and 19 of 20 control
+mutants, 100% and 95% against 85% and 70%; mutant 109 survived there, as
+the design's bench alone does not observe the clock gates.

@@ -33,3 +33,4 @@ C: ECO on r1 with every guide kept,eco,19.6,0,5.0,0,0,,route_eco_hold.rst
 B: ECO on r1 with every guide kept and every signal wire rerouted,eco,17.9,0,4.4,0,0,,route_eco_hold.rst
 ECO at 7 ps on the closing run's routed database (X),eco,16.7,0,5.0,0,0,,route_eco_hold.rst
 ECO at 7 ps on r1's routed database (Y; the release candidate),eco,19.6,0,5.6,0,0,,route_eco_hold.rst
+release 1.0: make signoff --release at 8faea6d,final,15.1,0,5.6,0,0,,release_1.0.rst
