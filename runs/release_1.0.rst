@@ -295,28 +295,29 @@ folder, four at a time at ``-j 3`` while the documents were written::
      - 0
      - 32,143
      - 714 s at ``-j 8``
-   * - ``--seed`` 2 to 12
+   * - ``--seed`` 2 to 36
      - 76
      - 0 in every draw
-     - 31,580 to 33,649
-     - 782 to 879 s at ``-j 3``
+     - 30,511 to 34,033
+     - 718 to 932 s at ``-j 3``
 
 We told the windows apart by the extent of the cell shapes in each
 window's clipped GDS, and again by the cell of the die's 21 by 18 grid that
-the window's metal falls in; both counts agree. The twelve draws together
-checked 266 distinct windows of the 378, with no violation. The draw is not
-uniform: windows that lie mostly over the RAMs, which are black boxes with
-only their pins and the block's straps, came up less often than the rest,
-and 75 of the 112 windows not yet checked lie at least partly over a RAM
-(57 of them at least half).
+the window's metal falls in; both counts agree (the counting script is not
+part of the project). The 36 draws together checked 314 distinct windows of
+the 378, with no violation. The draw is not uniform: windows that lie
+mostly over the RAMs, which are black boxes with only their pins and the
+block's straps, came up less often than the rest, and 46 of the 64 windows
+not yet checked lie at least partly over a RAM (37 of them at least
+half).
 
 What failed or went unchecked
 -----------------------------
 
 Nothing failed. Left unchecked or resting on estimates:
 
-- DRC has checked 266 of the die's 378 windows on the release database
-  (above); the other 112 have not been checked, 75 of them at least
+- DRC has checked 314 of the die's 378 windows on the release database
+  (above); the other 64 have not been checked, 46 of them at least
   partly over a RAM. The RAMs have no layout, so DRC inside their outlines checks only
   what the block draws there.
 - LVS: the kit has no LVS deck, so the ``lvs`` check traced the GDS's

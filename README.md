@@ -32,8 +32,8 @@ gives their power.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +15.1 ps (estimate: RAM paths) | `signoff run`, slack |
-| hold at SS, TT and FF, both modes | 0 ps | +5.6 ps at FF (estimate: RAM paths) | `signoff run`, slack |
+| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +15.1 ps, `ras3_ready` to a bank 3 register (RAM paths are estimates) | `signoff run`, slack |
+| hold at SS, TT and FF, both modes | 0 ps | +5.6 ps at FF, crossbar to reorder-buffer RAM 3 (estimate: RAM path) | `signoff run`, slack |
 | hold kept for flat timing at the chip, FF | 5 ps | +5.6 ps | `signoff run`, goals; `make eco` |
 | port budgets from the mean clock arrival | 5% of the period | 21.7 ps of 47.2 ps | `signoff run`, clocks |
 | clock insertion, skew at SS | 350 ps, 80 ps | 319.8 ps, 71.6 ps (258.8 / 59.4 at TT, 230.1 / 55.1 at FF) | `make route-clock-report` |
@@ -49,7 +49,7 @@ gives their power.
 | `scan_en` to every SE pin, tester's lead time and hold | 2,500 ps, 500 ps | 1,969.9 ps, 279.5 ps at SS | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 checks, on the RTL and on the final netlist | `make xcheck` |
 | static IR drop per rail | 3% | 1.97% on VDD, 1.90% on VSS, fed at the M9 pins (estimate: RAM power) | `signoff run`, ir |
-| DRC, LVS | no class beyond a stock block's | 0 DRC violations in 76 of 378 windows; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
+| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 314 over 36 draws; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
 | clock trunk on M6/M7 | 100% | 100.00% of 2,184.6 um | `make route-figures` |
 | wires on reserved tracks | 0 | 0 | `make route-figures` |
 | padding violations | 0 | 0 | `make route-figures` |
@@ -75,7 +75,7 @@ needs, `scan_en` settling, the RAM table, supplies and drop, the routing
 over the block, the models against flat timing, and the neighbours'
 requirements.
 
-Open at the release: DRC has checked 266 of the die's 378 windows on the
+Open at the release: DRC has checked 314 of the die's 378 windows on the
 release database, all clean; the kit has no LVS deck, so LVS traced metal
 to the cells' pins without device extraction, and no antenna rules; timing
 and IR drop that rest on the RAMs are estimates; the models' output slope
@@ -157,7 +157,8 @@ content of its inputs changes.
   (`doc/integration.rst`).
 - The flow's global-route estimate reads clock insertion and skew 30 to 40
   ps too high, so the tree is judged on extracted parasitics only.
-- DRC has seen 266 of the die's 378 windows on the release database, in twelve draws (`runs/release_1.0.rst`). The
+- DRC has seen 314 of the die's 378 windows on the release database, in 36
+  draws (`runs/release_1.0.rst`); 46 of the other 64 lie at least partly over a RAM. The
   closing database of commit 4b42f5d saw 165 windows in three draws, all
   clean (`runs/signoff_closing.rst`). The rest have not been checked.
 - The place and clock stages run on one thread, since on four threads they
