@@ -508,6 +508,128 @@ well, and depth 12 needs the column moved west or a larger outline. The
 first synthesis sets ``JOIN_DEPTH`` and the floorplan is checked against
 this table before the first placement.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after tape-out must be possible in metal alone, so the base
+layers carry clusters of spare cells. They are physical cells that the flow
+places, not RTL. They are not in the synthesised netlist or its cell count,
+and they are in the power and IR figures.
+
+Every cluster holds the same 19 LVT cells and one tie cell. Most fixes in
+control logic add a missed term to an enable or a valid, a state bit, or a
+one-cycle delay. The cluster covers any two-input function in one or two
+cells, a two-way select, and two new state bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - INVx2
+     - 2
+     - polarity, a second stage for a weak driver
+   * - BUFx2
+     - 1
+     - hold delay, short repeater
+   * - BUFx6f
+     - 1
+     - long net or large load
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - general two-input logic
+   * - AND2x2, OR2x2
+     - 1 each
+     - gating an enable or a valid without an inverter
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compare, parity, controlled polarity
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - set and clear terms of a state bit
+   * - AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - two-way select, priority terms
+   * - DFFHQNx1
+     - 2
+     - new state bit or one-cycle delay
+   * - TIELOx1
+     - 1
+     - holds every input of the cluster at 0
+
+The flop is the kit's plain D flop that the design's own non-scan registers
+use. The scan flops (SDFH) are not used as spares, so that a new register
+needs no scan connection.
+
+A cluster takes three rows and about 3.9 um. The AOI22, OAI22 and AO22 cells
+keep a free site on either side and never end a row, so the padding rule
+holds whatever the placer puts beside the cluster.
+
+Clusters are placed on a grid of 8 by 6 sites over the core (25.2 um by
+28.0 um), so that every row site lies within 20 um of a cluster centre. One
+more cluster goes beside the control registers of each unit where a
+functional fix is likeliest. These sites come from the release 1.0
+placement, in um from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 0
+     - 1
+     - 2
+     - 3
+   * - input unit (state, header checks)
+     - 13, 118
+     - 12, 106
+     - 9, 74
+     - 14, 52
+   * - reorder buffer (batch control)
+     - 48, 136
+     - 48, 119
+     - 62, 71
+     - 42, 45
+   * - join unit (queue pointers)
+     - 88, 151
+     - 122, 121
+     - 150, 116
+     - 167, 92
+   * - bank writer (command, slots)
+     - 115, 114
+     - 128, 104
+     - 164, 90
+     - 192, 42
+
+A site that falls on a RAM, its halo or a channel-mouth blockage moves to
+the nearest rows that take the whole cluster. That gives 64 clusters,
+1,216 spare cells (2.4% of the 49,895 logic cells) and 64 tie cells. The
+global-placement stage fails if any row site lies more than 20 um from a
+cluster.
+
+Rules for the spares:
+
+- They are placed as fixed cells before global placement, so the placer,
+  the tree and every repair see them as obstacles.
+- Cluster ``NN`` holds ``spare_NN_<kind>_<k>``, its tie ``spare_NN_tie`` and
+  the tie net ``spare_NN_zero``. Every input, the flops' D and CLK too, is on
+  the tie net, and every output is open.
+- The gates and tie cells are dont_touch. The flops are not, because the
+  tree builder stops on a dont_touch register, but their clock pin is on a
+  tie net, so the tree never reaches them.
+- Scan stitching takes only SDFH flops, so no spare is on a chain and the 32
+  chains keep 538 or 539 flops.
+- The sign-off command's structure check accepts their open outputs and
+  tied inputs as they are. ``[[allow]]`` entries for them fail as matching
+  nothing, so the configuration has none (runs/spares_first.rst).
+- The final stage's checks hold every spare to its planned master, site,
+  orientation and tie connection.
+
+A metal-only fix maps each new gate of the changed netlist onto the nearest
+free spare of the same master, moves its inputs from the tie net to the
+fix's nets, and routes the changed nets again. Placement, fill and every
+other cell stay as they are.
+
 Pins
 ~~~~
 

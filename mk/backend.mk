@@ -58,7 +58,7 @@ $(BUILD)/final/par.gds: $(BUILD)/final/par.odb
 
 # REPORTS ON THE ROUTED DATABASE
 # Every routed database is followed by its GDS, rule figures and static drop.
-final: gds route-figures ir-drop
+final: gds route-figures ir-drop spare-check
 
 route-figures: $(BUILD)/final/reports/rules.rpt
 $(BUILD)/final/reports/rules.rpt: $(BUILD)/final/par.odb flow/scripts/rule_figures.tcl
@@ -139,7 +139,7 @@ $(VIEWS)/par_%.lib: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_func.
 # the command does not measure. Every step runs whatever the others give, and the summary counts them.
 
 SIGNOFF_STEPS := layout views model-check signoff-run scan-sim xcheck route-clock-report route-figures \
-  scan-en-timing route-images floorplan-check start-utilisation vt-share
+  scan-en-timing route-images floorplan-check start-utilisation vt-share spare-check spare-check-selftest
 
 signoff:
 	rm -rf $(BUILD)

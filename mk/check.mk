@@ -33,3 +33,4 @@ check-early:
 
 check-floorplan:
 	$(MAKE) floorplan-check
+	$(MAKE) spare-check spare-check-selftest SPARE_STAGE=place

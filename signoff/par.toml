@@ -1,9 +1,13 @@
 include = "signoff/par.limits.toml"
 design = "design.json"
 
+# The placed database can stand in for a trial of the logic checks (-D stage=place).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/par/synth/par.v"
-odb = "build/par/final/par.odb"
+odb = "build/par/$stage/par.odb"
 gds = "build/par/final/par.gds"
 
 [[mode]]

@@ -362,9 +362,15 @@ proc clock_latency {pin corner} {
   return $found
 }
 
-# Every register and RAM clock pin of the session, as timer pins; clock gates are not sinks.
+# Every register and RAM clock pin of the session, as timer pins; clock gates are not sinks. Spare
+# flops have their clock pin on a tie net and are left out.
 proc clock_sink_pins {} {
-  set pins [all_registers -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue

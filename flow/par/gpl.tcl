@@ -28,6 +28,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $buffered outputs buffered here"
 
+source flow/par/spares.tcl
+
 # GLOBAL PLACEMENT
 set options [list -density $place(density)]
 if {$place(timing_driven)} {

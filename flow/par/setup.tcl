@@ -62,6 +62,20 @@ set power(m8_pitch) 10.752
 set power(m9_width) 1.6
 set power(m9_pitch) 10.752
 
+# SPARE CELLS
+# An 8 x 6 grid over the core keeps every row site within 20 um of a cluster. The control sites lie
+# beside the control registers of each input unit, reorder buffer, join unit and bank writer, taken
+# from the placement of release 1.0.
+set spare(columns) 8
+set spare(rows) 6
+set spare(distance) 20.0
+set spare(control_sites) {
+  {13 118} {12 106} {9 74} {14 52}
+  {48 136} {48 119} {62 71} {42 45}
+  {88 151} {122 121} {150 116} {167 92}
+  {115 114} {128 104} {164 90} {192 42}
+}
+
 # PLACEMENT
 set place(density) 0.62
 set place(timing_driven) 0

@@ -39,14 +39,24 @@ foreach line [split $sdc_log \n] {
 verdict "constraints read" $problems
 
 # An asynchronous input is bounded by set_max_delay alone, which check_setup does not count, so an
-# endpoint that report_checks still times with a required time is accepted and listed.
+# endpoint that report_checks still times with a required time is accepted and listed. Spare flops
+# are listed as unclocked, because their clock pin is on their cluster's tie net. Those are counted
+# and accepted, and any other unclocked pin fails.
 tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 set problems {}
 set bounded {}
+set spare_clocks 0
 foreach line [split [string trim $setup_log] \n] {
   set line [string trim $line]
-  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $line]} {
     continue
+  }
+  if {[regexp {^(spare_\d+)_dff_\d+/CLK$} $line -> cluster]} {
+    set iterm [$block findITerm $line]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${cluster}_zero"} {
+      incr spare_clocks
+      continue
+    }
   }
   set pins [get_pins -quiet $line]
   if {[llength $pins] == 0} {
@@ -62,6 +72,7 @@ foreach line [split [string trim $setup_log] \n] {
   lappend problems $line
 }
 verdict "constrained endpoints" $problems [expr {[llength $bounded] ? "(bounded by set_max_delay alone: [join $bounded {, }])" : ""}]
+puts $report [format "%-24s %d, each on its cluster's tie net" "spare flop clock pins" $spare_clocks]
 
 # Macros and supplies are the same in every mode, so they are checked with the functional SDC.
 proc check_physical {} {

@@ -23,6 +23,7 @@ proc save_images {database out} {
   gui::set_display_controls "Misc/Detailed view" visible true
 
   # LAYOUT
+  set images {layout density power}
   save_image -area $area -resolution $resolution $out/layout.png
 
   # PLACEMENT DENSITY
@@ -41,9 +42,28 @@ proc save_images {database out} {
   gui::set_display_controls "Nets/Ground" visible true
   save_image -area $area -resolution $resolution $out/power.png
 
+  # SPARE CLUSTERS
+  # Spares drawn in blue (group 7) over the cell outlines, RAMs as outlines.
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 7
+      incr spares
+    }
+  }
+  if {$spares == 0} {
+    error "no spare_* cells in $database"
+  }
+  save_image -area $area -resolution $resolution $out/spares.png
+  gui::clear_highlights -1
+  lappend images spares
+
   # FLOORPLAN
   # Only a routed database has the clock trunk's wires, so a placed one gets no floorplan picture.
-  set images {layout density power}
   set routed 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -68,6 +88,8 @@ proc save_images {database out} {
       }
       if {[regexp {^(u_[a-z]+)} [$inst getName] -> unit] && [info exists group($unit)]} {
         gui::highlight_inst [$inst getName] $group($unit)
+      } elseif {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 7
       }
     }
 
