@@ -139,7 +139,8 @@ $(VIEWS)/par_%.lib: $(VIEW_INPUTS) $(BUILD)/final/par.spef constraints/par_func.
 # the command does not measure. Every step runs whatever the others give, and the summary counts them.
 
 SIGNOFF_STEPS := layout views model-check signoff-run scan-sim xcheck route-clock-report route-figures \
-  scan-en-timing route-images floorplan-check start-utilisation vt-share spare-check spare-check-selftest
+  scan-en-timing route-images floorplan-check start-utilisation vt-share spare-check spare-check-selftest \
+  pins-check pins-check-selftest
 
 signoff:
 	rm -rf $(BUILD)
