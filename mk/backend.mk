@@ -94,7 +94,7 @@ vt-share: $(BUILD)/final/par.odb
 
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/,par.gds par.lef par.pins par.v par.spef par_ss.lib par_tt.lib par_ff.lib \
-  par_func.sdc par_shift.sdc)
+  par_func.sdc par_shift.sdc par.spares)
 VIEW_INPUTS := $(BUILD)/final/par.odb flow/scripts/views.tcl $(FLOW_COMMON)
 
 define view_run
@@ -115,6 +115,13 @@ $(VIEWS)/par.gds $(VIEWS)/par.v $(VIEWS)/par.spef: $(VIEWS)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 	@test -s $@ || { echo "$@: empty"; exit 1; }
+
+# The spare list comes from the global-placement stage, and the final stage's check holds the routed
+# database to it.
+$(VIEWS)/par.spares: $(BUILD)/gpl/par.odb $(BUILD)/final/par.odb
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory spare-check SPARE_STAGE=final
+	cp $(BUILD)/gpl/reports/spares.rpt $@
 
 # The abstract leaves the reserved tracks open, so it is written only once none of them holds a shape.
 # The other rule figures may miss, because views are also handed off from a database not signed off.

@@ -54,6 +54,10 @@ built = "build/par/views/*.lib"
 committed = "views/*.sdc"
 built = "build/par/views/*.sdc"
 
+[[rebuilt]]
+committed = "views/par.spares"
+built = "build/par/views/par.spares"
+
 # CROSSINGS
 
 [[crossing]]

@@ -245,11 +245,19 @@ foreach row [$block getRows] {
   }
 }
 set report [open $out/reports/spares.rpt w]
+puts $report "# Spare clusters of par, written by flow/par/spares.tcl in the global-placement stage"
 puts $report [format "spare clusters             %d" [llength $cluster_places]]
 puts $report [format "spare cells                %d" [expr {[llength $spare_cells] - [llength $cluster_places]}]]
 puts $report [format "tie cells                  %d" [llength $cluster_places]]
 puts $report [format "largest distance to a cluster %.1f um at %.1f %.1f um (limit %.1f)" $worst {*}$worst_at $spare(distance)]
-puts $report "cluster  centre x  centre y  planned x  planned y"
+set content {}
+foreach {name master} [concat {*}$cluster_rows] {
+  if {$name ne "-"} {
+    lappend content $name=$master
+  }
+}
+puts $report "cells of each cluster      $content (LVT, _ASAP7_75t_L)"
+puts $report "cluster  centre x  centre y  planned x  planned y   (um from the die origin)"
 foreach cluster $cluster_places {
   puts $report [format "%-8s %8.2f %9.2f %10.2f %10.2f" {*}$cluster]
 }
