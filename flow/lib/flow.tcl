@@ -47,6 +47,32 @@ proc read_kit_rules {} {
   source $::build/kit/rules.tcl
 }
 
+# PARASITICS
+# Every driver must carry parasitics once a SPEF is read, or it would time as a fast net. A free
+# spare's output has no net and so no parasitics, and OpenSTA still lists it as an unannotated
+# driver, so an unannotated pin is accepted only when it is on no net.
+proc check_parasitic_annotation {} {
+  tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation \
+        -> listing partial]} {
+    error "no parasitic annotation report:\n$annotation"
+  }
+  set open {}
+  set unconnected 0
+  foreach name [regexp -all -inline {\S+} $listing] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr unconnected
+    } else {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0 || $partial > 0} {
+    error "parasitics leave [llength $open] drivers unannotated and $partial partly annotated: [lrange $open 0 19]"
+  }
+  return $unconnected
+}
+
 # STAGES
 
 proc stage_dir {stage} {

@@ -89,10 +89,7 @@ switch -- $part {
     read_spef $spef
     read_sdc $sdc
     read_spef $spef
-    tee -variable annotation -quiet {report_parasitic_annotation}
-    if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-      error "parasitics do not cover every driver:\n$annotation"
-    }
+    check_parasitic_annotation
 
     # PORT CONDITIONS
     set clocks [get_clocks *]

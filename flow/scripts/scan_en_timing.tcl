@@ -15,10 +15,7 @@ read_kit_libs $corner
 set ::clock_tree_built 1
 read_constraints shift
 read_spef $spef
-tee -variable annotation -quiet {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-  error "parasitics do not cover every driver:\n$annotation"
-}
+check_parasitic_annotation
 
 # SCAN ENABLE PINS
 array set expected {flop 0 gate 0}
