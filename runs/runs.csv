@@ -34,3 +34,5 @@ B: ECO on r1 with every guide kept and every signal wire rerouted,eco,17.9,0,4.4
 ECO at 7 ps on the closing run's routed database (X),eco,16.7,0,5.0,0,0,,route_eco_hold.rst
 ECO at 7 ps on r1's routed database (Y; the release candidate),eco,19.6,0,5.6,0,0,,route_eco_hold.rst
 release 1.0: make signoff --release at 8faea6d,final,15.1,0,5.6,0,0,,release_1.0.rst
+global route with weak drivers of long nets upsized (release 1.0 clock database),grt,1.0,0,9.1,0,,18309,route_slew.rst
+detailed route of that global route (flow's extraction),drt,21.4,0,,0,0,,route_slew.rst

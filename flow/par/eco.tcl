@@ -15,7 +15,7 @@ file delete $reports/timing.rpt
 # 700,000 violations, and a database saved afterwards keeps the rewritten wires. Parasitics are
 # therefore extracted from a saved database in a session of its own.
 # A net that SPEF cannot name again keeps only its pin capacitance, so an unannotated driver stops
-# the stage rather than passing as a fast net.
+# the stage rather than passing as a fast net (check_parasitic_annotation).
 proc extract_and_read {database spef} {
   set script [file rootname $spef]_extract.tcl
   set stream [open $script w]
@@ -29,10 +29,7 @@ write_spef $spef"
   exec openroad -exit -no_init -threads 4 $script >& [file rootname $spef]_extract.log
   read_spef -corner ss $spef
   read_spef -corner ff $spef
-  tee -variable annotation -quiet {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-    error "extracted parasitics do not cover every driver:\n$annotation"
-  }
+  check_parasitic_annotation
 }
 
 proc report_slack {title} {
@@ -42,6 +39,8 @@ proc report_slack {title} {
     [total_negative_slack -max -scene ss]]
   puts $report [format "  hold FF   WNS %7.1f  TNS %8.1f" [worst_slack -min -scene ff] \
     [total_negative_slack -min -scene ff]]
+  set slew_ratio [sta::max_slew_check_slack_limit]
+  puts $report [format "  max slew  worst slew/limit %.3f  slack/limit %.3f" [expr {1 - $slew_ratio}] $slew_ratio]
   close $report
   tee -file $::reports/timing.rpt -append -quiet {report_checks -path_delay min -scenes ff -slack_max 0 \
     -group_path_count 100 -endpoint_path_count 1 -format end -digits 1}
@@ -54,12 +53,14 @@ extract_and_read $build/drt/par.odb $out/par.spef
 report_slack "as routed"
 tee -file $reports/hold_paths_routed.rpt -quiet {report_checks -path_delay min -scenes ff -group_path_count 10 \
   -endpoint_path_count 1 -format full_clock_expanded -digits 1}
-# A slew over Liberty's limit is repaired here too, since extraction reads some long nets up to a third
-# slower than the global router's estimate.
+
+# SLEW MARGIN
+# Extraction reads some long nets up to 40% slower than the global router's estimate, so slew is checked
+# again here. Sign-off's extraction reads the same slews as this one, but the hold buffers and reroutes
+# below still load routed nets after the check, so a net within 10% of its limit is repaired as well.
+set slew_margin 10
 set slew_ratio [sta::max_slew_check_slack_limit]
-set report [open $reports/timing.rpt a]
-puts $report [format "  max slew  slack/limit %.3f" $slew_ratio]
-close $report
+
 # HOLD TARGET
 # Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
 # block keeps 5 ps of hold at FF. The scan hops are timed in functional mode too, so one repair serves
@@ -70,7 +71,8 @@ close $report
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
-set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target || $slew_ratio < 0}]
+set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target
+  || $slew_ratio < $slew_margin / 100.0}]
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set access_nets {}
 if {[info exists ::env(ECO_ACCESS_NETS)]} {
@@ -81,7 +83,7 @@ if {[info exists ::env(ECO_ACCESS_NETS)]} {
 
 if {!$repair} {
   set report [open $reports/timing.rpt a]
-  puts $report "no setup or hold violation and hold above $hold_target ps, database saved unchanged"
+  puts $report "no setup or hold violation, hold above $hold_target ps and slew $slew_margin% under its limit, database saved unchanged"
   close $report
   save_stage eco
 } else {
@@ -218,7 +220,7 @@ if {!$repair} {
   # from placement until it is routed.
   on_one_thread global_route -start_incremental
   est::set_parasitics_src placement
-  repair_design
+  repair_design -slew_margin $slew_margin
   puts "cells added by design repair: [added_cells]"
   repair_timing -setup -setup_margin 0
   puts "cells added by setup repair: [added_cells]"

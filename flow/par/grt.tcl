@@ -46,6 +46,57 @@ foreach name {VDD VSS} {
   }
 }
 
+# LONG NETS FROM WEAK DRIVERS
+# A bank writer's record bits leave an INVx1 in the bank channel for both the RAM's data register beside
+# it and the descriptor queue at the east edge, 80 to 95 um away on M4 to M6. Extraction reads such
+# wires at 0.19 to 0.24 fF/um where the global route's estimate takes 0.17 to 0.18, so they read up to
+# 40% slower extracted, past the 20% margin of the repair below. Every combinational driver of x1 or
+# weaker whose pins span 60 um or more is therefore given the x2 of its cell, where the kit has one,
+# and legalised before the route.
+set long_net_span 60.0
+set upsized {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver NULL
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "NULL" || [llength $xs] < 2} {
+    continue
+  }
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set master [$driver getMaster]
+  if {$span < $long_net_span || [$master isSequential] || [$driver isDoNotTouch]
+      || ![regexp {^(\w+?)x(1|p\d+)_(ASAP7_75t_\w+)$} [$master getName] -> cell - flavour]} {
+    continue
+  }
+  set stronger [[ord::get_db] findMaster ${cell}x2_$flavour]
+  if {$stronger ne "NULL" && [$driver swapMaster $stronger]} {
+    lappend upsized [$master getName]
+  }
+}
+puts "drivers of long nets upsized: [llength $upsized]"
+detailed_placement
+
 # GLOBAL ROUTE
 file delete {*}[glob -nocomplain $reports/congestion*.rpt]
 on_one_thread global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
@@ -71,6 +122,22 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 on_one_thread global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# LATE DETOURS
+# The route after repair can take a short net far around (an OR5x1 in u_join2 went 165 um for 48 um of
+# pin span), so slew is read again on the routed wires and, within the margin, repaired in a second
+# round. That round estimates changed nets from the global route, because a placement estimate sees
+# no violation on such a net, and it changes only a few nets.
+estimate_parasitics -global_routing
+set slew_ratio [sta::max_slew_check_slack_limit]
+puts [format "slew slack/limit after repair %.3f" $slew_ratio]
+if {$slew_ratio < 0.2} {
+  est::set_parasitics_src global_routing
+  on_one_thread global_route -start_incremental
+  repair_design -slew_margin 20
+  detailed_placement
+  on_one_thread global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+}
 check_placement -verbose
 
 # The router writes a congestion report only where overflow is left, and detailed routing starts
