@@ -26,7 +26,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival gclk]
+# A flow session with both corners loaded can name the corner whose mean the reference register must
+# match (port_reference_corner), since the register nearest the mean at both corners can sit a few ps
+# off the fast corner's own mean, which is where hold is repaired.
+if {[info exists ::port_reference_corner]} {
+    set outside [at_corner_mean_arrival gclk $::port_reference_corner]
+} else {
+    set outside [at_mean_arrival gclk]
+}
 
 # geometry links, west
 set geo_in [get_ports {geo*_valid geo*_flit* geo*_side*}]

@@ -27,7 +27,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # PORT BUDGETS
 # Every port is timed against scan_clk, because the scan flops time D and SI whatever scan_en holds.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+# A flow session with both corners loaded can name the corner whose mean the reference register must
+# match (port_reference_corner), since the register nearest the mean at both corners can sit a few ps
+# off the fast corner's own mean, which is where hold is repaired.
+if {[info exists ::port_reference_corner]} {
+    set outside [at_corner_mean_arrival scan_clk $::port_reference_corner]
+} else {
+    set outside [at_mean_arrival scan_clk]
+}
 
 set shift_in [get_ports {geo*_valid geo*_flit* geo*_side* vtx*_valid vtx*_desc* ras*_ready attr*_req_valid attr*_req_slot* attr*_free scan_en scan_in*}]
 set shift_out [get_ports {geo*_ready vtx*_ready ras*_valid ras*_desc* attr*_rsp_valid attr*_rsp_data* scan_out*}]

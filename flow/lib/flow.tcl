@@ -47,6 +47,30 @@ proc read_kit_rules {} {
   source $::build/kit/rules.tcl
 }
 
+# The words '-clock CLOCK -reference_pin PIN' for the register nearest the clock's mean arrival at one
+# corner, chosen as the sign-off command's at_mean_arrival chooses it in a session of that corner alone.
+proc at_corner_mean_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "at_corner_mean_arrival: no mean arrival of $clock at corner $corner, only [dict keys $means]"
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} {
+      continue
+    }
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "at_corner_mean_arrival: $name reaches no register upright at corner $corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+
 # PARASITICS
 # Every driver must carry parasitics once a SPEF is read, or it would time as a fast net. A free
 # spare's output has no net and so no parasitics, and OpenSTA still lists it as an unannotated

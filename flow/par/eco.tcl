@@ -5,7 +5,6 @@ set reports $out/reports
 
 load_stage drt {SS FF}
 set ::clock_tree_built 1
-read_constraints func
 set_kit_dont_use
 apply_kit_padding
 set block [ord::get_db_block]
@@ -49,7 +48,16 @@ proc report_slack {title} {
 }
 
 # TIMING AS ROUTED
+# The constraints are read once the parasitics are, and the parasitics again after them, as sign-off
+# reads them, because the port budgets take their reference register from the clock arrivals at read
+# time. Read before the parasitics, the SDC took a register 8 ps off the fast corner's mean, and hold
+# at FF read +2.9 ps here where a session with sign-off's order read -5.9 ps. Hold is repaired at FF,
+# so the reference register is the one nearest the mean at FF.
 extract_and_read $build/drt/par.odb $out/par.spef
+set ::port_reference_corner ff
+read_constraints func
+read_spef -corner ss $out/par.spef
+read_spef -corner ff $out/par.spef
 report_slack "as routed"
 tee -file $reports/hold_paths_routed.rpt -quiet {report_checks -path_delay min -scenes ff -group_path_count 10 \
   -endpoint_path_count 1 -format full_clock_expanded -digits 1}
@@ -495,6 +503,7 @@ puts $check "source flow/lib/flow.tcl
 source flow/par/setup.tcl
 load_stage eco FF
 set ::clock_tree_built 1
+read_spef $out/par.spef
 read_constraints shift
 set_false_path -hold -from \[get_ports scan_en\]
 read_spef $out/par.spef
