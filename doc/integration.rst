@@ -268,6 +268,51 @@ on a 0.256 um grid. Over the block the chip may route on those corridors
 and on M9 between the supply pins. The abstract below gives the corridors'
 positions.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry 64 clusters of spare cells, so that
+a logic fix after tape-out can be made in metal alone. Every cluster holds
+19 LVT cells and a tie cell in three rows, about 3.9 um by 0.81 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - names in cluster ``NN``
+   * - 2 INVx2, 1 BUFx2, 1 BUFx6f
+     - ``spare_NN_inv_0``, ``_inv_1``, ``_buf_0``, ``_bufstrong_0``
+   * - 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2
+     - ``_nand2_0``, ``_nand2_1``, ``_nor2_0``, ``_nor2_1``, ``_and2_0``, ``_or2_0``
+   * - XOR2x1, XNOR2x1
+     - ``_xor2_0``, ``_xnor2_0``
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1
+     - ``_aoi21_0``, ``_oai21_0``, ``_aoi22_0``, ``_oai22_0``, ``_ao22_0``
+   * - 2 DFFHQNx1
+     - ``_dff_0``, ``_dff_1``
+   * - TIELOx1 and its net
+     - ``spare_NN_tie``, net ``spare_NN_zero``
+
+Forty-eight clusters sit on a grid of 8 by 6 over the core and sixteen
+beside the control registers of the input units, reorder buffers, join
+units and bank writers. Every row site lies within 19.5 um of a cluster
+centre. ``views/par.spares`` lists each cluster's centre and planned site
+in um from the die origin. It is written by the global-placement stage.
+
+Every input of a spare, the flops' D and CLK included, is on its
+cluster's tie net, and every output is open. The flops are on no scan
+chain and outside the clock tree. The spares are fixed cells and appear in
+the final netlist and in the GDS. Their leakage is in the power and IR
+figures, and they are not in the synthesised netlist or its cell count.
+
+A metal-only fix starts from the signed-off final database and a changed
+netlist. ``flow/par/eco_metal.tcl`` maps each new gate onto the nearest
+free spare of the same master, moves its inputs from the tie net to the
+fix's nets, joins a new flop's clock pin to a nearby leaf net of the tree,
+and routes the changed nets again with the rest of the wiring kept. Base
+layers, pins and outline stay as they are. A trial of the stage is
+recorded in ``runs/eco_trial.rst``.
+
 Hand-off views
 --------------
 
@@ -299,6 +344,10 @@ line in a log, or a missing or empty view.
      - ``par.pins``
      - all
      - pin and channel planning
+   * - spare list
+     - ``par.spares``
+     - all
+     - clusters for a metal-only fix
    * - timing model
      - ``par_ss.lib``
      - SS
