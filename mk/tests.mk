@@ -40,13 +40,15 @@ $(SCAN_OUT)/netlist.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Every scan flop of the netlist must be listed in the chain file, and only the two synchroniser
-# stages may stay plain flops.
+# stages may stay plain flops, besides the spare flops, which are on no chain.
 $(SCAN_OUT)/lengths.hex: $(SCAN_OUT)/netlist.sha
 	@flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_NETLIST)); \
-	plain=$$(grep -cE '^ *DFF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_NETLIST)); \
+	plain=$$(grep -E '^ *DFF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(SCAN_NETLIST) | grep -cvE ' spare_[0-9]+_dff_[0-9]+ '); \
+	spares=$$(grep -cE '^ *DFF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_[0-9]+_dff_[0-9]+ ' $(SCAN_NETLIST)); \
 	listed=$$(grep -c . $(SCAN_CHAINS)); \
 	test "$$flops" -eq "$$listed" || { echo "scan-sim: $$flops scan flops in $(SCAN_NETLIST), $$listed in $(SCAN_CHAINS)"; exit 1; }; \
-	test "$$plain" -eq 2 || { echo "scan-sim: $$plain flops in $(SCAN_NETLIST) are not scan flops"; exit 1; }
+	test "$$plain" -eq 2 || { echo "scan-sim: $$plain flops in $(SCAN_NETLIST) are not scan flops or spares"; exit 1; }; \
+	echo "scan-sim: $$flops scan flops, 2 synchroniser flops, $$spares spare flops"
 	awk '{count[$$1]++} END {for (k = 0; k < 32; k++) printf "%x\n", count[k]}' $(SCAN_CHAINS) > $@
 
 define scan_build
