@@ -5,17 +5,18 @@
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,flow/par/eco.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,final,flow/par/final.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON) $(SDC)))
 
 $(eval $(call stage,grt,$(BUILD)/cts/par.odb))
-$(eval $(call stage,final,$(BUILD)/eco/par.odb))
 
-# Detailed routing alone runs on eight threads, in its own stage and in the timing ECO.
+# Detailed routing runs on eight threads, in its own stage, in the timing ECO and in the final stage,
+# which routes again any trunk net that the router took off M6 and M7.
 SAVED_OPENROAD := $(OPENROAD)
 SAVED_THREADS := $(THREADS)
 OPENROAD := openroad -exit -no_init -threads 8
 THREADS := 8
 $(eval $(call stage,drt,$(BUILD)/grt/par.odb))
+$(eval $(call stage,final,$(BUILD)/eco/par.odb))
 OPENROAD := $(SAVED_OPENROAD)
 THREADS := $(SAVED_THREADS)
 

@@ -72,12 +72,13 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 # HOLD TARGET
 # Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
 # block keeps 5 ps of hold at FF. The scan hops are timed in functional mode too, so one repair serves
-# both modes. Shift mode read an input port's hold 0.6 ps worse than functional mode, and the route
-# cost 0.4 ps, so the repair aims 2 ps above the target. The make target runs the stage again with
-# violations alone repaired if the router cannot close the target's buffers within the iterations
+# both modes. Repair estimates the nets that it changes from placement, and their routed wires read
+# faster: with the reference register nearest the FF mean, 708 endpoints were repaired to 7 ps and read
+# 2.0 ps once routed, so the repair aims 7 ps above the target. The make target runs the stage again
+# with violations alone repaired if the router cannot close the target's buffers within the iterations
 # given.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 12.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target
   || $slew_ratio < $slew_margin / 100.0}]

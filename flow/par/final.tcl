@@ -12,6 +12,8 @@ read_constraints func
 check_placement -verbose
 global_connect
 
+source flow/par/trunk_fix.tcl
+
 # DATABASE, DEF AND NETLIST
 save_stage final
 write_def $out/par.def
