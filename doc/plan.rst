@@ -874,7 +874,11 @@ Timing
   for setup and 8 ps for hold.
 - The block keeps at least 5 ps of hold at FF in both modes, because flat
   timing at the chip reads hold inside a hard block a few ps worse than the
-  block alone. The timing ECO repairs to that target with 1 ps to spare.
+  block alone. The timing ECO repairs hold to 12 ps on its own estimate,
+  because the nets that it changes read faster once routed (7 ps repaired
+  gave 2.0 ps routed in the first build of release 1.1). It reads the
+  extracted parasitics before the SDC, as sign-off does, so that the port
+  budgets count from the same reference register.
   If the router cannot close the ECO's buffers within 20 iterations, the
   stage starts again from the routed database and repairs violations only,
   and the target is then missed.
