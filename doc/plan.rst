@@ -874,14 +874,19 @@ Timing
   for setup and 8 ps for hold.
 - The block keeps at least 5 ps of hold at FF in both modes, because flat
   timing at the chip reads hold inside a hard block a few ps worse than the
-  block alone. The timing ECO repairs hold to 12 ps on its own estimate,
+  block alone. The timing ECO repairs hold to 7 ps on its own estimate,
   because the nets that it changes read faster once routed (7 ps repaired
-  gave 2.0 ps routed in the first build of release 1.1). It reads the
-  extracted parasitics before the SDC, as sign-off does, so that the port
-  budgets count from the same reference register.
-  If the router cannot close the ECO's buffers within 20 iterations, the
-  stage starts again from the routed database and repairs violations only,
-  and the target is then missed.
+  gave 2.0 ps routed in the first build of release 1.1; 12 ps repaired put
+  in four times the buffers, cost 28 ps of setup and still gave 3.1 ps).
+  While hold reads under 5 ps in either mode after a round, the stage runs
+  another round from that round's routed database, three rounds at most; a
+  later round sees only the few endpoints that routing left short. It
+  reads the extracted parasitics before the SDC, as sign-off does, so that
+  the port budgets count from the same reference register.
+  If the router cannot close the first round's buffers within 20
+  iterations, the round starts again from the routed database and repairs
+  violations only; if a later round cannot route, the previous round's
+  database stands. The target is then missed.
 - ``scan_en`` is held by case analysis in each mode, so sign-off times no
   path from it. ``make scan-en-timing`` measures its arrival at every SE
   pin on the routed database at SS and FF. The tester must allow at most

@@ -4,7 +4,7 @@
 
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,eco,flow/par/eco.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,eco,flow/par/eco.tcl flow/par/eco_stage.sh $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON) $(SDC)))
 
 $(eval $(call stage,grt,$(BUILD)/cts/par.odb))
@@ -20,23 +20,10 @@ $(eval $(call stage,final,$(BUILD)/eco/par.odb))
 OPENROAD := $(SAVED_OPENROAD)
 THREADS := $(SAVED_THREADS)
 
-# The ECO first holds hold to its 5 ps target, with 20 router iterations for the new buffers. If the
-# router leaves violations, the stage runs again from the routed database and repairs violations alone.
-# The first attempt's log and reports are kept in eco/target.
+# The timing ECO runs in rounds from its script (flow/par/eco_stage.sh), which says how.
 eco: $(BUILD)/eco/par.odb
 $(BUILD)/eco/par.odb: $(BUILD)/eco/inputs.sha $(BUILD)/drt/par.odb
-	@start=$$(date +%s); rm -rf $(BUILD)/eco/target; \
-	if ECO_ROUTE_ITERATIONS=20 openroad -exit -no_init -threads 8 flow/par/eco.tcl > $(BUILD)/eco/eco.log 2>&1; then \
-	  echo "eco: first attempt routed"; \
-	else \
-	  tail -5 $(BUILD)/eco/eco.log; mkdir -p $(BUILD)/eco/target; \
-	  mv $(BUILD)/eco/eco.log $(BUILD)/eco/reports $(BUILD)/eco/route_*.log $(BUILD)/eco/target/ 2>/dev/null; \
-	  echo "eco: the hold target's buffers did not route, repairing violations alone"; \
-	  ECO_HOLD_TARGET=0 ECO_HOLD_MARGIN=2 openroad -exit -no_init -threads 8 flow/par/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
-	    || { tail -30 $(BUILD)/eco/eco.log; exit 1; }; \
-	fi; \
-	echo "eco: $$(( $$(date +%s) - start )) s at 8 threads" | tee $(BUILD)/eco/runtime.txt
-	@grep -h "^\[WARNING\|^\[ERROR" $(BUILD)/eco/eco.log | sed 's/ at .*//; s/ (.*//' | cut -c1-160 | sort | uniq -c | sort -rn | head -15 || true
+	flow/par/eco_stage.sh $(BUILD)
 
 # The platform's layer properties, with its LEF paths taken from the DEF's folder as KLayout reads them.
 # The RAMs have no layout, so their cells stay empty.

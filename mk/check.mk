@@ -27,6 +27,7 @@ check-model:
 
 check-flow:
 	$(MAKE) ci-flow
+	tests/eco_stage_selftest.sh
 
 check-early:
 	signoff run signoff/par.toml --early build/par/place/par.odb --out $(CHECK_OUT)/early

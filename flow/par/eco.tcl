@@ -3,7 +3,11 @@ source flow/par/setup.tcl
 set out [stage_dir eco]
 set reports $out/reports
 
-load_stage drt {SS FF}
+# The stage reads the detailed route's database, or in a later round the previous round's (ECO_INPUT,
+# a folder under the build), and names its fill after its round (ECO_ROUND).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "drt"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+load_stage $eco_input {SS FF}
 set ::clock_tree_built 1
 set_kit_dont_use
 apply_kit_padding
@@ -53,7 +57,7 @@ proc report_slack {title} {
 # time. Read before the parasitics, the SDC took a register 8 ps off the fast corner's mean, and hold
 # at FF read +2.9 ps here where a session with sign-off's order read -5.9 ps. Hold is repaired at FF,
 # so the reference register is the one nearest the mean at FF.
-extract_and_read $build/drt/par.odb $out/par.spef
+extract_and_read $build/$eco_input/par.odb $out/par.spef
 set ::port_reference_corner ff
 read_constraints func
 read_spef -corner ss $out/par.spef
@@ -73,12 +77,15 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 # Flat timing at the chip reads hold inside a hard block a few ps worse than the block alone, so the
 # block keeps 5 ps of hold at FF. The scan hops are timed in functional mode too, so one repair serves
 # both modes. Repair estimates the nets that it changes from placement, and their routed wires read
-# faster: with the reference register nearest the FF mean, 708 endpoints were repaired to 7 ps and read
-# 2.0 ps once routed, so the repair aims 7 ps above the target. The make target runs the stage again
-# with violations alone repaired if the router cannot close the target's buffers within the iterations
-# given.
+# faster: with the reference register nearest the FF mean, 733 endpoints were repaired to 7 ps and read
+# 2.0 ps once routed. Aiming 12 ps above the target instead put in 3,036 buffers, cost 28 ps of setup
+# and still read 3.1 ps once routed, at the RAM inputs. The repair therefore aims 7 ps above the
+# target, and the stage script (eco_stage.sh) runs it again in rounds, each from the previous round's
+# routed and extracted database, while hold reads under the target in either mode: a later round sees
+# only the few endpoints that routing left short. The script also runs the stage again with violations
+# alone repaired if the router cannot close the target's buffers within the iterations given.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 12.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target
   || $slew_ratio < $slew_margin / 100.0}]
@@ -326,7 +333,11 @@ if {!$repair} {
     set flavour [expr {$left ne "" ? $left : ($right ne "" ? $right : "L")}]
     while {$x < $end} {
       set name [expr {$end - $x >= 2 * $site_width ? "FILLER" : "FILLERxp5"}]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour] ECO_FILL_$added_fill]
+      set fill_name [expr {$eco_round == 1 ? "ECO_FILL_$added_fill" : "ECO${eco_round}_FILL_$added_fill"}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour] $fill_name]
+      if {$inst eq "NULL"} {
+        error "fill cell $fill_name could not be created"
+      }
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
@@ -518,3 +529,26 @@ tee -file $reports/shift_hold_paths.rpt -quiet {report_checks -path_delay min -g
   -endpoint_path_count 1 -format full_clock_expanded -digits 1}"
 close $check
 exec openroad -exit -no_init -threads 4 $out/shift_hold.tcl >& $out/shift_hold.log
+
+# HOLD AFTER THE STAGE
+# Both modes' worst hold at FF, for the stage script's rounds. The shift figure is the last one that
+# the shift session wrote; a missing one stops the stage.
+set func_hold [worst_slack -min -scene ff]
+set stream [open $reports/timing.rpt]
+set shift_hold ""
+set in_shift 0
+foreach line [split [read $stream] \n] {
+  if {$line eq "shift mode"} {
+    set in_shift 1
+  } elseif {$in_shift && [regexp {^  hold FF +WNS +(-?[0-9.]+)} $line - value]} {
+    set shift_hold $value
+    set in_shift 0
+  }
+}
+close $stream
+if {$shift_hold eq ""} {
+  error "no shift-mode hold figure in $reports/timing.rpt, see $out/shift_hold.log"
+}
+set stream [open $out/hold.txt w]
+puts $stream [format "func %.2f\nshift %.2f" $func_hold $shift_hold]
+close $stream
