@@ -87,6 +87,31 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0}]
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+# In later rounds repair_timing read the few endpoints left short as met once it had tried a buffer
+# and taken it out again, since the net then reads from placement, and it added nothing (round 3 of
+# the first build with rounds: five endpoints found, 2.8 ps at FF before and after). From round 2 a
+# BUFx2 therefore goes straight in front of each endpoint pin under the target with at least 50 ps of
+# setup at SS, on the extracted parasitics read here.
+set direct_endpoints {}
+if {$eco_round > 1} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $hold_target -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend short [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  # A path end found earlier is not read after another search, so the setup search comes afterwards.
+  foreach entry $short {
+    lassign $entry name slack
+    set setup [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $name] -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+    set state [expr {$setup_slack >= 50 ? "buffered" : "left, setup too short"}]
+    puts [format "round %d endpoint %s hold %.2f ps, setup %.2f ps: %s" $eco_round $name $slack $setup_slack $state]
+    if {$setup_slack >= 50} {
+      lappend direct_endpoints $name
+    }
+  }
+}
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target
   || $slew_ratio < $slew_margin / 100.0}]
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
@@ -240,7 +265,26 @@ if {!$repair} {
   puts "cells added by design repair: [added_cells]"
   repair_timing -setup -setup_margin 0
   puts "cells added by setup repair: [added_cells]"
-  repair_timing -hold -hold_margin $hold_margin
+  if {$eco_round == 1} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    set index 0
+    foreach name $direct_endpoints {
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "endpoint $name has no pin in the database"
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "endpoint $name has no shape to place its hold buffer at"
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_net -of_objects $pin]] \
+        -load_pins [list $pin] -location [list [um $x] [um $y]] \
+        -buffer_name eco${eco_round}_hold_$index -net_name eco${eco_round}_hold_net_$index
+      incr index
+    }
+  }
   puts "cells added by setup and hold repair: [added_cells]"
 
   # LEGALISATION
