@@ -880,7 +880,9 @@ Timing
   in four times the buffers, cost 28 ps of setup and still gave 3.1 ps).
   While hold reads under 5 ps in either mode after a round, the stage runs
   another round from that round's routed database, three rounds at most; a
-  later round sees only the few endpoints that routing left short. It
+  later round sees only the few endpoints that routing left short, and
+  puts a BUFx2 straight in front of each of them that has 50 ps of setup
+  (``repair_timing -hold`` judged them met on estimated wires). It
   reads the extracted parasitics before the SDC, as sign-off does, so that
   the port budgets count from the same reference register.
   If the router cannot close the first round's buffers within 20

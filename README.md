@@ -55,6 +55,21 @@ gives their power.
 | padding violations | 0 | 0 | `make route-figures` |
 | coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% (mutant 109 survives) | `signoff run`, coverage and mutants |
 
+## Release 1.1 (not yet released)
+
+Release 1.1 adds 64 clusters of spare cells to the base layers (1,216
+LVT spares and 64 ties, `doc/plan.rst` and `doc/integration.rst`, list
+in `views/par.spares` once a release build writes it), fixes the signal
+slew of long bank-writer nets at its cause (`runs/route_slew.rst`), and
+adds a metal-only ECO stage with a trial change (`make eco-trial`,
+`runs/eco_trial.rst`). It is not signed off: the first clean build with
+spares and the timing ECO in rounds left hold at +2.8 ps at FF, under
+the 5 ps kept for the chip, and stopped in its final stage
+(`runs/route_eco_rounds.rst`). The ECO's later rounds now buffer the
+endpoints left short directly, and the trunk fix's stop is mended; the
+record and release runs are still to be made. Until then the targets
+table, the views and the figures below are release 1.0's.
+
 ## Release 1.0
 
 Release 1.0 is commit 8faea6d, and the block is signed off. The release
