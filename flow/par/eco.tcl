@@ -90,12 +90,15 @@ set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(E
 # In later rounds repair_timing read the few endpoints left short as met once it had tried a buffer
 # and taken it out again, since the net then reads from placement, and it added nothing (round 3 of
 # the first build with rounds: five endpoints found, 2.8 ps at FF before and after). From round 2 a
-# BUFx2 therefore goes straight in front of each endpoint pin under the target with at least 50 ps of
-# setup at SS, on the extracted parasitics read here.
+# BUFx2 therefore goes straight in front of each endpoint pin under the round goal with at least 50 ps
+# of setup at SS, on the extracted parasitics read here. The round goal (ECO_ROUND_GOAL, set by
+# eco_stage.sh) lies above the target because sign-off's extraction read hold 1.1 ps worse than this
+# stage's in the first build with rounds.
+set round_goal [expr {[info exists ::env(ECO_ROUND_GOAL)] ? $::env(ECO_ROUND_GOAL) : $hold_target}]
 set direct_endpoints {}
 if {$eco_round > 1} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $hold_target -group_path_count 1000 \
+  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $round_goal -group_path_count 1000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend short [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
@@ -113,7 +116,7 @@ if {$eco_round > 1} {
   }
 }
 set repair [expr {[worst_slack -max -scene ss] < 0 || [worst_slack -min -scene ff] < $hold_target
-  || $slew_ratio < $slew_margin / 100.0}]
+  || $slew_ratio < $slew_margin / 100.0 || [llength $direct_endpoints] > 0}]
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set access_nets {}
 if {[info exists ::env(ECO_ACCESS_NETS)]} {

@@ -4,7 +4,7 @@
 # Round 1 reads the detailed route's database and repairs hold to 7 ps above the 5 ps target, with 20
 # router iterations for the new buffers. If the router leaves violations, round 1 runs again with
 # violations alone repaired, and its first attempt is kept in eco/target. While hold reads under the
-# target in either mode after a round (eco/hold.txt, which the round writes), the next round starts
+# round goal in either mode after a round (eco/hold.txt, which the round writes), the next round starts
 # from that round's database, kept in eco_rounds/<n>, three rounds at most. A later round whose
 # router fails gives way to the previous round's database, which sign-off then judges.
 #
@@ -13,7 +13,10 @@ set -u
 build=$1
 out=$build/eco
 rounds=$build/eco_rounds
-target=${ECO_HOLD_TARGET:-5.0}
+# The round goal lies 1.5 ps above the 5 ps target: the first build with rounds read 5.60 ps here
+# and 4.53 ps in sign-off's extraction (u_xbar.g_output[0].upper[3]_reg/D).
+target=${ECO_ROUND_GOAL:-6.5}
+export ECO_ROUND_GOAL=$target
 max_rounds=3
 start=$(date +%s)
 

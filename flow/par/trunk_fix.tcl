@@ -1,9 +1,17 @@
 # TRUNK WIRE OFF M6 AND M7
 # The detailed router can move the trunk from one M6 track to the next through a short M5 jog
 # between two VIA56 cuts, and the trunk must stay on M6 and M7 apart from vias and pin access. Each
-# such net is routed again with M5 obstructed for 1 um around its jogs, so that the router changes
+# such net is routed again with the jog's layer obstructed around it, so that the router changes
 # track on M7, and the obstructions are taken out again afterwards. A jog left after three rounds is
 # reported, and the rule figures of the final database fail on it.
+#
+# An obstruction of 1 um around the jog only moved it: in the first build with the ECO in rounds the
+# router put the jog 1.1 um and then 0.9 um further east on the same M6 run, or kept it at the new
+# place, and two nets were left after three rounds. The trunk changes track there because another
+# net holds the next stretch of its M6 track (a leaf clock net of a join unit, for one of them). The
+# obstruction therefore reaches 8 um along the trunk wire on both sides and 0.5 um across it: routed
+# again from that database, both nets kept to M6 and M7 with 0 router violations, the signal wires
+# that crossed the obstruction on M5 being routed again by the router.
 proc trunk_jogs {} {
   global kit kit_rules
   set block [ord::get_db_block]
@@ -64,7 +72,8 @@ dict for {name shapes} $jogs {
 
 # The router may jog again elsewhere along the same run, so the obstructions add up over three rounds
 # at most.
-set margin [dbu 1.0]
+set along [dbu 8.0]
+set across [dbu 0.5]
 set obstructions {}
 set round 0
 while {[dict size $jogs] > 0 && $round < 3} {
@@ -72,8 +81,18 @@ while {[dict size $jogs] > 0 && $round < 3} {
   dict for {name shapes} $jogs {
     foreach shape $shapes {
       lassign $shape layer x0 y0 x1 y1
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x0 - $margin}] \
-        [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      # A jog steps across the trunk wire, so its long side lies across the trunk.
+      if {$y1 - $y0 >= $x1 - $x0} {
+        set mx $along
+        set my $across
+      } else {
+        set mx $across
+        set my $along
+      }
+      set die [$block getDieArea]
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {max($x0 - $mx, [$die xMin])}] [expr {max($y0 - $my, [$die yMin])}] \
+        [expr {min($x1 + $mx, [$die xMax])}] [expr {min($y1 + $my, [$die yMax])}]]
     }
     set net [$block findNet $name]
     if {[llength [$net getGuides]] == 0} {
