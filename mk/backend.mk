@@ -3,7 +3,7 @@
 .PHONY: grt drt eco final gds route-figures route-clock-report ir-drop vt-share views signoff
 
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,drt,flow/par/drt.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,flow/par/eco.tcl flow/par/eco_stage.sh $(FLOW_COMMON) $(SDC)))
 $(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON) $(SDC)))
 

@@ -12,6 +12,8 @@ read_constraints func
 check_placement -verbose
 global_connect
 
+# The detailed route stage has routed trunk jogs again already; this finds any that the ECO's routing
+# left, and routes them again.
 source flow/par/trunk_fix.tcl
 
 # DATABASE, DEF AND NETLIST
