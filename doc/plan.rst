@@ -709,6 +709,17 @@ costs one signal track instead of two. Each trunk buffer is mirrored, if
 needed, so that its input pin faces its driver. A trunk net that crossed
 the other pin of its own buffer changed tracks through M5 there.
 
+The detailed router still moves a trunk net from one M6 track to the next
+through a short M5 jog where another net holds the next stretch of its
+track (three nets in each build of release 1.1 so far). A stage of its own
+between detailed routing and the timing ECO (``flow/par/trunk_stage.sh``)
+obstructs M5 around each jog, 8 um along the trunk and 0.5 um across it,
+and routes the net again, a round to an OpenROAD session, three rounds at
+most: a second route in one session ignored obstructions made after the
+first. It runs before the ECO, so that the ECO reads the clock's final
+arrivals. The final stage reports any jog that the ECO's routing leaves,
+and the rule figures fail on it.
+
 Register groups with a real enable (queue entries, pipeline stages, RAM
 ports) are clocked through ``par_icg`` gates, each with at least 16
 registers. The boundary queues are gated per source, not per entry.
@@ -878,11 +889,14 @@ Timing
   because the nets that it changes read faster once routed (7 ps repaired
   gave 2.0 ps routed in the first build of release 1.1; 12 ps repaired put
   in four times the buffers, cost 28 ps of setup and still gave 3.1 ps).
-  While hold reads under 5 ps in either mode after a round, the stage runs
-  another round from that round's routed database, three rounds at most; a
-  later round sees only the few endpoints that routing left short, and
-  puts a BUFx2 straight in front of each of them that has 50 ps of setup
-  (``repair_timing -hold`` judged them met on estimated wires). It
+  While hold reads under 6.5 ps in either mode after a round, the stage
+  runs another round from that round's routed database, three rounds at
+  most; a later round sees only the few endpoints that routing left under
+  6.5 ps, and puts a BUFx2 straight in front of each of them that has 50
+  ps of setup (``repair_timing -hold`` judged them met on estimated wires).
+  The round goal keeps 1.5 ps over the 5 ps, since one build read 5.60 ps
+  in the ECO and 4.53 ps in sign-off, after the trunk had been routed
+  again behind the ECO (below). It
   reads the extracted parasitics before the SDC, as sign-off does, so that
   the port budgets count from the same reference register.
   If the router cannot close the first round's buffers within 20

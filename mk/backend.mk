@@ -1,16 +1,16 @@
 # ROUTING, FILL AND GDS
 
-.PHONY: grt drt eco final gds route-figures route-clock-report ir-drop vt-share views signoff
+.PHONY: grt drt trunk eco final gds route-figures route-clock-report ir-drop vt-share views signoff
 
 $(eval $(call stamp,grt,flow/par/grt.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,drt,flow/par/drt.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,drt,flow/par/drt.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,trunk,flow/par/trunk_stage.sh flow/par/trunk_fix.tcl flow/par/trunk_jogs.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,eco,flow/par/eco.tcl flow/par/eco_stage.sh $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_jogs.tcl $(FLOW_COMMON) $(SDC)))
 
 $(eval $(call stage,grt,$(BUILD)/cts/par.odb))
 
-# Detailed routing runs on eight threads, in its own stage, in the timing ECO and in the final stage,
-# which routes again any trunk net that the router took off M6 and M7.
+# Detailed routing runs on eight threads, in its own stage, in the trunk stage and in the timing ECO.
 SAVED_OPENROAD := $(OPENROAD)
 SAVED_THREADS := $(THREADS)
 OPENROAD := openroad -exit -no_init -threads 8
@@ -20,9 +20,15 @@ $(eval $(call stage,final,$(BUILD)/eco/par.odb))
 OPENROAD := $(SAVED_OPENROAD)
 THREADS := $(SAVED_THREADS)
 
+# Trunk wire that the router took off M6 and M7 is routed again, a round a session, from its script
+# (flow/par/trunk_stage.sh), before the ECO reads the clock's arrivals.
+trunk: $(BUILD)/trunk/par.odb
+$(BUILD)/trunk/par.odb: $(BUILD)/trunk/inputs.sha $(BUILD)/drt/par.odb
+	flow/par/trunk_stage.sh $(BUILD)
+
 # The timing ECO runs in rounds from its script (flow/par/eco_stage.sh), which says how.
 eco: $(BUILD)/eco/par.odb
-$(BUILD)/eco/par.odb: $(BUILD)/eco/inputs.sha $(BUILD)/drt/par.odb
+$(BUILD)/eco/par.odb: $(BUILD)/eco/inputs.sha $(BUILD)/trunk/par.odb
 	flow/par/eco_stage.sh $(BUILD)
 
 # The platform's layer properties, with its LEF paths taken from the DEF's folder as KLayout reads them.

@@ -61,7 +61,7 @@ $(ECO_TRIAL_DIR)/eco/par.odb: $(ECO_TRIAL_DIR)/eco/inputs.sha $(ECO_TRIAL_DIR)/k
 	echo "eco-trial: $$(( $$(date +%s) - start )) s at 8 threads" | tee $(ECO_TRIAL_DIR)/eco/runtime.txt
 	@test -s $@ || { echo "eco-trial: no routed database"; exit 1; }
 
-$(ECO_TRIAL_FINAL)/par.odb: $(ECO_TRIAL_DIR)/eco/par.odb flow/par/final.tcl flow/par/trunk_fix.tcl $(FLOW_COMMON) $(SDC)
+$(ECO_TRIAL_FINAL)/par.odb: $(ECO_TRIAL_DIR)/eco/par.odb flow/par/final.tcl flow/par/trunk_jogs.tcl $(FLOW_COMMON) $(SDC)
 	@mkdir -p $(@D)
 	PAR_BUILD=$(ECO_TRIAL_DIR) openroad -exit -no_init -threads 8 flow/par/final.tcl > $(ECO_TRIAL_FINAL)/final.log 2>&1 \
 	  || { tail -30 $(ECO_TRIAL_FINAL)/final.log; exit 1; }

@@ -36,3 +36,4 @@ ECO at 7 ps on r1's routed database (Y; the release candidate),eco,19.6,0,5.6,0,
 release 1.0: make signoff --release at 8faea6d,final,15.1,0,5.6,0,0,,release_1.0.rst
 global route with weak drivers of long nets upsized (release 1.0 clock database),grt,1.0,0,9.1,0,,18309,route_slew.rst
 detailed route of that global route (flow's extraction),drt,21.4,0,,0,0,,route_slew.rst
+first record run of release 1.1: make signoff --record at 9e87ab3 (sign-off figures),final,33.3,0,4.5,0,0,11552,route_trunk_stage.rst

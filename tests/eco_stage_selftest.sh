@@ -24,7 +24,7 @@ expect() {  # case, expected exit status, expected database line
   fi
 }
 expect closes 0 "round 2 from eco_rounds/1"
-expect unrouted 0 "round 1 from drt"
+expect unrouted 0 "round 1 from trunk"
 expect never 0 "round 3 from eco_rounds/2"
-expect unparsed 1 "round 1 from drt"
+expect unparsed 1 "round 1 from trunk"
 exit $status

@@ -39,12 +39,4 @@ set report [open $reports/route.rpt w]
 puts $report "router violations  $markers"
 close $report
 
-# TRUNK JOGS
-# Trunk wire that the router took off M6 and M7 is routed again here, before the timing ECO reads
-# the clock's arrivals. Done in the final stage after the ECO, it moved the capture clock of a scan
-# hop behind clock_trunk_tap_1_2 and took hold from 5.60 ps, as the ECO had read it, to 4.53 ps in
-# sign-off, in the first build with the ECO in rounds. The final stage runs it again only if the
-# ECO's routing leaves a jog.
-source flow/par/trunk_fix.tcl
-
 save_stage drt

@@ -3,9 +3,9 @@ source flow/par/setup.tcl
 set out [stage_dir eco]
 set reports $out/reports
 
-# The stage reads the detailed route's database, or in a later round the previous round's (ECO_INPUT,
+# The stage reads the trunk stage's routed database, or in a later round the previous round's (ECO_INPUT,
 # a folder under the build), and names its fill after its round (ECO_ROUND).
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "drt"}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "trunk"}]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 load_stage $eco_input {SS FF}
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Timing ECO stage on the routed database: flow/par/eco.tcl in rounds, on eight threads.
 #
-# Round 1 reads the detailed route's database and repairs hold to 7 ps above the 5 ps target, with 20
+# Round 1 reads the trunk stage's routed database and repairs hold to 7 ps above the 5 ps target, with 20
 # router iterations for the new buffers. If the router leaves violations, round 1 runs again with
 # violations alone repaired, and its first attempt is kept in eco/target. While hold reads under the
 # round goal in either mode after a round (eco/hold.txt, which the round writes), the next round starts
@@ -41,14 +41,14 @@ hold_of() {
 }
 
 rm -rf "$out/target" "$rounds"
-if ECO_ROUTE_ITERATIONS=20 ECO_INPUT=drt ECO_ROUND=1 run_eco; then
+if ECO_ROUTE_ITERATIONS=20 ECO_INPUT=trunk ECO_ROUND=1 run_eco; then
   echo "eco: round 1 routed"
 else
   tail -5 "$out/eco.log"
   mkdir -p "$out/target"
   mv "$out/eco.log" "$out/reports" "$out"/route_*.log "$out/target/" 2>/dev/null
   echo "eco: the hold target's buffers did not route, repairing violations alone"
-  ECO_HOLD_TARGET=0 ECO_HOLD_MARGIN=2 ECO_INPUT=drt ECO_ROUND=1 run_eco || { tail -30 "$out/eco.log"; exit 1; }
+  ECO_HOLD_TARGET=0 ECO_HOLD_MARGIN=2 ECO_INPUT=trunk ECO_ROUND=1 run_eco || { tail -30 "$out/eco.log"; exit 1; }
 fi
 
 round=1

@@ -12,9 +12,20 @@ read_constraints func
 check_placement -verbose
 global_connect
 
-# The detailed route stage has routed trunk jogs again already; this finds any that the ECO's routing
-# left, and routes them again.
-source flow/par/trunk_fix.tcl
+# TRUNK JOGS
+# The trunk stage routed trunk jogs again before the ECO. Any that the ECO's routing left are
+# reported here, and the rule figures fail on them.
+source flow/par/trunk_jogs.tcl
+set jogs [trunk_jogs]
+set trunk_report [open $reports/trunk_jogs.rpt w]
+puts $trunk_report "trunk nets with wire off M6 and M7, pin access aside: [dict size $jogs]"
+dict for {name shapes} $jogs {
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    puts $trunk_report [format "  %-28s %s %.3f %.3f %.3f %.3f um" $name $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+  }
+}
+close $trunk_report
 
 # DATABASE, DEF AND NETLIST
 save_stage final

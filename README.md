@@ -62,13 +62,23 @@ LVT spares and 64 ties, `doc/plan.rst` and `doc/integration.rst`, list
 in `views/par.spares` once a release build writes it), fixes the signal
 slew of long bank-writer nets at its cause (`runs/route_slew.rst`), and
 adds a metal-only ECO stage with a trial change (`make eco-trial`,
-`runs/eco_trial.rst`). It is not signed off: the first clean build with
-spares and the timing ECO in rounds left hold at +2.8 ps at FF, under
-the 5 ps kept for the chip, and stopped in its final stage
-(`runs/route_eco_rounds.rst`). The ECO's later rounds now buffer the
-endpoints left short directly, and the trunk fix's stop is mended; the
-record and release runs are still to be made. Until then the targets
-table, the views and the figures below are release 1.0's.
+`runs/eco_trial.rst`). It is not signed off. The first record run
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 9e87ab3,
+`runs/route_trunk_stage.rst`) passed 26 of the sign-off command's checks
+and 15 of the project's 17 steps, with setup +33.3 ps and signal slew
+281.9 ps at SS, but failed on two targets:
+
+- hold at FF +4.53 ps, under the 5 ps goal: the final stage routed three
+  trunk nets again after the timing ECO, which had read +5.60 ps;
+- clock trunk 99.98% on M6 and M7: two M5 jogs were left, since a second
+  route in one OpenROAD session ignored the obstructions meant to move
+  them.
+
+The flow now routes trunk jogs again in a stage of its own before the ECO,
+a round to a session (`make trunk`), and the ECO's later rounds aim at
+6.5 ps. No full build has run these yet, so the record and release runs
+are still to be made. Until then the targets table, the views and the
+figures below are release 1.0's.
 
 ## Release 1.0
 
@@ -121,9 +131,12 @@ the floorplan check.
 | `make cts` | clock trunk and leaf trees, repair after the tree, the clock report at SS, TT and FF |
 | `make model` | the Murphi models of the ordering protocol (outside CI; needs Debian's rumur) |
 | `make scan-sim`, `make xcheck` | scan shift simulation of every chain, four-state reset run |
-| `make drt`, `make eco`, `make final` | global and detailed routing with fill, the timing ECO on extracted parasitics, DEF, netlist and SPEF |
+| `make drt`, `make trunk`, `make eco`, `make final` | global and detailed routing with fill, trunk jogs off M6 and M7 routed again (`flow/par/trunk_stage.sh`), the timing ECO on extracted parasitics in up to three rounds (`flow/par/eco_stage.sh`), DEF, netlist and SPEF |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
 | `make route-clock-report`, `make route-figures`, `make scan-en-timing`, `make route-images` | the clock report, trunk and track figures, `scan_en` timing and the pictures of the routed database |
+| `make spare-check`, `make spare-check-selftest` | the spare cells of the final database held to the list that global placement wrote (master, site, orientation, fixed, tie inputs, open outputs); the self-test moves one spare by a site in a copy and must see the check fail |
+| `make pins-check`, `make pins-check-selftest` | the pin sections and outline of the LEF abstract and the pin order held to release 1.0's (commit 8faea6d); the self-test moves one pin and must see the check fail |
+| `make eco-trial`, `make eco-trial-signoff`, `make eco-trial-faults` | the metal-only ECO stage on a trial change (`runs/eco_trial.rst`): the change mapped onto spare cells of a final database, routed, GDS and views; its frozen, equiv, routing, drc and slack checks; and a moved cell and a wrong connection, each of which must fail |
 | `make model-check` | the SS and FF timing models against flat timing of the final netlist, by interface |
 | `make signoff` | a clean rebuild to GDS and views, then `signoff run signoff/par.toml` and the project's own checks, 1 h 33 min in the release run; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 
