@@ -76,8 +76,8 @@ into ``build/eco_trial`` (``ECO_TRIAL_DIR``), then the flow's final stage,
 the GDS and the views from the trial's own folder. Nothing under
 ``build/par`` is written.
 
-Release 1.1 database
---------------------
+First database with spares
+--------------------------
 
 The trial ran on the first final database with spares (64 clusters,
 1,216 spare cells), built from commit 55ce219's scripts, whose final stage
@@ -267,7 +267,7 @@ Both ran on the development trial and passed, in 159 s together.
      - FAIL on ``registers``: ``1 of 17236 registers' next states differ
        from the synthesised netlist: u_bank0.queue_desc[145]_reg``
 
-We kept these as make targets rather than ``[[fault]]`` entries of the
+These are make targets rather than ``[[fault]]`` entries of the
 configuration: a fault entry copies the project and its build for each
 fault and is judged only by a run of the ``faults`` check, while each
 target here damages one database and runs one check.
@@ -275,14 +275,14 @@ target here damages one database and runs one check.
 What failed or is open
 ----------------------
 
-- The trial's final stage on the release 1.1 database was stopped from
-  outside (``Terminated``) at 30% of a detailed route. That database was
-  built before the final stage routed trunk jogs again (commit 62c0cb4),
-  and the trial's final stage started a detailed route of the whole
-  block, which ``flow/par/trunk_fix.tcl`` does only when it finds jogs.
-  Its GDS, views, sign-off and fault runs are still to be made. Its
-  ``nets_rerouted`` will then count the trunk nets as well as the
-  change's 32, unless the base is built with the trunk fix.
+- The trial's final stage on the first database with spares was stopped
+  from outside (``Terminated``) at 30% of a detailed route: the final
+  stage then routed trunk jogs again, and started a detailed route of the
+  whole block. The final stage now only reports trunk jogs (the trunk
+  stage before the ECO routes them, ``runs/route_trunk_stage.rst``), so
+  the trial's final stage routes nothing. The trial's GDS, views,
+  sign-off and fault runs on the release 1.1 database are still to be
+  made.
 - Three routes of the development trial were lost: a ``tee`` given a
   braced command stopped the report after routing (make then removed the
   routed database), and two more started again because

@@ -40,7 +40,7 @@ thread, global route 198 s, detailed route 1,112 s at 8 threads.
 The stage took 2,684 s for the three rounds at 8 threads. Setup reads
 +36.2 ps after round 1 in that round's own session and +30.0 ps as routed
 in round 2's; the two sessions read the same database with different
-reference registers for the port budgets, and we have not split the 6 ps
+reference registers for the port budgets; the 6 ps have not been split
 further.
 
 Round 3 did not converge: ``repair_timing`` read the worst endpoint at
@@ -80,6 +80,6 @@ Final stage
 The final stage of the same run routed the trunk again for three rounds
 (``flow/par/trunk_fix.tcl``) and then stopped on a stray copy of the
 script's last lines, which read an unset variable; commit f5ced03 takes
-them out. Its report was empty, so we do not know how many jogs were
-left. The stage has been started again on the run's ECO database with
-the fix, and had not finished when this record was written.
+them out. Its report was empty, so the number of jogs left is not known.
+The next clean build and the trunk stage that followed from it are in
+``runs/route_trunk_stage.rst``.
