@@ -147,6 +147,40 @@ after the first iteration, 0 after the second. Round 2 found no trunk net
 off M6 and M7, and the last session took out the 4 obstructions. The stage
 took 734 s.
 
+Trunk stage, ECO and final stage on that database
+--------------------------------------------------
+
+The stage's database from the run above went on through the ECO stage
+(``flow/par/eco_stage.sh``) and the final stage of commit e021aba, run by
+hand in a clean clone whose build folder held only that database, the
+synthesised netlist and the kit rules; then ``signoff run --only slack``
+with its own ``--out``, and the rule figures
+(``flow/scripts/rule_figures.tcl``) on the final database. This is not a
+record run: no views, no full sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ECO round 1
+     - 735 BUFx2 from ``repair_timing -hold``; hold at FF +2.13 ps (func),
+       +2.10 ps (shift) once routed
+   * - ECO round 2
+     - a BUFx2 in front of each of 11 endpoints from +2.13 to +6.27 ps;
+       +5.85 ps, +5.90 ps
+   * - ECO round 3
+     - a BUFx2 in front of each of 6 endpoints from +5.20 to +6.42 ps
+       (``u_join1.port_desc[42]_reg/D`` the lowest); +6.54 ps, +7.00 ps.
+       The stage took 2,622 s at 8 threads
+   * - final stage
+     - 0 trunk nets off M6 and M7
+   * - ``signoff run --only slack``
+     - PASS, 36 of 36 items: setup +33.4 ps at SS, hold +6.54 ps at FF
+   * - rule figures
+     - clock trunk 100.00% of 2,186.9 um on 24 nets on M6 and M7, 0 shapes
+       on reserved tracks, 0 padding violations
+
 ECO round goal
 --------------
 
@@ -162,8 +196,8 @@ round was stopped before it routed, when the trunk fix moved.
 What is open
 ------------
 
-- No build has yet run the trunk stage and the ECO together, so hold at
-  FF with the 6.5 ps round goal and the trunk's share after the stage are
-  unmeasured on a full build.
+- The trunk stage and the ECO with the 6.5 ps round goal have run
+  together once, by hand, from an earlier commit's detailed route
+  (above); no ``make signoff`` has run them.
 - The record run of release 1.1, the release run, the renewed views and
   the ECO trial on the 1.1 final database are still to be made.

@@ -37,3 +37,4 @@ release 1.0: make signoff --release at 8faea6d,final,15.1,0,5.6,0,0,,release_1.0
 global route with weak drivers of long nets upsized (release 1.0 clock database),grt,1.0,0,9.1,0,,18309,route_slew.rst
 detailed route of that global route (flow's extraction),drt,21.4,0,,0,0,,route_slew.rst
 first record run of release 1.1: make signoff --record at 9e87ab3 (sign-off figures),final,33.3,0,4.5,0,0,11552,route_trunk_stage.rst
+trunk stage and ECO rounds to 6.5 ps on the 8155e2c build (by hand; signoff --only slack),final,33.4,0,6.5,0,,,route_trunk_stage.rst

@@ -76,8 +76,10 @@ and 15 of the project's 17 steps, with setup +33.3 ps and signal slew
 
 The flow now routes trunk jogs again in a stage of its own before the ECO,
 a round to a session (`make trunk`), and the ECO's later rounds aim at
-6.5 ps. No full build has run these yet, so the record and release runs
-are still to be made. Until then the targets table, the views and the
+6.5 ps. Run by hand from that build's detailed route, the two gave the
+trunk 100.00% on M6 and M7 and, in `signoff run --only slack`, setup
++33.4 ps and hold +6.54 ps at FF. The record and release runs are still
+to be made. Until then the targets table, the views and the
 figures below are release 1.0's.
 
 ## Release 1.0
