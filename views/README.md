@@ -1,13 +1,14 @@
 # Hand-off views
 
-These files are written by `make views` (`flow/scripts/views.tcl`) and
-copied here unchanged: the LEF abstract, the pin order, the Liberty models at
-SS, TT and FF (with the block's derates added), and the SDC of each mode.
-They come from a build of the flow at commit a284109, and every full
-`make signoff` rebuilds them from nothing and holds these copies to the
-rebuild. The release run (`make signoff SIGNOFF_FLAGS=--release` at commit
-8faea6d, `runs/release_1.0.rst`) rebuilt all seven equal, byte for byte.
-The GDS, netlist and SPEF are built by `make views` and not committed.
+These files are written by `make views` (`flow/scripts/views.tcl` and
+`flow/scripts/spare_check.tcl`) and copied here unchanged: the LEF
+abstract, the pin order, the Liberty models at SS, TT and FF (with the
+block's derates added), the SDC of each mode, and the list of spare cells
+(`par.spares`, cluster, master, instance and place). They come from the
+release 1.1 record run, `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit 9814b39, and every full `make signoff` rebuilds them from
+nothing and holds these copies to the rebuild. The GDS, netlist and SPEF
+are built by `make views` and not committed.
 
 The sign-off command's `rebuilt` check compares each file with the one that
 `make signoff` has just built. After a change that moves them, copy the new
