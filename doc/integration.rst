@@ -53,7 +53,8 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-release run (``make signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
+release 1.1 record run (``make signoff SIGNOFF_FLAGS=--record`` at commit
+9814b39, ``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -62,30 +63,31 @@ release run (``make signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
      - budget (ps)
      - SS (ps)
      - FF (ps)
-   * - latest arrival at an SE pin (``u_join3.port_desc[126]_reg``)
+   * - latest arrival at an SE pin (``u_join3.port_desc[125]_reg``)
      -
-     - 2,172.5
-     - 1,486.5
-   * - earliest arrival at an SE pin (``u_input3.port_flit[63]_reg``)
+     - 2,198.7
+     - 1,518.7
+   * - earliest arrival at an SE pin (``u_input3.port_flit[62]_reg``)
      -
-     - 21.4
-     - 12.1
-   * - latest arrival at a clock gate (``u_join3.u_port_icg``)
+     - 12.0
+     - 7.2
+   * - latest arrival at a clock gate (``u_join0.g_desc[7].u_icg.u_cell_copy_1``
+       at SS, ``u_bank3.u_data_icg.u_cell`` at FF)
      -
-     - 1,861.8
-     - 1,262.2
+     - 1,745.2
+     - 1,200.2
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 1,969.9
-     - 1,335.6
+     - 2,004.1
+     - 1,375.8
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
-     - 279.5
-     - 197.8
+     - 276.6
+     - 189.8
 
-The figures cover the 17,415 SE pins of 17,218 scan flops and 197 clock
+The figures cover the 17,416 SE pins of 17,218 scan flops and 198 clock
 gates. The shift SDC's own input delay on ``scan_en`` (0 ps after the
-register mean) would leave 34 ps of hold missing at SS, which is why the
+register mean) would leave 29 ps of hold missing at SS, which is why the
 second figure is a requirement on the tester and not a port budget.
 
 Port timing
@@ -131,11 +133,12 @@ Clock insertion and port hold
 The clock tree path of the timing models gives the insertion from ``gclk``
 to the registers on the rising edge, with the block's derate on the tree
 (x0.95 on the earliest, x1.05 on the latest). The block's own clock report,
-with 5% OCV, reads the latest arrival at 319.8, 258.8 and 230.1 ps at SS, TT
+with 5% OCV, reads the latest arrival at 322.7, 263.2 and 238.0 ps at SS, TT
 and FF. Each input must stay steady after the ``gclk`` edge at the pin for
 the largest hold arc of its interface, which includes the derates. The
-figures come from the views and the clock report of the release run (``make
-signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
+figures come from the views and the clock report of the release 1.1 record
+run (``make signoff SIGNOFF_FLAGS=--record`` at commit 9814b39,
+``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -148,26 +151,26 @@ signoff`` at commit 8faea6d, ``runs/release_1.0.rst``).
      - ``attr`` hold (ps)
      - ``scan_in`` hold (ps)
    * - SS
-     - 229.6 to 311.4
-     - 206.3
-     - 205.5
-     - 224.1
-     - 206.6
-     - 205.9
+     - 235.8 to 314.4
+     - 213.8
+     - 217.3
+     - 240.1
+     - 212.5
+     - 216.2
    * - TT
-     - 185.3 to 253.1
-     - 171.5
-     - 170.5
-     - 176.0
-     - 169.3
-     - 175.3
+     - 188.6 to 257.5
+     - 177.4
+     - 177.9
+     - 189.5
+     - 178.0
+     - 181.3
    * - FF
-     - 163.3 to 225.9
-     - 157.7
-     - 160.4
-     - 156.5
-     - 156.1
-     - 159.5
+     - 164.1 to 233.8
+     - 163.4
+     - 163.7
+     - 168.6
+     - 163.0
+     - 162.8
 
 Memories
 --------
@@ -176,7 +179,8 @@ The kit's RAMs carry only a typical Liberty view and no layout. We use that
 view at every corner with a 10% derate on cell delays (late 1.10, early
 0.90), so every figure that rests on the RAMs is an estimate. Their pins
 are all on one edge, on M4. Positions are the lower-left corners of the
-placed outlines in the database of the release run.
+placed outlines in the database of the release 1.1 record run (``make
+signoff SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +256,11 @@ Power
 pitch of 10.752 um, where the chip's grid lands. The block's static drop
 was computed with every M9 pin shape as an ideal source (19 a rail), the
 workload's activity at TT and the RAM power above. The sign-off command's
-ir check in the release run read 1.97% (13.8 mV) on VDD and 1.90% (13.3 mV)
-on VSS, both worst at reorder-buffer RAM 1 (``u_rob1``, near x = 46.4 um,
-y = 107.7 um). The
-chip's own drop to the pins adds to these, so the chip may lose only the
-rest of the 3% allowed on each rail, about 1.0 point, before the M9 pins.
+ir check in the release 1.1 record run read 1.97% (13.8 mV) on VDD and
+1.90% (13.3 mV) on VSS, both worst at reorder-buffer RAM 1 (``u_rob1``, near
+x = 46.4 um, y = 107.7 um). The chip's own drop to the pins adds to these,
+so the chip may lose only the rest of the 3% allowed on each rail, about
+1.0 point, before the M9 pins.
 
 Routing over the block
 ----------------------
@@ -295,9 +299,10 @@ a logic fix after tape-out can be made in metal alone. Every cluster holds
 
 Forty-eight clusters sit on a grid of 8 by 6 over the core and sixteen
 beside the control registers of the input units, reorder buffers, join
-units and bank writers. Every row site lies within 19.5 um of a cluster
-centre. ``views/par.spares`` lists each cluster's centre and planned site
-in um from the die origin. It is written by the global-placement stage.
+units and bank writers. In the release 1.1 record run every row site lay
+within 19.5 um of a cluster centre. ``views/par.spares`` lists each
+cluster's centre and planned site in um from the die origin. It is written
+by the global-placement stage.
 
 Every input of a spare, the flops' D and CLK included, is on its
 cluster's tie net, and every output is open. The flops are on no scan
@@ -423,12 +428,12 @@ the mean clock arrival, so the files need only the block's netlist. The
 netlist has no physical-only cells. The kit has one set of extraction rules,
 so one SPEF serves every corner.
 
-The views of the release run (``make signoff`` at commit 8faea6d,
-``runs/release_1.0.rst``) give the figures below, with each output loaded by
-11.52 fF (the table point next to the block's own 10 fF) and the larger of
-its rise and fall, and the clock tree path on the rising edge. All include
-the block's derates. The 1,209 outputs and 906 inputs include the scan
-ports.
+The views of the release 1.1 record run (``make signoff
+SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``) give
+the figures below, with each output loaded by 11.52 fF (the table point next
+to the block's own 10 fF) and the larger of its rise and fall, and the clock
+tree path on the rising edge. All include the block's derates. The 1,200
+outputs and 889 inputs include the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -439,20 +444,20 @@ ports.
      - largest setup arc (ps)
      - largest hold arc (ps)
    * - SS
-     - 395.7 to 531.8
-     - 229.6 to 311.4
-     - 130.9
-     - 224.1
+     - 408.2 to 545.1
+     - 235.8 to 314.4
+     - 106.8
+     - 240.1
    * - TT
-     - 303.0 to 401.9
-     - 185.3 to 253.1
-     - 77.4
-     - 176.0
+     - 312.5 to 413.0
+     - 188.6 to 257.5
+     - 51.5
+     - 189.5
    * - FF
-     - 254.3 to 331.5
-     - 163.3 to 225.9
-     - 54.1
-     - 160.4
+     - 260.5 to 341.8
+     - 164.1 to 233.8
+     - 31.4
+     - 168.6
 
 The largest setup arc at SS is that of ``ras3_ready``, whose path to the
 bank 3 descriptor register sets the worst setup slack of the block's own
@@ -469,11 +474,11 @@ FF, one session a corner. It judges the models against flat timing with the
 block's derates, as sign-off and the chip's flat timing see the block, to
 3 ps or 1% of the figure, and also lists the flat figure with the derates
 set aside, which is what ``write_timing_model`` alone gives. Given the SS
-model in place of the FF one (``make model-check
-MODEL_CHECK_FF_LIB=build/par/views/par_ss.lib MODEL_CHECK_CORNERS=FF`` on
-the release run's build), it failed at FF with 13 of 15 lines over. The
-figures below come from the release run (``make signoff`` at commit
-8faea6d, ``runs/release_1.0.rst``).
+model in place of the FF one (the two FF sessions of ``make model-check
+MODEL_CHECK_FF_LIB=build/par/views/par_ss.lib MODEL_CHECK_CORNERS=FF``, run
+on the record run's build), it failed at FF with 14 of 15 lines over. The
+figures below come from the release 1.1 record run (``make signoff
+SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -486,64 +491,64 @@ figures below come from the release run (``make signoff`` at commit
      - flat without derates: setup / hold / clock to output (ps)
    * - ``geo``
      - SS
-     - -86.0 / -86.0
-     - 206.3 / 206.2
-     - 502.5 / 502.5
-     - -106.7 / 188.9 / 478.6
+     - -70.6 / -70.6
+     - 213.8 / 213.8
+     - 444.1 / 444.1
+     - -92.9 / 196.4 / 423.0
    * - ``vtx``
      - SS
-     - -78.5 / -78.5
-     - 205.5 / 205.5
-     - 483.9 / 483.9
-     - -99.5 / 187.6 / 460.9
+     - -86.2 / -86.2
+     - 217.3 / 217.3
+     - 480.9 / 480.9
+     - -106.9 / 200.6 / 458.0
    * - ``ras``
      - SS
-     - 130.9 / 130.9
-     - 224.1 / 224.1
-     - 528.5 / 528.5
-     - 101.6 / 207.0 / 503.3
+     - 106.8 / 106.8
+     - 240.1 / 240.1
+     - 541.8 / 541.8
+     - 77.4 / 223.6 / 516.0
    * - ``attr``
      - SS
-     - -65.2 / -65.2
-     - 206.6 / 206.6
-     - 492.7 / 492.7
-     - -85.7 / 188.3 / 469.2
+     - -87.4 / -87.4
+     - 212.5 / 212.5
+     - 509.0 / 509.0
+     - -108.0 / 193.4 / 484.7
    * - ``scan``
      - SS
-     - -98.8 / -98.8
-     - 205.9 / 205.9
-     - 489.7 / 489.7
-     - -117.9 / 187.0 / 466.4
+     - -117.7 / -117.7
+     - 216.2 / 216.2
+     - 508.1 / 508.1
+     - -136.4 / 197.8 / 483.9
    * - ``geo``
      - FF
-     - -86.7 / -86.7
-     - 157.7 / 157.7
-     - 308.2 / 308.2
-     - -99.8 / 146.2 / 293.5
+     - -88.9 / -88.9
+     - 163.4 / 163.4
+     - 294.0 / 294.0
+     - -103.4 / 152.0 / 280.0
    * - ``vtx``
      - FF
-     - -89.7 / -89.7
-     - 160.4 / 160.4
-     - 313.4 / 313.4
-     - -103.2 / 147.7 / 298.5
+     - -96.1 / -96.1
+     - 163.7 / 163.7
+     - 307.4 / 307.4
+     - -109.3 / 152.1 / 292.8
    * - ``ras``
      - FF
-     - 54.1 / 54.1
-     - 156.5 / 156.5
-     - 330.0 / 330.0
-     - 34.7 / 144.8 / 314.3
+     - 31.4 / 31.4
+     - 168.6 / 168.6
+     - 340.3 / 340.3
+     - 13.7 / 157.5 / 324.1
    * - ``attr``
      - FF
-     - -83.4 / -83.4
-     - 156.1 / 156.1
-     - 305.7 / 305.7
-     - -97.1 / 144.3 / 291.1
+     - -86.7 / -86.7
+     - 163.0 / 163.0
+     - 311.7 / 311.7
+     - -99.2 / 150.6 / 296.9
    * - ``scan``
      - FF
-     - -97.7 / -97.7
-     - 159.5 / 159.5
-     - 294.3 / 294.3
-     - -110.1 / 147.2 / 280.3
+     - -103.5 / -103.5
+     - 162.8 / 162.8
+     - 303.0 / 303.0
+     - -115.5 / 150.9 / 288.6
 
 Every model figure lies within 0.1 ps of flat timing. That is partly by
 construction: the derate offsets and the output shift are read from the
@@ -551,8 +556,8 @@ same flat timing at the same port load, so at 10 fF the check confirms
 that the offsets reached the right tables, corner and ports; away from
 10 fF the output tables keep the slope that ``write_timing_model`` gave
 them, which this check does not test. Without the derates the models would
-be optimistic by 19.1 to 29.3 ps in setup and 23.0 to 25.2 ps in clock to
-output at SS, and by 11.6 to 12.7 ps in hold at FF (last column).
+be optimistic by 18.8 to 29.4 ps in setup and 21.1 to 25.8 ps in clock to
+output at SS, and by 11.2 to 12.5 ps in hold at FF (last column).
 
 The hold arcs are large because an input port reaches its first register
 with little logic while that register's clock arrives 200 to 300 ps after
