@@ -433,7 +433,8 @@ SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``) give
 the figures below, with each output loaded by 11.52 fF (the table point next
 to the block's own 10 fF) and the larger of its rise and fall, and the clock
 tree path on the rising edge. All include the block's derates. The 1,200
-outputs and 889 inputs include the scan ports.
+outputs and 887 inputs include the scan ports. The models also list
+``VDD`` and ``VSS`` as inputs.
 
 .. list-table::
    :header-rows: 1

@@ -76,14 +76,20 @@ into ``build/eco_trial`` (``ECO_TRIAL_DIR``), then the flow's final stage,
 the GDS and the views from the trial's own folder. Nothing under
 ``build/par`` is written.
 
-First database with spares
---------------------------
+Release 1.1 database
+--------------------
 
-The trial ran on the first final database with spares (64 clusters,
-1,216 spare cells), built from commit 55ce219's scripts, whose final stage
-read setup +14.6 ps and hold +2.0 ps. The stage took 851 s at eight
-threads, and the router ended with 0 violations after its third
-iteration (79 after the first).
+The trial ran on the final database of the release 1.1 record run
+(``make signoff SIGNOFF_FLAGS=--record`` at commit 9814b39,
+``runs/release_1.1.rst``), whose flow is the release commit's::
+
+   make eco-trial ECO_TRIAL_BASE=<record build>/par ECO_TRIAL_DIR=<trial folder>
+
+The stage took 815 s at eight threads, and the router went 112, 1 and 0
+violations. The final stage, GDS and views followed without routing: the
+trial's final database has no trunk jog, the trunk on M6 and M7 is 100.00%
+of 2,186.8 um, and there is no shape on a reserved track and no padding
+violation.
 
 Spare cells used, by bank (distance from the spare to the farthest of the
 nets it joins, at their nearest pin):
@@ -117,13 +123,15 @@ nets it joins, at their nearest pin):
      - spare_15_aoi21_0, 3.1 um
      - spare_15_nand2_1, 8.9 um
 
-Each bank's change fits in one cluster. The longest distances are to the
-unit reset: ``bank_rst[0]`` and ``bank_rst[1]`` are buffered nets of seven
-pins whose nearest pin lies 70 to 80 um from the cluster, so their new
-branches are the longest wires of the change.
+Each bank's change fits in one cluster, the same clusters and spares as on
+the first database with spares (below), since the clusters stand on the
+same planned sites. The longest distances are to the unit reset:
+``bank_rst[0]`` and ``bank_rst[1]`` are buffered nets of seven pins whose
+nearest pin lies 70 to 80 um from the cluster, so their new branches are
+the longest wires of the change.
 
 The stage rerouted 32 nets, 16 of them new, and the wire on them went
-from 207.5 um to 554.0 um:
+from 207.5 um to 555.0 um:
 
 .. list-table::
    :header-rows: 1
@@ -135,24 +143,24 @@ from 207.5 um to 554.0 um:
    * - ``bank_rst[0..3]``
      - 4
      - 46.7 um
-     - 219.8 um
+     - 219.6 um
    * - leaf clock nets of the queue registers
      - 4
      - 96.6 um
-     - 125.5 um
+     - 125.7 um
    * - tie nets of clusters 15, 23, 31 and 46
      - 4
      - 33.9 um
-     - 28.7 um
+     - 28.5 um
    * - ``write_mismatch``
      - 4
      - 30.2 um
-     - 88.2 um
+     - 88.1 um
    * - new nets (``mismatch_n``, ``mismatch_seen_n``,
        ``mismatch_seen_next``, ``mismatch_flag``)
      - 16
      - 0
-     - 91.8 um
+     - 93.1 um
 
 Timing on the flow's extraction, with the constraints read after the
 parasitics as in the hold ECO:
@@ -164,21 +172,33 @@ parasitics as in the hold ECO:
      - before
      - after
    * - setup at SS, WNS
-     - +30.0 ps
-     - +30.0 ps
+     - +31.0 ps
+     - +31.0 ps
    * - hold at FF, WNS
-     - +2.0 ps
-     - +2.0 ps
+     - +6.7 ps
+     - +6.7 ps
    * - worst changed endpoint, setup
-     - +737.6 ps
-     - +645.4 ps (``u_bank0.queue_desc[145]_reg/D``)
+     - +737.8 ps
+     - +646.7 ps (``u_bank0.queue_desc[145]_reg/D``)
    * - worst changed endpoint, hold
-     - +11.2 ps
-     - +13.7 ps (``u_bank2.mismatch_seen_reg/D``)
+     - +9.5 ps
+     - +11.9 ps (``u_bank2.mismatch_seen_reg/D``)
 
 Every changed endpoint met setup and its 5 ps of hold, so no spare buffer
-was needed. The block's hold of +2.0 ps is the database's own, under the
-5 ps kept for the chip, and the change does not touch it.
+was needed.
+
+First database with spares
+--------------------------
+
+Before the release 1.1 flow was complete, the trial ran on the first final
+database with spares (64 clusters, 1,216 spare cells), built from commit
+55ce219's scripts, whose final stage read setup +14.6 ps and hold +2.0 ps.
+The stage took 851 s at eight threads, and the router ended with 0
+violations after its third iteration (79 after the first). It used the
+same spares as above, rerouted the same 32 nets (207.5 um of wire before,
+554.0 um after), and left setup at +30.0 ps and hold at +2.0 ps on the
+flow's extraction. The worst changed endpoints read +645.4 ps of setup and
++13.7 ps of hold.
 
 Development database
 --------------------
@@ -210,15 +230,27 @@ resynthesised netlist, and a ``[frozen]`` table that starts from the
 signed-off final database and keeps ``base_layers``, ``ports``, ``pins``,
 ``pin_order`` and ``outline``.
 
-So far it has run on the development database only::
+On the release 1.1 database (the record run's, above) it passed every
+check it ran::
 
-    PASS  equiv        6 of 6 items passed, 89 s
-    PASS  slack        36 of 36 items passed, 136 s
-    PASS  frozen       5 of 5 items passed, 142 s
-    PASS  routing      6 of 6 items passed, 407 s
-    PASS  drc          3 of 3 items passed, 552 s
+    PASS  equiv        6 of 6 items passed, 75 s
+    PASS  slack        36 of 36 items passed, 109 s
+    PASS  frozen       5 of 5 items passed, 112 s
+    PASS  routing      6 of 6 items passed, 406 s
+    PASS  drc          3 of 3 items passed, 565 s
             note: the deck ran on 76 of the die's 378 windows; --seed draws others
-    figures: wire_length_um=4.54e+05 period_ns=0.943 setup_slack_ns=0.015982 hold_slack_ns=0.005606
+    figures: wire_length_um=4.531e+05 period_ns=0.943 setup_slack_ns=0.033053 hold_slack_ns=0.006353
+    SIGNOFF PARTIAL par_trial (not signed off): 5 passed; not run: lock, design, ...
+
+Sign-off read the trial at setup +33.1 ps and hold +6.35 ps at FF, against
++32.8 and +6.75 ps on the database it started from. The worst hold path is
+the same in both, ``vtx3_desc[39]`` to ``u_join3.port_desc[39]_reg/D``,
+which the change does not touch. Its input budget counts from the mean
+clock arrival of the registers, which now includes the four spare flops on
+the queue clocks. That may account for the 0.4 ps, but we did not split it. The run is partial by
+design, so its verdict is not a sign-off of the trial. On the development
+database (below) the same five checks had also passed, with setup +16.0
+ps and hold +5.6 ps.
 
 The frozen check's figures:
 
@@ -249,7 +281,9 @@ Faults
 ``make eco-trial-faults`` damages a copy of the trial's final database in
 a folder of its own and passes only when sign-off fails on exactly the
 planted item (``flow/scripts/signoff_failures.py`` reads report.json).
-Both ran on the development trial and passed, in 159 s together.
+Both ran on the release 1.1 trial and passed, sign-off taking 85 s on the
+moved cell and 50 s on the wrong connection. They had also passed on the
+development trial.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +294,8 @@ Both ran on the development trial and passed, in 159 s together.
    * - ``u_bank0.queue_desc[145]_reg`` one site east
      - ``--only frozen``
      - FAIL on ``base_layers``: ``2 changes: u_bank0.queue_desc[145]_reg
-       (SDFHx1_ASAP7_75t_L gone from 152.604 137.97 MX), ... (new at
-       152.658 137.97 MX)``
+       (SDFHx1_ASAP7_75t_L gone from 153.792 146.61 MX), ... (new at
+       153.846 146.61 MX)``
    * - bank 0's flag gate takes ``mismatch_seen_n`` on both inputs
      - ``--only equiv``
      - FAIL on ``registers``: ``1 of 17236 registers' next states differ
@@ -276,13 +310,13 @@ What failed or is open
 ----------------------
 
 - The trial's final stage on the first database with spares was stopped
-  from outside (``Terminated``) at 30% of a detailed route: the final
-  stage then routed trunk jogs again, and started a detailed route of the
-  whole block. The final stage now only reports trunk jogs (the trunk
-  stage before the ECO routes them, ``runs/route_trunk_stage.rst``), so
-  the trial's final stage routes nothing. The trial's GDS, views,
-  sign-off and fault runs on the release 1.1 database are still to be
-  made.
+  from outside (``Terminated``) at 30% of a detailed route, since the final
+  stage then routed trunk jogs again. The final stage now only reports
+  trunk jogs, and on the release 1.1 database it routed nothing.
+- The trial ran on the record run's database, not on the release run's.
+  Both come from the same flow and RTL at fixed thread counts, and the
+  release run's ``rebuilt`` check found its views equal to the record
+  run's (``runs/release_1.1.rst``).
 - Three routes of the development trial were lost: a ``tee`` given a
   braced command stopped the report after routing (make then removed the
   routed database), and two more started again because

@@ -38,3 +38,6 @@ global route with weak drivers of long nets upsized (release 1.0 clock database)
 detailed route of that global route (flow's extraction),drt,21.4,0,,0,0,,route_slew.rst
 first record run of release 1.1: make signoff --record at 9e87ab3 (sign-off figures),final,33.3,0,4.5,0,0,11552,route_trunk_stage.rst
 trunk stage and ECO rounds to 6.5 ps on the 8155e2c build (by hand; signoff --only slack),final,33.4,0,6.5,0,,,route_trunk_stage.rst
+record run of release 1.1: make signoff --record at 9814b39 (sign-off figures),final,32.8,0,6.75,0,0,11551,release_1.1.rst
+metal-only ECO trial on the 1.1 record database (trial sign-off figures),final,33.1,0,6.35,0,0,,eco_trial.rst
+release 1.1: make signoff --release at a49b00e (sign-off figures),final,32.8,0,6.75,0,0,11551,release_1.1.rst

@@ -12,75 +12,106 @@ flat level on ASAP7 at 1.06 GHz (943 ps): about 50,000 cells and eight SRAMs.
 
 ![routed floorplan](runs/route_floorplan.png)
 
-*Routed database of the release run, `make signoff` on a clean clone of
-commit 8faea6d (run record `runs/release_1.0.rst`, picture from `make
-route-images`). White outlines are the RAMs: the reorder-buffer column at
-x = 40 um and the banks in two mirrored pairs in the south-east. Cells are
-coloured by unit: input units green, crossbar orange, reorder buffers cyan,
-joins magenta, bank writers red. The clock trunk is yellow. Inserted
-buffers (hold, tree, repair and port buffers) are not drawn. All routed
-layers of the same database are in `runs/route_layout.png`.*
+*Routed database of release 1.1, from the record run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 9814b39 (run record
+`runs/release_1.1.rst`, picture from `make route-images`). The release
+run of a49b00e rebuilt the same database. White outlines are the RAMs:
+the reorder-buffer column at x = 40 um and the banks in two mirrored pairs
+in the south-east. Cells are coloured by unit: input units green,
+crossbar orange, reorder buffers cyan, joins magenta, bank writers red.
+The clock trunk is yellow, and the spare clusters are blue (alone in
+`runs/route_spares.png`). Inserted buffers (hold, tree, repair and port
+buffers) are not drawn. All routed layers of the same database are in
+`runs/route_layout.png`.*
 
 ## Targets and measured results
 
-Every figure comes from the release run, `make signoff` at commit 8faea6d
-(`runs/release_1.0.rst`): the `signoff run --release` verdict for the
-tool's checks, and the project's own scripts for the rest. Figures that
-rest on the RAMs are estimates, since the kit gives the RAMs only a typical
-Liberty view (used at every corner with a 10% derate) and the specification
-gives their power.
+Every figure comes from release 1.1: the record run, `make signoff
+SIGNOFF_FLAGS=--record` at commit 9814b39, whose figures the release run
+of a49b00e gave again (`runs/release_1.1.rst`). The sign-off figures are
+those of `signoff run`, the rest come from the project's own scripts.
+Figures that rest on the RAMs are estimates, since the kit gives the RAMs
+only a typical Liberty view (used at every corner with a 10% derate) and
+the specification gives their power. Release 1.0's figures are in
+`runs/release_1.0.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +15.1 ps, `ras3_ready` to a bank 3 register (RAM paths are estimates) | `signoff run`, slack |
-| hold at SS, TT and FF, both modes | 0 ps | +5.6 ps at FF, crossbar to reorder-buffer RAM 3 (estimate: RAM path) | `signoff run`, slack |
-| hold kept for flat timing at the chip, FF | 5 ps | +5.6 ps | `signoff run`, goals; `make eco` |
-| port budgets from the mean clock arrival | 5% of the period | 21.7 ps of 47.2 ps | `signoff run`, clocks |
-| clock insertion, skew at SS | 350 ps, 80 ps | 319.8 ps, 71.6 ps (258.8 / 59.4 at TT, 230.1 / 55.1 at FF) | `make route-clock-report` |
-| clock pin slew at TT | 60 ps | 24.2 ps at the registers, 30.9 ps with the RAMs | `signoff run`, clocks; `make route-clock-report` |
-| signal slew at SS | 320 ps | 310.4 ps | `signoff run`, electrical |
+| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +32.8 ps, `ras3_ready` to a bank 3 register (RAM paths are estimates) | `signoff run`, slack |
+| hold at SS, TT and FF, both modes | 0 ps | +6.75 ps at FF, `vtx3_desc[39]` to a join 3 register | `signoff run`, slack |
+| hold kept for flat timing at the chip, FF | 5 ps | +6.75 ps | `signoff run`, goals; `make eco` |
+| port budgets from the mean clock arrival | 5% of the period | 24.1 ps of 47.2 ps (FF; 19.1 ps at SS) | `signoff run`, clocks |
+| clock insertion, skew at SS | 350 ps, 80 ps | 322.7 ps, 68.5 ps (263.2 / 60.7 at TT, 238.0 / 62.4 at FF) | `make route-clock-report` |
+| clock pin slew at TT | 60 ps | 22.2 ps at the registers, 31.2 ps with the RAMs | `signoff run`, clocks; `make route-clock-report` |
+| signal slew at SS | 320 ps | 281.8 ps | `signoff run`, electrical |
 | throughput, unicast workload | at least 1.9 primitives/cycle | 2.0 primitives/cycle | `signoff run`, bench and goals |
 | attribute read latency | 5 cycles, reads before writes | checked cycle by cycle in every bench run | `signoff run`, bench |
 | cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 49,895 at `JOIN_DEPTH` 8 | `signoff run`, size |
+| spare cells | about 2% of the logic, within about 20 um of every cell | 1,216 spares and 64 ties in 64 clusters, 19.5 um at most | `make spare-check`, `views/par.spares` |
 | die area | 35,600 um2 | 35,580 um2 | `signoff run`, goals |
-| SLVT share | at most 35% of cells | 17.0% of 70,550 | `make vt-share` |
+| SLVT share | at most 35% of cells | 16.6% of 71,984 | `make vt-share` |
 | utilization at start, aspect | 48%, about 1.2:1 | 48.0%, 1.200 | `make start-utilisation` |
 | scan chains | 32, balanced within 5% | 32 chains of 538 or 539 flops, all shift | `make scan-sim` on the final netlist |
-| `scan_en` to every SE pin, tester's lead time and hold | 2,500 ps, 500 ps | 1,969.9 ps, 279.5 ps at SS | `make scan-en-timing` |
+| `scan_en` to every SE pin, tester's lead time and hold | 2,500 ps, 500 ps | 2,004.1 ps, 276.6 ps at SS | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 checks, on the RTL and on the final netlist | `make xcheck` |
 | static IR drop per rail | 3% | 1.97% on VDD, 1.90% on VSS, fed at the M9 pins (estimate: RAM power) | `signoff run`, ir |
-| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 314 over 36 draws; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
-| clock trunk on M6/M7 | 100% | 100.00% of 2,184.6 um | `make route-figures` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 284 over 20 draws; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
+| clock trunk on M6/M7 | 100% | 100.00% of 2,186.8 um | `make route-figures` |
 | wires on reserved tracks | 0 | 0 | `make route-figures` |
 | padding violations | 0 | 0 | `make route-figures` |
+| pins and outline as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make pins-check` |
 | coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% (mutant 109 survives) | `signoff run`, coverage and mutants |
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
-Release 1.1 adds 64 clusters of spare cells to the base layers (1,216
-LVT spares and 64 ties, `doc/plan.rst` and `doc/integration.rst`, list
-in `views/par.spares` once a release build writes it), fixes the signal
-slew of long bank-writer nets at its cause (`runs/route_slew.rst`), and
-adds a metal-only ECO stage with a trial change (`make eco-trial`,
-`runs/eco_trial.rst`). It is not signed off. The first record run
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 9e87ab3,
-`runs/route_trunk_stage.rst`) passed 26 of the sign-off command's checks
-and 15 of the project's 17 steps, with setup +33.3 ps and signal slew
-281.9 ps at SS, but failed on two targets:
+Release 1.1 is commit a49b00e, and the block is signed off. The release
+run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
+commit with an empty `build/`, ended in `SIGNOFF PASS par: 30 passed` with
+nothing open (`signoff/pending` is empty; frozen, antenna, levels and
+faults do not apply), and all 17 of the project's steps passed, in 2 h 2
+min (`runs/release_1.1.rst`). It rebuilt the record run's databases, its
+figures equal `runs/signoff.csv`, and the eight committed views equal its
+rebuild. Later commits add its records and documents only.
 
-- hold at FF +4.53 ps, under the 5 ps goal: the final stage routed three
-  trunk nets again after the timing ECO, which had read +5.60 ps;
-- clock trunk 99.98% on M6 and M7: two M5 jogs were left, since a second
-  route in one OpenROAD session ignored the obstructions meant to move
-  them.
+Release 1.1 adds 64 clusters of spare cells to the base layers (1,216 LVT
+spares and 64 ties, `doc/plan.rst`), so that a later logic fix can be
+made in metal alone. The function, the RTL, the outline, the pins and pin
+order, the scan chains and every limit are release 1.0's, and `make
+pins-check` holds the LEF pins, outline and pin order to 1.0's. It also
+fixes the signal slew of long bank-writer nets at its cause, by upsizing
+weak drivers of long nets before global route (`runs/route_slew.rst`,
+310.4 to 281.8 ps at SS), routes clock-trunk jogs off M5 in a stage of
+their own before the timing ECO (`runs/route_trunk_stage.rst`), and runs
+the ECO in rounds to 6.5 ps of hold at FF.
 
-The flow now routes trunk jogs again in a stage of its own before the ECO,
-a round to a session (`make trunk`), and the ECO's later rounds aim at
-6.5 ps. Run by hand from that build's detailed route, the two gave the
-trunk 100.00% on M6 and M7 and, in `signoff run --only slack`, setup
-+33.4 ps and hold +6.54 ps at FF. The record and release runs are still
-to be made. Until then the targets table, the views and the
-figures below are release 1.0's.
+The metal-only ECO stage (`flow/par/eco_metal.tcl`, `make eco-trial`)
+maps a gate-level change onto the nearest free spares of a final database
+and routes only the nets whose pins changed. Its trial change, a sticky
+mismatch flag in each bank writer (three gates and a flop a bank, patch
+in `tests/cases/eco_trial/`), ran on the record run's final database,
+which the release run rebuilt with the same content, and passed
+the trial configuration's frozen, equiv, routing, drc and slack checks
+with 0 cells added, moved, resized or removed and 32 nets rerouted. Its
+frozen and equiv checks each failed, as they must, on a moved cell and on
+a wrong connection (`runs/eco_trial.rst`). How the chip team uses the
+spares is in `doc/integration.rst`.
+
+The hand-off is built by `make views` from the release database: the GDS,
+the LEF abstract, Liberty models at SS, TT and FF with the block's derates,
+the netlist, the SPEF, the SDC of each mode, the pin order and the list of
+spare cells. The eight text views are committed under `views/`, and the
+GDS, netlist and SPEF are rebuilt by `make views`. `doc/integration.rst`
+is what the chip team reads: clock entry and insertion, the hold each input
+needs, `scan_en` settling, the RAM table, supplies and drop, the routing
+over the block, the spare cells, the models against flat timing, and the
+neighbours' requirements.
+
+Open at the release: DRC has checked 284 of the die's 378 windows on
+the release 1.1 database, all clean; the kit has no LVS deck, so LVS
+traced metal to the cells' pins without device extraction, and no antenna
+rules; timing and IR drop that rest on the RAMs are estimates; the models'
+output slope away from the block's 10 fF port load is unchecked. The
+known weaknesses below give the rest.
 
 ## Release 1.0
 
@@ -89,18 +120,12 @@ run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that
 commit with an empty `build/`, ended in `SIGNOFF PASS par: 30 passed` with
 nothing open (`signoff/pending` is empty; frozen, antenna, levels and faults
 do not apply), and all 13 of the project's steps passed, in 1 h 33 min
-(`runs/release_1.0.rst`). Its figures lie within 2% of `runs/signoff.csv`,
-and the seven committed views equal its rebuild.
+(`runs/release_1.0.rst`). Its figures lie within 2% of `runs/signoff.csv`
+as committed at 8faea6d, and the seven views committed there equal its
+rebuild.
 
-The hand-off is built by `make views` from the release database: the GDS,
-the LEF abstract, Liberty models at SS, TT and FF with the block's derates,
-the netlist, the SPEF, the SDC of each mode and the pin order. The text
-views are committed under `views/` and equal the release run's rebuild;
-the GDS, netlist and SPEF are rebuilt by `make views`. `doc/integration.rst`
-is what the chip team reads: clock entry and insertion, the hold each input
-needs, `scan_en` settling, the RAM table, supplies and drop, the routing
-over the block, the models against flat timing, and the neighbours'
-requirements.
+Its views are those committed at 8faea6d; `views/` now holds release
+1.1's.
 
 Open at the release: DRC has checked 314 of the die's 378 windows on the
 release database, all clean; the kit has no LVS deck, so LVS traced metal
@@ -109,10 +134,10 @@ and IR drop that rest on the RAMs are estimates; the models' output slope
 away from the block's 10 fF port load is unchecked; the hold margin is 0.6
 ps above the 5 ps goal. The known weaknesses below give the rest.
 
-Later commits add the run's record and documents only; the RTL, the flow
-and the views are those of 8faea6d. The RTL and the outline are frozen
-(die 206.226 x 172.530 um, 35,580 um2; core 201.906 x 168.210 um,
-33,963 um2; see `doc/plan.rst`).
+Release 1.0 stays at commit 8faea6d, and `make signoff` on a clone of
+that commit rebuilds it. Its targets table is in `runs/release_1.0.rst`.
+The RTL and the outline are frozen (die 206.226 x 172.530 um, 35,580 um2;
+core 201.906 x 168.210 um, 33,963 um2; see `doc/plan.rst`).
 
 ## Building and testing
 
@@ -140,7 +165,7 @@ the floorplan check.
 | `make pins-check`, `make pins-check-selftest` | the pin sections and outline of the LEF abstract and the pin order held to release 1.0's (commit 8faea6d); the self-test moves one pin and must see the check fail |
 | `make eco-trial`, `make eco-trial-signoff`, `make eco-trial-faults` | the metal-only ECO stage on a trial change (`runs/eco_trial.rst`): the change mapped onto spare cells of a final database, routed, GDS and views; its frozen, equiv, routing, drc and slack checks; and a moved cell and a wrong connection, each of which must fail |
 | `make model-check` | the SS and FF timing models against flat timing of the final netlist, by interface |
-| `make signoff` | a clean rebuild to GDS and views, then `signoff run signoff/par.toml` and the project's own checks, 1 h 33 min in the release run; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make signoff` | a clean rebuild to GDS and views, then `signoff run signoff/par.toml` and the project's own checks, 2 h 2 min in the 1.1 release run; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
@@ -153,23 +178,27 @@ content of its inputs changes.
 - `doc/ordering_model.rst`: the model-checked ordering protocol.
 - `doc/integration.rst`: what the chip must provide, and the hand-off views.
 - `runs/`: run table and records.
-- `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode).
+- `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells).
 
 ## Known weaknesses
 
-- Hold at FF is +5.6 ps, 0.6 ps above the 5 ps that the block
-  keeps for flat timing at the chip. The timing ECO aims 7 ps on the flow's
-  own extraction, and the route of its 70 buffers took about 1.4 ps of that
-  back. Its detailed route needed two fresh sessions, each after the
-  router found a pin without access point beside a new buffer
-  (`runs/route_eco_hold.rst`).
-- Setup is +15.1 ps and the worst signal slew 310.4 ps of 320 ps, both in
-  the bank writers. The worst setup path is the `ras3_ready` port path to
-  the bank 3 descriptor register, whose budget counts from the register
-  mean of the tree.
+- Hold at FF is +6.75 ps, 1.75 ps above the 5 ps that the block keeps for
+  flat timing at the chip. It took three ECO rounds and 726 hold buffers,
+  681 of them in the first round, where 544 of the 664 endpoints under
+  7 ps were reached from input ports (`runs/release_1.1.rst`).
+- The flow's own final timing report reads setup +14.7 ps, 18 ps under
+  sign-off's +32.8 ps, because that session takes the port budgets'
+  reference register at FF, where the ECO needs it, and applies it at SS
+  too. It errs on the safe side; sign-off alone is judged.
+- The worst setup path is the `ras3_ready` port path to the bank 3
+  descriptor register, whose budget counts from the register mean of the
+  tree. The worst signal slew is 281.8 ps of 320 ps, in bank writer 2.
+- The Liberty hold arcs of the inputs rose by 6 to 16 ps from release 1.0
+  (`doc/integration.rst` gives the 1.1 figures), so the chip must hold its
+  inputs to the 1.1 views, not to 1.0's.
 - `scan_en` reaches its last SE pin 2.2 ns after the pin at SS, through a
   long chain of repeaters. It meets the tester's budget of 2,500 ps with
-  about 500 ps to spare, but the tree is slow for its 17,415 pins.
+  about 500 ps to spare, but the tree is slow for its 17,416 pins.
 - The timing models equal flat timing with the derates at the block's own
   port load (10 fF), where the derate offsets and the output shift are
   read. Away from that load the output tables keep the slope that
@@ -187,10 +216,9 @@ content of its inputs changes.
   (`doc/integration.rst`).
 - The flow's global-route estimate reads clock insertion and skew 30 to 40
   ps too high, so the tree is judged on extracted parasitics only.
-- DRC has seen 314 of the die's 378 windows on the release database, in 36
-  draws (`runs/release_1.0.rst`); 46 of the other 64 lie at least partly over a RAM. The
-  closing database of commit 4b42f5d saw 165 windows in three draws, all
-  clean (`runs/signoff_closing.rst`). The rest have not been checked.
+- DRC has seen 284 of the die's 378 windows on the release 1.1 database,
+  in 20 draws (`runs/release_1.1.rst`); 70 of the other 94 lie at least
+  partly over a RAM. The rest have not been checked.
 - The place and clock stages run on one thread, since on four threads they
   did not give the same database twice; the other stages gave the same
   results from the same inputs in the runs that we compared, which is no
