@@ -238,9 +238,10 @@ as 2 on both inputs, so every result lies in 0 to 2. With the pipeline rate
    * - sum
      - ``P + C``, saturated at 2
 
-A viewport index at or above the viewport count is replaced by 0 and sets
-the viewport error bit. A viewport count of 0 therefore flags every
-primitive.
+In release 1.1 a viewport index at or above the viewport count is replaced
+by 0 and sets the viewport error bit. A viewport count of 0 therefore flags
+every primitive. Release 1.2 replaces the 0 by the last viewport in force
+and keeps the error bit, as given in `Viewport clamp in release 1.2`_.
 
 Raster descriptor
 ~~~~~~~~~~~~~~~~~
@@ -447,3 +448,70 @@ comes out on ``scan_out[i]`` after as many cycles as the chain has flops,
 inverted when that number is odd. During shift ``rst_n`` and the functional
 inputs have no effect on the chains. In functional mode ``scan_en`` must be
 0 and ``scan_out`` carries no meaning.
+
+Viewport clamp in release 1.2
+-----------------------------
+
+Release 1.2 changes one rule of the input unit. It is a metal-only ECO on
+the release 1.1 database. A viewport index (header bits [39:36]) at or above
+the viewport count in force now takes the last viewport in force, the count
+less one, in place of 0. The error bit is set as before. Every other rule in
+this document holds for both releases.
+
+We made the change because the raster indexes its viewport table with the
+descriptor's viewport index. The last viewport in force is a defined entry
+of that table, and the error bit still tells the raster that the index was
+out of range.
+
+With ``N`` the viewport count in force after the cap at 16, and ``I`` the
+header's viewport index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - ``I``
+     - viewport index, release 1.1
+     - viewport index, release 1.2
+     - viewport error
+   * - 0
+     - any
+     - 0
+     - 0
+     - 1
+   * - 1 to 16
+     - below ``N``
+     - ``I``
+     - ``I``
+     - 0
+   * - 1 to 16
+     - ``N`` or above
+     - 0
+     - ``N - 1``
+     - 1
+
+- A count of 0 leaves no viewport in force, so every primitive still gets
+  index 0 with the error bit set.
+- A STATE count of 17 to 31 acts as 16, as before. A 4-bit index is always
+  below 16 and is never flagged or changed.
+- A STATE between two primitives of one batch changes the clamp for the
+  second and not for the first, because each record uses the count in force
+  on its link when its header arrived. For example, with a count of 8 an
+  index of 10 gives 7, and after a STATE with a count of 3 in the same batch
+  the same index gives 2. Both records have the error bit set.
+
+The result is seen in these bits. Timing, order, throughput and every other
+field are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - viewport index
+     - viewport error
+   * - record, and ``attr{r}_rsp_data`` when it is read
+     - [39:36]
+     - [63]
+   * - ``ras{r}_desc``
+     - [143:140]
+     - [144]

@@ -4,12 +4,12 @@
 
 CHECK_OUT := build/check
 
-.PHONY: check check-function check-model check-flow check-early check-floorplan
+.PHONY: check check-function check-model check-flow check-early check-floorplan check-clamp
 
 check:
 	@mkdir -p $(CHECK_OUT)
 	@pass=0; fail=0; \
-	for step in check-function check-model check-flow check-early check-floorplan; do \
+	for step in check-function check-model check-flow check-early check-floorplan check-clamp; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "$$step: passed"; pass=$$((pass+1)); \
 	    else \
@@ -35,3 +35,8 @@ check-early:
 check-floorplan:
 	$(MAKE) floorplan-check
 	$(MAKE) spare-check spare-check-selftest SPARE_STAGE=place
+
+# viewport clamp ECO on its patched copy
+check-clamp: clamp-source
+	python3 $(CLAMP_SOURCE)/model/test_par_model.py
+	signoff run $(CLAMP_CONFIG) --only design,bench -j 12 --out $(CHECK_OUT)/clamp
