@@ -185,3 +185,124 @@ interface states as the outcome. This is covered by ``+test=mismatch``.
 
 Traffic from every source to every raster at random, with bad packets,
 STATE and stalls mixed in, is run as ``+test=random``.
+
+Release 1.2: viewport clamp in metal
+------------------------------------
+
+Release 1.2 replaces an out-of-range viewport index by the last viewport
+in force (Compiegne-PAR interface, Viewport clamp in release 1.2) and is
+made in metal alone on release 1.1's base layers. The cases of the change
+itself come first. E1 to E5 came from one review pass over the ECO plan,
+aimed at the ECO stage, the sign-off command and the RTL.
+
+The bench cases are the clamp table of the STATE run (``+test=state``),
+which sends each case on all four links and checks it at every raster
+descriptor and bank read. Model tests are named as in
+``model/test_par_model.py`` of the changed copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - high
+     - A viewport count of 0 would give index 15 if the decrement ran
+       unguarded (0 less 1).
+     - The index stays 0 and the error bit is set. The gate-level select
+       is gated by a nonzero count.
+     - ``+test=state`` count 0 cases, ``clamp_count_0_gives_index_0_with_error``,
+       ``equiv`` in the ECO's sign-off
+   * - C2
+     - medium
+     - A count above 16 (17 to 31) must act as 16. Read as a 5-bit count
+       less one, it would clamp an index to a wrong value.
+     - A count of 16 or more never sets the error, so the select is never
+       taken and bit 4 is not read.
+     - ``+test=state`` counts 16, 17 and 31, ``clamp_count_above_16_acts_as_16``
+   * - C3
+     - high
+     - A STATE between two primitives of one batch changes the count. A
+       primitive must be clamped to the count in force when it arrived.
+     - The count register is read in the cycle that the header register
+       loads, as in release 1.1.
+     - ``+test=state`` batches with a count change inside, on every link,
+       ``clamp_follows_state_between_primitives_of_one_batch``
+   * - C4
+     - medium
+     - The error bit (record bit 63, descriptor bit 144) must not change
+       with the clamp.
+     - The error net keeps its 1.1 driver and loads, and gains one load.
+     - Every ``+test=state`` clamp case checks the error bit,
+       ``equiv`` in the ECO's sign-off
+   * - C5
+     - medium
+     - An index below the count must pass unchanged.
+     - The select keeps the old bit, which is the index when there is no
+       error.
+     - ``+test=state`` indices below the count, ``clamp_index_in_range_unchanged``,
+       the random runs
+   * - C6
+     - medium
+     - The selects add delay on ``header_record[39:36]``, and the new wire
+       adds load to the count flops' outputs, which also feed scan hops.
+     - The changed paths had over 500 ps of setup slack in 1.1. The ECO
+       stage reports setup and hold at every changed endpoint and every
+       register input on a changed net, before and after, and slew and
+       load of each changed net against its limits.
+     - ECO stage report, ``slack`` and ``electrical`` in the ECO's sign-off
+   * - E1
+     - high
+     - A select that takes over ``header_record[36..39]_reg/D`` leaves each
+       1.1 gate that drove that pin on a net with no sink. The stage's
+       route skips a one-pin net, and the parasitic annotation check of
+       the ECO, model check and scan_en timing accepts an unannotated
+       driver only when it is on no net, so the stage stops.
+     - Each new bit is the old bit OR (error AND clamp), with the old bit
+       as an input of the select (both B pins of an AO22, or the B pin of
+       an AOI21 or AOI22), so every 1.1 driver keeps a load.
+     - The ECO stage on the built base, ``model-check`` and
+       ``scan-en-timing`` on its database
+   * - E2
+     - high
+     - The bench already has twelve runs, the command's most. A new run
+       for the clamp cases fails the design check in CI and at sign-off.
+     - The clamp cases are in the STATE run. All twelve runs take about
+       1 s of simulation, within the 40 s allowed.
+     - ``check-clamp`` in CI (``signoff run --only design,bench`` on the
+       changed copy)
+   * - E3
+     - high
+     - About eight clusters lie within 20 um of the four input units. The
+       stage mapped in file order to the nearest free spare, so the first
+       unit would take the spares near the next and the last would land
+       32 to 37 um away.
+     - Each unit takes one cluster and a share of a second, with its
+       logic shaped to their cells (Compiegne-PAR design, Viewport clamp
+       in metal). Every new cell names its spare, and the stage fails
+       when that spare is not free.
+     - The ECO stage's mapping against the change file, spare distances
+       in the release record
+   * - E4
+     - medium
+     - The spare list view was a copy of the global-placement report,
+       which the ECO never changes, so ``rebuilt`` would pass while the
+       hand-off still showed every spare free and tied.
+     - The ECO's spare view is written from its final database and names
+       each used spare and the net it drives.
+     - ``[[rebuilt]]`` on ``views/viewport_clamp/par.spares``,
+       ``spare-check`` with the ECO's connections and its self-tests
+   * - E5
+     - medium
+     - Base flow, base sign-off, the ECO stage, its views and a second
+       sign-off take close to three hours a run, so the record and release
+       runs do not fit one landing, and an open-ended DRC draw loop never
+       ends (20 draws left 94 of 378 windows unseen in 1.1).
+     - The record and release runs are made apart, with a landing between.
+       Twenty further DRC draws run beside the release run, and the
+       windows that hold a changed net and were not drawn are listed.
+     - The two clean-clone runs and the release 1.2 record

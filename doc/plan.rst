@@ -630,6 +630,104 @@ free spare of the same master, moves its inputs from the tie net to the
 fix's nets, and routes the changed nets again. Placement, fill and every
 other cell stay as they are.
 
+Viewport clamp in metal (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes one function of the input units (Compiegne-PAR
+interface, Viewport clamp in release 1.2): an index at or above the
+viewport count takes the last viewport in force, the count less one,
+in place of 0. It is made as it would be once release 1.1's base masks
+exist, so the RTL, the constraints and every script that builds the base
+stay as in release 1.1. The RTL, model and bench changes are patches in
+``eco/viewport_clamp/`` that make applies to a copy.
+
+We wrote the gate-level change by hand against the 1.1 final netlist,
+because a synthesis of the changed copy shares no names with it. Each of
+the four input units has the same synthesised structure and net names:
+
+- ``header_record[39:36]_reg/D`` is driven by a NOR2 of the inverted index
+  bit and ``viewport_error``, so the old value is the index and not the
+  error. The new bit is the old bit, or the error and the new index bit.
+  The old NOR2 keeps its load on the new select, so no 1.1 gate is left on
+  a net without a sink.
+- ``viewport_count[3:0]`` is a set of SDFH flops with QN alone, so the
+  count is read inverted from their outputs (``_6_`` to ``_9_``), and
+  bits 0 and 2 also from two inverters of 1.1 (``_842_``, ``_852_``).
+- The decrement is written without the zero case, and the select is gated
+  by the error and a nonzero count. A count of 16 or more never sets the
+  error, so bit 4 is not read.
+
+The terms of one unit, with ``c`` the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - function
+     - gate
+   * - ``count_low_set``
+     - c1 or c0
+     - NAND2 of the QN outputs
+   * - ``count_low_clear``
+     - not (c2 or c1 or c0)
+     - NOR2
+   * - ``count_nonzero``
+     - c3 to c0 not all 0
+     - NAND2
+   * - ``viewport_clamp``
+     - error and nonzero count
+     - AND2
+   * - ``last_viewport_1`` to ``_3``
+     - bits 1 to 3 of c less one (bit 0 is the QN of c0)
+     - XOR2 or XNOR2
+   * - ``viewport_36`` to ``_39``
+     - old bit or (``viewport_clamp`` and new bit)
+     - AO22 with the old bit on both B pins, or AOI21 or AOI22 and an
+       inverter
+
+About eight clusters lie within 20 um of the input units, and each has
+one AO22, AOI22, XOR2 and XNOR2. A unit with AO22 selects alone would
+take two clusters' AO22 cells, so every unit is shaped to one cluster of
+its own and a share of a second. The four selects are one AO22, one
+AOI21 and one AOI22 with their inverters in the first cluster, and one
+select in the second, with the XOR or XNOR whose output it reads. Units 0
+and 1 share cluster 49. Each new cell names its spare in the change file
+(``spare=``), and the ECO stage fails when that spare is not free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clusters
+     - needed
+     - taken from the first cluster
+     - taken from the second
+   * - 0
+     - 48, 49
+     - 2 NAND2, NOR2, AND2, 2 XOR2, XNOR2, 2 AO22, AOI21, AOI22, 2 INV
+     - 2 NAND2, NOR2, AND2, XOR2, XNOR2, AO22, AOI21, AOI22, 2 INV
+     - XOR2, AO22
+   * - 1
+     - 24, 49
+     - 2 NAND2, NOR2, AND2, XOR2, 2 XNOR2, AO22, 2 AOI21, AOI22, 3 INV
+     - 2 NAND2, NOR2, AND2, XOR2, XNOR2, AO22, AOI21, AOI22, 2 INV
+     - XNOR2, AOI21, INV
+   * - 2
+     - 16, 50
+     - 2 NAND2, NOR2, AND2, XOR2, 2 XNOR2, 2 AO22, AOI21, AOI22, 2 INV
+     - 2 NAND2, NOR2, AND2, XOR2, XNOR2, AO22, AOI21, AOI22, 2 INV
+     - XNOR2, AO22
+   * - 3
+     - 51, 08
+     - as unit 2
+     - as unit 2
+     - XNOR2, AO22
+
+The change has 53 cells: 9 INVx2, 8 NAND2x1, 4 NOR2x1, 4 AND2x2, 5 XOR2x1,
+7 XNOR2x1, 7 AO22x1, 5 AOI21x1 and 4 AOI22x1, all of them spares of 1.1.
+The changed paths have over 500 ps of setup slack in 1.1, so timing leaves
+the choice of cells free.
+
 Pins
 ~~~~
 

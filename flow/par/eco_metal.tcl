@@ -131,7 +131,7 @@ proc is_signal_input {iterm} {
 # CHANGE
 # Each line is a new cell by master with its pins' nets, or a sink pin moved to another net. A net is
 # an existing net, @CELL/PIN for the net on that pin of the signed-off database, or a new net that
-# one new cell drives.
+# one new cell drives. A cell may name its planned spare (spare=NAME), which must then be free.
 set cells {}
 set sinks {}
 foreach file $change_files {
@@ -146,13 +146,18 @@ foreach file $change_files {
     switch -- [lindex $words 0] {
       cell {
         set pins {}
+        set planned {}
         foreach pair [lrange $words 3 end] {
           if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
             error "$file:$number: pin not given as PIN=NET: $pair"
           }
-          dict set pins $pin $net
+          if {$pin eq "spare"} {
+            set planned $net
+          } else {
+            dict set pins $pin $net
+          }
         }
-        lappend cells [list [lindex $words 1] [lindex $words 2] $pins]
+        lappend cells [list [lindex $words 1] [lindex $words 2] $pins $planned]
       }
       sink {
         if {[llength $words] != 3} {
@@ -341,9 +346,28 @@ proc cell_points {index} {
 }
 
 set taken {}
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  lassign [lindex $cells $index] label master_name pins planned
+  if {$planned eq ""} {
+    continue
+  }
+  set spare_inst [$block findInst $planned]
+  if {$spare_inst eq "NULL"} {
+    error "$label: planned spare $planned is not in the database"
+  }
+  if {![dict exists $free $master_name] || $spare_inst ni [dict get $free $master_name]
+      || [dict exists $taken $planned]} {
+    error "$label: planned spare $planned is not a free $master_name"
+  }
+  dict set mapped $index $spare_inst
+  dict set taken $planned 1
+}
 foreach pass {1 2} {
   for {set index 0} {$index < [llength $cells]} {incr index} {
-    lassign [lindex $cells $index] label master_name pins
+    lassign [lindex $cells $index] label master_name pins planned
+    if {$planned ne ""} {
+      continue
+    }
     if {[dict exists $mapped $index]} {
       dict unset taken [[dict get $mapped $index] getName]
       dict unset mapped $index
@@ -593,6 +617,20 @@ for {set index 0} {$index < [llength $cells]} {incr index} {
     }
   }
 }
+# Register inputs on the changed nets, and every endpoint that fell below the hold target, whose
+# paths the new wire may have moved.
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[is_signal_input $iterm] && ![string match spare_* [[$iterm getInst] getName]]
+        && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend endpoints [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$hold_target - 0.05}] \
+    -group_path_count 200 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
 set endpoints [lsort -unique $endpoints]
 set missed {}
 foreach path $endpoints {
@@ -605,6 +643,46 @@ foreach path $endpoints {
   } elseif {$hold < $hold_target} {
     lappend missed $path hold
   }
+}
+
+# SLEW AND LOAD OF THE CHANGED NETS
+# Each changed net against the limits, on the extracted parasitics at both corners.
+set electrical_faults {}
+set electrical_lines {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {[pin_count $net] < 2} {
+    continue
+  }
+  tee -variable text -quiet [list report_check_types -max_slew -max_capacitance -net [get_nets [plain_name $name]]]
+  set section {}
+  set figures {}
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> kind]} {
+      set section $kind
+    } elseif {$section ne "" && [regexp {^\S+\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)} [string trim $line] \
+        -> limit value slack state]} {
+      dict set figures $section [list $value $limit]
+      if {$state ne "MET"} {
+        lappend electrical_faults "$name $section $value (limit $limit)"
+      }
+      set section {}
+    }
+  }
+  # A tie net is a constant, and the kit's tie cell has no capacitance limit, so a check that the
+  # timer leaves out there is shown as a dash.
+  set tie [string match spare_*_zero $name]
+  foreach kind {slew capacitance} {
+    if {![dict exists $figures $kind]} {
+      if {$tie} {
+        dict set figures $kind {- -}
+        continue
+      }
+      error "no max $kind check reported for the changed net $name"
+    }
+  }
+  lassign [concat [dict get $figures slew] [dict get $figures capacitance]] slew slew_limit load load_limit
+  lappend electrical_lines [format "  %-44s %7s %7s %8s %8s" [plain_name $name] $slew $slew_limit $load $load_limit]
 }
 
 # REPORT
@@ -625,6 +703,28 @@ note [format "  %-44s %8s  %10s  %10s" net pins before after]
 foreach line $net_lines {
   note $line
 }
+note "slew (ps) and load (fF) of the changed nets, worst pin at either corner, with their limits"
+note [format "  %-44s %7s %7s %8s %8s" net slew limit load limit]
+foreach line $electrical_lines {
+  note $line
+}
+if {[llength $electrical_faults] > 0} {
+  error "changed nets over their limits: $electrical_faults"
+}
+
+# Used spares with every pin's net, for the spare check of the final database.
+set stream [open $out/spares_used.txt w]
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  set spare_inst [dict get $mapped $index]
+  set line "[$spare_inst getName] [[$spare_inst getMaster] getName] [lindex $cells $index 0]"
+  foreach iterm [$spare_inst getITerms] {
+    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+      append line " [[$iterm getMTerm] getName]=[plain_name [[$iterm getNet] getName]]"
+    }
+  }
+  puts $stream $line
+}
+close $stream
 note "timing, flow's extraction (ps)"
 note [format "  %-36s %9s %9s" "" before after]
 note [format "  %-36s %9.1f %9.1f" "setup SS WNS" $before(setup) $after(setup)]

@@ -13,3 +13,15 @@ are built by `make views` and not committed.
 The sign-off command's `rebuilt` check compares each file with the one that
 `make signoff` has just built. After a change that moves them, copy the new
 ones from `build/par/views/` and commit them with the run that made them.
+
+## Release 1.2 (viewport_clamp)
+
+`views/viewport_clamp/` holds the same views of the block after the
+metal-only ECO of release 1.2. `make clamp-views` writes them from the ECO's
+final database, and `par.spares` there comes from
+`flow/scripts/spare_view.tcl`: it names each spare that the ECO uses with
+the net that it drives, and the free spares of every cluster. The LEF and
+the pin order are byte-equal to release 1.1's. The sign-off of the ECO
+(`signoff/par_viewport_clamp.toml`) holds these copies to its rebuild.
+These copies come from `make clamp-views` on a build whose base
+`make clamp-base-check` found equal to the release 1.1 run.
