@@ -149,8 +149,10 @@ the machine's `signoff` command, which is the project's sign-off. Only
 The test command is `make check` (CI runs it through `.ci/run`). It runs the
 sign-off checks lock, design, bench, coverage and mutants, the reference model's
 directed cases, the flow through global placement with its constraint,
-macro and supply checks, `signoff run --early` on the placed database, and
-the floorplan check.
+macro and supply checks, `signoff run --early` on the placed database, the
+floorplan check, and on the changed copy of release 1.2 (the patches in
+`eco/viewport_clamp/` applied by `make clamp-source`) its model tests and the
+sign-off checks design and bench.
 
 | command | what it does |
 |---|---|
@@ -165,7 +167,12 @@ the floorplan check.
 | `make pins-check`, `make pins-check-selftest` | the pin sections and outline of the LEF abstract and the pin order held to release 1.0's (commit 8faea6d); the self-test moves one pin and must see the check fail |
 | `make eco-trial`, `make eco-trial-signoff`, `make eco-trial-faults` | the metal-only ECO stage on a trial change (`runs/eco_trial.rst`): the change mapped onto spare cells of a final database, routed, GDS and views; its frozen, equiv, routing, drc and slack checks; and a moved cell and a wrong connection, each of which must fail |
 | `make model-check` | the SS and FF timing models against flat timing of the final netlist, by interface |
-| `make signoff` | a clean rebuild to GDS and views, then `signoff run signoff/par.toml` and the project's own checks, 2 h 2 min in the 1.1 release run; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make clamp-source`, `make clamp-synth` | release 1.2's changed copy (RTL, model and bench patches of `eco/viewport_clamp/` applied to copies) and its synthesis with the flow's own script |
+| `make clamp-base-check`, `make clamp-base-check-selftest` | the built base held to the release 1.1 run (sums of its final DEF and netlist in `eco/viewport_clamp/base.sha256`, views equal to `views/`); the self-test moves one cell in a copy of the DEF and must see the check fail |
+| `make clamp-layout`, `make clamp-views` | the viewport_clamp ECO (`eco/viewport_clamp/viewport_clamp.eco`, each cell on its planned spare) by `flow/par/eco_metal.tcl` on the base's final database, its final stage, GDS and views (`views/viewport_clamp/`) |
+| `make clamp-masks`, `make clamp-masks-selftest` | the layers whose shapes differ from the base's GDS; standard cells, macros and layers below M1 must be the base's, and the self-test shifts one inverter |
+| `make clamp-signoff-run`, `make clamp-STEP` | `signoff run signoff/par_viewport_clamp.toml`, and each project step above (`clamp-route-figures`, `clamp-spare-check` and so on) on the ECO's database; `make clamp-spare-used-selftest` gives one used spare a wrong net and must see the spare check fail |
+| `make signoff` | a clean rebuild to GDS and views, `signoff run signoff/par.toml` and the project's own checks, then the base check, the ECO, its sign-off and the same checks on the changed block; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
