@@ -574,3 +574,65 @@ model therefore uses that typical view for the RAMs, with a 10% derate, so
 every timing figure that rests on them is an estimate. IR-drop analysis
 counts 4 mW for each ``fakeregfile_128x64`` and 6 mW for each
 ``fakeram_256x128``, 40 mW for the eight RAMs.
+
+Release 1.2: viewport clamp
+---------------------------
+
+Release 1.2 changes one function of the input units and nothing at the
+ports. A viewport index at or above the viewport count in force now takes
+the last viewport in force, the count less one, where release 1.1 gave 0.
+The error bit is set as before, and a count of 0 still gives index 0. The
+rule is in Compiegne-PAR interface, Viewport clamp in release 1.2. The
+chip's verification must use the release 1.2 rule for record bits [39:36]
+(``attr{r}_rsp_data``) and descriptor bits [143:140] (``ras{r}_desc``).
+Pins, pin order, outline, clock tree, port timing and power are those of
+release 1.1.
+
+The change is made in metal alone on release 1.1's base layers, with 53
+of its spare cells. The layers whose shapes differ from release 1.1's GDS
+are M1 to M5 and V1 to V4, so those nine masks change. V5, M6 to M9 and
+every layer below M1 are unchanged. The sign-off of the change holds the
+cells, their places, the clock tree, pins and outline, and V5 to M9, to
+release 1.1's final database, and ``make clamp-masks`` compares the two
+GDS.
+
+The views of release 1.2 are in ``views/viewport_clamp/``. The LEF and pin
+order are byte-equal to release 1.1's. The Liberty models differ by
+fractions of a picosecond. The SDC of ``func`` names another reference
+register for the port budgets, the one nearest the mean clock arrival in
+the changed database, with the same delays.
+
+Seven clusters lend cells to the change. The other 57 keep all 19 spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - used by
+     - spares left
+   * - ``spare_48``
+     - input unit 0
+     - 8: ``buf_0``, ``nor2_1``, ``or2_0``, ``oai22_0``, ``oai21_0``,
+       ``bufstrong_0``, ``dff_0``, ``dff_1``
+   * - ``spare_49``
+     - input units 0 and 1
+     - 14: all but ``xor2_0``, ``xnor2_0``, ``ao22_0``, ``aoi21_0`` and
+       ``inv_0``
+   * - ``spare_24``
+     - input unit 1
+     - 8, as ``spare_48``
+   * - ``spare_16``
+     - input unit 2
+     - 8, as ``spare_48``
+   * - ``spare_50``
+     - input unit 2
+     - 17: all but ``xnor2_0`` and ``ao22_0``
+   * - ``spare_51``
+     - input unit 3
+     - 8, as ``spare_48``
+   * - ``spare_08``
+     - input unit 3
+     - 17: all but ``xnor2_0`` and ``ao22_0``
+
+``views/viewport_clamp/par.spares`` names each used spare with the net that
+it drives and lists the free spares of every cluster.

@@ -307,6 +307,25 @@ foreach sink $sinks {
   set before(hold,$path) [endpoint_slack $path min]
 }
 
+# Register inputs on the existing nets that the change joins, whose wire will change.
+foreach cell $cells {
+  foreach spec [dict values [lindex $cell 2]] {
+    set net [resolve_net $spec]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_signal_input $iterm] && ![string match spare_* [$inst getName]]
+          && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set path [plain_name [$inst getName]]/[[$iterm getMTerm] getName]
+        set before(setup,$path) [endpoint_slack $path max]
+        set before(hold,$path) [endpoint_slack $path min]
+      }
+    }
+  }
+}
+
 # MAPPING
 # Each new cell takes the free spare of its master that is nearest to the pins it joins: for an
 # existing net its nearest pin, for a new net the sinks moved onto it and the new cells already
