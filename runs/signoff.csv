@@ -13,3 +13,17 @@ par,setup_slack_ns,0.032837
 par,synth_cells,53155
 par,timed_endpoints,73416
 par,wire_length_um,452750
+par_viewport_clamp,bench_prims_per_cycle,2
+par_viewport_clamp,cell_area_um2,11550.6
+par_viewport_clamp,core_area_um2,33962.6
+par_viewport_clamp,die_area_um2,35580.2
+par_viewport_clamp,excepted_endpoints,4
+par_viewport_clamp,exceptions,6
+par_viewport_clamp,hold_slack_ns,0.006318
+par_viewport_clamp,max_delays_ns,0.2
+par_viewport_clamp,period_ns,0.943
+par_viewport_clamp,power_mw,106.975
+par_viewport_clamp,setup_slack_ns,0.033313
+par_viewport_clamp,synth_cells,53181
+par_viewport_clamp,timed_endpoints,73416
+par_viewport_clamp,wire_length_um,453371

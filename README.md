@@ -26,10 +26,14 @@ buffers) are not drawn. All routed layers of the same database are in
 
 ## Targets and measured results
 
-Every figure comes from release 1.1: the record run, `make signoff
-SIGNOFF_FLAGS=--record` at commit 9814b39, whose figures the release run
-of a49b00e gave again (`runs/release_1.1.rst`). The sign-off figures are
-those of `signoff run`, the rest come from the project's own scripts.
+Every figure comes from the changed block of release 1.2 in its record
+run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+da7df40 (`runs/release_1.2.rst`): `signoff run
+signoff/par_viewport_clamp.toml` and the project's own scripts on the
+ECO's database. Release 1.2 is not released yet, and its release run
+follows. Release 1.1's figures, from its record run at 9814b39 and release
+run of a49b00e, are in `runs/release_1.1.rst`; where they differ, they
+stand in brackets.
 Figures that rest on the RAMs are estimates, since the kit gives the RAMs
 only a typical Liberty view (used at every corner with a 10% derate) and
 the specification gives their power. Release 1.0's figures are in
@@ -37,17 +41,17 @@ the specification gives their power. Release 1.0's figures are in
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +32.8 ps, `ras3_ready` to a bank 3 register (RAM paths are estimates) | `signoff run`, slack |
-| hold at SS, TT and FF, both modes | 0 ps | +6.75 ps at FF, `vtx3_desc[39]` to a join 3 register | `signoff run`, slack |
-| hold kept for flat timing at the chip, FF | 5 ps | +6.75 ps | `signoff run`, goals; `make eco` |
-| port budgets from the mean clock arrival | 5% of the period | 24.1 ps of 47.2 ps (FF; 19.1 ps at SS) | `signoff run`, clocks |
+| setup at SS, 0.63 V, 100 C, OCV 5%, both modes | 943 ps | +33.3 ps (1.1: +32.8), `ras3_ready` to a bank 3 register (RAM paths are estimates) | `signoff run`, slack |
+| hold at SS, TT and FF, both modes | 0 ps | +6.32 ps at FF (1.1: +6.75), `geo2_flit[8]` to an input 2 register | `signoff run`, slack |
+| hold kept for flat timing at the chip, FF | 5 ps | +6.32 ps | `signoff run`, goals; `make eco` |
+| port budgets from the mean clock arrival | 5% of the period | 24.1 ps of 47.2 ps (FF; 19.0 ps at SS) | `signoff run`, clocks |
 | clock insertion, skew at SS | 350 ps, 80 ps | 322.7 ps, 68.5 ps (263.2 / 60.7 at TT, 238.0 / 62.4 at FF) | `make route-clock-report` |
 | clock pin slew at TT | 60 ps | 22.2 ps at the registers, 31.2 ps with the RAMs | `signoff run`, clocks; `make route-clock-report` |
 | signal slew at SS | 320 ps | 281.8 ps | `signoff run`, electrical |
 | throughput, unicast workload | at least 1.9 primitives/cycle | 2.0 primitives/cycle | `signoff run`, bench and goals |
 | attribute read latency | 5 cycles, reads before writes | checked cycle by cycle in every bench run | `signoff run`, bench |
-| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 49,895 at `JOIN_DEPTH` 8 | `signoff run`, size |
-| spare cells | about 2% of the logic, within about 20 um of every cell | 1,216 spares and 64 ties in 64 clusters, 19.5 um at most | `make spare-check`, `views/par.spares` |
+| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 49,930 at `JOIN_DEPTH` 8 in the changed synthesis (1.1: 49,895) | `signoff run`, size |
+| spare cells | about 2% of the logic, within about 20 um of every cell | 1,216 spares and 64 ties in 64 clusters, 19.5 um at most; 53 used by the change, 1,163 free | `make spare-check`, `views/par.spares` |
 | die area | 35,600 um2 | 35,580 um2 | `signoff run`, goals |
 | SLVT share | at most 35% of cells | 16.6% of 71,984 | `make vt-share` |
 | utilization at start, aspect | 48%, about 1.2:1 | 48.0%, 1.200 | `make start-utilisation` |
@@ -55,12 +59,49 @@ the specification gives their power. Release 1.0's figures are in
 | `scan_en` to every SE pin, tester's lead time and hold | 2,500 ps, 500 ps | 2,004.1 ps, 276.6 ps at SS | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 checks, on the RTL and on the final netlist | `make xcheck` |
 | static IR drop per rail | 3% | 1.97% on VDD, 1.90% on VSS, fed at the M9 pins (estimate: RAM power) | `signoff run`, ir |
-| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 284 over 20 draws; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
+| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 252 over nine draws on the same layout, every window with a changed shape among them; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
 | clock trunk on M6/M7 | 100% | 100.00% of 2,186.8 um | `make route-figures` |
 | wires on reserved tracks | 0 | 0 | `make route-figures` |
 | padding violations | 0 | 0 | `make route-figures` |
 | pins and outline as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make pins-check` |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% (mutant 109 survives) | `signoff run`, coverage and mutants |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% by the design's own bench (mutant 109 survives it) | `signoff run`, coverage and mutants |
+| metal-only change on 1.1's base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 102 nets rerouted; base layers, clock tree, pins, outline and V5 to M9 unchanged; masks M1 to M5 and V1 to V4 | `signoff run`, frozen; `make clamp-masks` |
+| base equal to release 1.1 | equal | final DEF, netlist and eight views equal | `make clamp-base-check` |
+
+## Release 1.2
+
+Release 1.2 changes one function of the input units: a viewport index at
+or above the viewport count in force now takes the last viewport in
+force, the count less one, in place of 0, and still sets the error bit
+(`doc/interface.rst`, Viewport clamp in release 1.2). It is a metal-only
+ECO, `viewport_clamp`, on release 1.1's base layers. The RTL, constraints
+and every script that builds the base are those of release 1.1, so `make`
+builds 1.1's database, and `make clamp-base-check` holds it to the 1.1
+release run's DEF and netlist sums and to the committed views. The RTL,
+model and bench changes are patches in `eco/viewport_clamp/` that make
+applies to a copy. The gate-level change (`eco/viewport_clamp/viewport_clamp.eco`)
+puts 53 gates on planned spares of seven clusters beside the input units,
+at most 17.0 um from the pins that they join, and `flow/par/eco_metal.tcl`
+routes the 101 changed nets on M1 to M5. The masks that change are M1 to
+M5 and V1 to V4. The changed block is signed off with its own
+configuration, `signoff/par_viewport_clamp.toml`, which holds the base
+layers, clock tree, ports, pins, pin order, outline and the layers V5 to
+M9 to 1.1's final database, with 0 cells added, removed, resized or moved
+as goals. Its views are in `views/viewport_clamp/`, and
+`doc/integration.rst` gives the chip team the function change, the masks
+and the spares left.
+
+Release 1.2 is not released yet. Its record run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit da7df40 with an empty
+`build/` (3 h 1 min), built the base, found it equal to 1.1's, gave
+`SIGNOFF PASS par: 29 passed`, applied the ECO and gave `SIGNOFF PASS
+par_viewport_clamp: 30 passed` with frozen passing and its four cell
+figures 0, and all 38 of the project's steps passed (`runs/release_1.2.rst`).
+The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of the commit that holds this run's records, follows with 20 further DRC
+draws. The changed nets over the layout are in
+`runs/release_1.2_changed_nets_inputs.png` (from `make clamp-image` in the
+record run).
 
 ## Release 1.1
 
@@ -189,6 +230,16 @@ content of its inputs changes.
 
 ## Known weaknesses
 
+- The viewport clamp of release 1.2 was written by hand against the 1.1
+  netlist. The equiv check proves it against the changed RTL's synthesis,
+  and gatesim runs the bench on the final netlist, but the ECO stage's
+  slack before and after uses the flow's extraction. The changed block
+  keeps +6.32 ps of hold at FF, 0.43 ps less than 1.1, because its port
+  reference register and one clock leaf moved by fractions of a
+  picosecond (`runs/release_1.2.rst`).
+- `flow/scripts/drc_windows.py`, which lists the DRC windows that hold a
+  changed shape, places each drawn window by the extent of its vias. It is
+  a reading for the run records, not a check, and has no self-test.
 - Hold at FF is +6.75 ps, 1.75 ps above the 5 ps that the block keeps for
   flat timing at the chip. It took three ECO rounds and 726 hold buffers,
   681 of them in the first round, where 544 of the 664 endpoints under

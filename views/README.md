@@ -24,4 +24,6 @@ the net that it drives, and the free spares of every cluster. The LEF and
 the pin order are byte-equal to release 1.1's. The sign-off of the ECO
 (`signoff/par_viewport_clamp.toml`) holds these copies to its rebuild.
 These copies come from `make clamp-views` on a build whose base
-`make clamp-base-check` found equal to the release 1.1 run.
+`make clamp-base-check` found equal to the release 1.1 run, and the
+release 1.2 record run (`make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of da7df40) rebuilt all eight equal to them.
