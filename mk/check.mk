@@ -40,3 +40,4 @@ check-floorplan:
 check-clamp: clamp-source
 	python3 $(CLAMP_SOURCE)/model/test_par_model.py
 	signoff run $(CLAMP_CONFIG) --only design,bench -j 12 --out $(CHECK_OUT)/clamp
+	$(MAKE) --no-print-directory drc-windows-selftest

@@ -147,6 +147,18 @@ $(CLAMP_FINAL)/images/changed_nets.png: $(CLAMP_FINAL)/par.odb flow/scripts/eco_
 	  > $(CLAMP_FINAL)/eco_image.log 2>&1 || { tail -20 $(CLAMP_FINAL)/eco_image.log; exit 1; }
 	@! grep -E '^(\[ERROR|Error)' $(CLAMP_FINAL)/eco_image.log
 
+# DRC WINDOWS OF THE CHANGE
+# The windows of the check's grid that hold a shape of the change, against the windows that the given
+# sign-off runs drew (DRC_DRAWS: their --out folders). A listing, not a check: it names the windows
+# that no run drew. Its self-test (in make check) writes small layouts and must see an undrawn window.
+.PHONY: clamp-drc-windows drc-windows-selftest
+DRC_DRAWS ?= build/signoff/par_viewport_clamp
+clamp-drc-windows: $(CLAMP_FINAL)/par.gds
+	@mkdir -p $(CLAMP_FINAL)/reports
+	$(PYTHON_EXE) flow/scripts/drc_windows.py $(CLAMP_BASE)/final/par.gds $< $(DRC_DRAWS) \
+	  > $(CLAMP_FINAL)/reports/drc_windows.rpt
+	@sed -n '1,2p;/^windows with a change/,$$p' $(CLAMP_FINAL)/reports/drc_windows.rpt
+
 # SIGN-OFF OF THE CHANGED BLOCK
 # Only a full pass signs the change off. SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv.
 .PHONY: clamp-signoff-run
@@ -180,3 +192,7 @@ SIGNOFF_STEPS += clamp-base-check clamp-base-check-selftest clamp-layout clamp-m
   clamp-views clamp-signoff-run $(addprefix clamp-,$(CLAMP_STEPS)) clamp-spare-used-selftest clamp-image
 
 endif
+
+# The listing's self-test needs no build.
+drc-windows-selftest:
+	$(PYTHON_EXE) tests/drc_windows_selftest.py build/check/drc_windows
