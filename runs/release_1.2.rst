@@ -316,7 +316,7 @@ release run:
 No timing figure moved by 10 ps. Hold at FF moved by 0.43 ps and stays
 1.32 ps above its goal. Its worst path is now the input port
 ``geo2_flit[8]`` to ``u_input2.port_flit[8]_reg/D`` (1.1: ``vtx3_desc[39]``
-to a join 3 register). We timed that path in both databases with the
+to a join 3 register). That path was timed in both databases with the
 flow's extraction (6.88 ps in 1.1, 6.32 ps here): the input delay's
 reference register, the one nearest the mean clock arrival, changed from
 ``u_bank1.write_desc[127]_reg`` to ``u_join2.g_desc[7].entry[24]_reg``,

@@ -193,7 +193,7 @@ directed cases, the flow through global placement with its constraint,
 macro and supply checks, `signoff run --early` on the placed database, the
 floorplan check, and on the changed copy of release 1.2 (the patches in
 `eco/viewport_clamp/` applied by `make clamp-source`) its model tests and the
-sign-off checks design and bench.
+sign-off checks design and bench, and the DRC window listing's self-test.
 
 | command | what it does |
 |---|---|
@@ -213,6 +213,7 @@ sign-off checks design and bench.
 | `make clamp-layout`, `make clamp-views` | the viewport_clamp ECO (`eco/viewport_clamp/viewport_clamp.eco`, each cell on its planned spare) by `flow/par/eco_metal.tcl` on the base's final database, its final stage, GDS and views (`views/viewport_clamp/`) |
 | `make clamp-masks`, `make clamp-masks-selftest` | the layers whose shapes differ from the base's GDS; standard cells, macros and layers below M1 must be the base's, and the self-test shifts one inverter |
 | `make clamp-signoff-run`, `make clamp-STEP` | `signoff run signoff/par_viewport_clamp.toml`, and each project step above (`clamp-route-figures`, `clamp-spare-check` and so on) on the ECO's database; `make clamp-spare-used-selftest` gives one used spare a wrong net and must see the spare check fail |
+| `make clamp-drc-windows DRC_DRAWS="..."` | the DRC windows that hold a shape of the change, against the windows that the named sign-off runs drew; `make drc-windows-selftest` (in `make check`) must see an undrawn window in small layouts of its own |
 | `make signoff` | a clean rebuild to GDS and views, `signoff run signoff/par.toml` and the project's own checks, then the base check, the ECO, its sign-off and the same checks on the changed block; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every stage is redone when the
@@ -237,9 +238,11 @@ content of its inputs changes.
   keeps +6.32 ps of hold at FF, 0.43 ps less than 1.1, because its port
   reference register and one clock leaf moved by fractions of a
   picosecond (`runs/release_1.2.rst`).
-- `flow/scripts/drc_windows.py`, which lists the DRC windows that hold a
+- `make clamp-drc-windows`, which lists the DRC windows that hold a
   changed shape, places each drawn window by the extent of its vias. It is
-  a reading for the run records, not a check, and has no self-test.
+  a listing for the run records, not a check. Its self-test in `make
+  check` runs it on small layouts of its own, not on a drawn window of the
+  block.
 - Hold at FF is +6.75 ps, 1.75 ps above the 5 ps that the block keeps for
   flat timing at the chip. It took three ECO rounds and 726 hold buffers,
   681 of them in the first round, where 544 of the 664 endpoints under
