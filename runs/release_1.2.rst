@@ -165,6 +165,75 @@ and its two self-tests, pins check and its self-test, and the picture of
 the change. The floorplan checks read only the placed database, which the
 change shares with the base, so they ran on the base alone.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+e5c3287, which holds the record run's rows of ``runs/signoff.csv`` and
+its views, beside the locked limits with ``build/`` a link to an empty
+cache folder, from 09:09 to 11:43 by the machine's clock (2 h 34 min).
+Two DRC draws at a time ran beside it from 11:25 (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - note
+   * - base to routing
+     - 7 s, 58 s, 36 s at 4 threads; 56 s, 208 s on one thread; 182 s
+       at 4 threads; 933 s at 8 threads
+     - floorplan, grid, global placement; placement, tree; global and
+       detailed route
+   * - trunk stage, timing ECO, final
+     - 1,515 s (two rounds), 2,414 s (three rounds), 72 s at 8 threads
+     - as in 1.1
+   * - base views, model check, ``signoff run --release``, steps
+     - 10:41 to 11:01
+     - ``SIGNOFF PASS par: 30 passed``, ``"release": true``, 17 steps
+       passed
+   * - ``clamp-base-check`` and self-test
+     - under 10 s
+     - final DEF and netlist equal to the 1.1 release run's sums, views
+       equal to ``views/``; the self-test failed on its moved cell
+   * - viewport_clamp ECO, final stage, GDS
+     - 717 s and 64 s at 8 threads
+     - 53 spares mapped as planned, 101 nets routed
+   * - ``signoff run signoff/par_viewport_clamp.toml --release``
+     - 11:25 to 11:37 at ``-j 8``
+     - ``SIGNOFF PASS par_viewport_clamp: 31 passed``, ``"release":
+       true``
+   * - the project's steps on the changed block
+     - 11:37 to 11:43
+     - 15 passed
+
+The target's summary ended ``signoff: 38 passed, 0 failed``. Both
+reports have ``"release": true`` and an empty ``not_run``, and
+``signoff/pending`` is empty. Only antenna, levels and faults did not
+apply to the changed block (and frozen to the base). ``record`` compared
+16 figures of each with ``runs/signoff.csv`` and passed, and ``rebuilt``
+found the eight views of ``views/`` and of ``views/viewport_clamp/``
+equal to this run's.
+
+Every database of the release run has the MD5 of the record run's: the
+base's final DEF, netlist and database, and the ECO's routed and final
+databases, DEF and netlist. The ECO's SPEF differs in its date line
+alone. Its GDS differs in 840 bytes of time stamps, and KLayout's layout
+compare found the two equal. The masks report and the pictures of the
+change are the same files. The signed-off figures equal the record run's
+but for two. Control mutants read 95% in place of 100%, since a release
+counts the design's own bench alone (mutant 109 survives it). The bench's
+simulation time was 0.81 s in place of 0.83 s.
+
+The ECO stage's report differs from the record run's only in its new
+column, the slack before the change at each register input on a net that
+the change joins (commit fa29de7). At bit 63 of the four units, setup fell
+by 2.8 to 4.2 ps (worst 524.2 ps after, at ``u_input2``) and hold rose by
+0.6 to 1.3 ps. At the 15 scan inputs on the count flops' changed nets,
+setup fell from 815.9 to 823.9 ps to 780.4 to 805.0 ps and hold rose from
+14.3 to 17.8 ps to 21.6 to 30.5 ps, as the new loads slowed those nets.
+Every slack after the change is the record run's.
+
 Frozen and masks
 ----------------
 

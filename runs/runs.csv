@@ -43,3 +43,4 @@ metal-only ECO trial on the 1.1 record database (trial sign-off figures),final,3
 release 1.1: make signoff --release at a49b00e (sign-off figures),final,32.8,0,6.75,0,0,11551,release_1.1.rst
 viewport_clamp ECO on a copy of the 1.1 release build (sign-off of the changed block; record failed with no rows yet),final,33.3,0,6.32,0,0,11551,release_1.2.rst
 record run of release 1.2: make signoff --record at da7df40 (sign-off figures of the changed block),final,33.3,0,6.32,0,0,11551,release_1.2.rst
+release 1.2: make signoff --release at e5c3287 (sign-off figures of the changed block),final,33.3,0,6.32,0,0,11551,release_1.2.rst

@@ -26,14 +26,14 @@ buffers) are not drawn. All routed layers of the same database are in
 
 ## Targets and measured results
 
-Every figure comes from the changed block of release 1.2 in its record
-run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-da7df40 (`runs/release_1.2.rst`): `signoff run
+Every figure comes from the changed block of release 1.2 in its release
+run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+e5c3287 (`runs/release_1.2.rst`): `signoff run
 signoff/par_viewport_clamp.toml` and the project's own scripts on the
-ECO's database. Release 1.2 is not released yet, and its release run
-follows. Release 1.1's figures, from its record run at 9814b39 and release
-run of a49b00e, are in `runs/release_1.1.rst`; where they differ, they
-stand in brackets.
+ECO's database. The record run of da7df40 built the same databases and
+gave the same figures, but for the control mutants (below). Release 1.1's
+figures, from its record run at 9814b39 and release run of a49b00e, are in
+`runs/release_1.1.rst`; where they differ, they stand in brackets.
 Figures that rest on the RAMs are estimates, since the kit gives the RAMs
 only a typical Liberty view (used at every corner with a 10% derate) and
 the specification gives their power. Release 1.0's figures are in
@@ -64,7 +64,7 @@ the specification gives their power. Release 1.0's figures are in
 | wires on reserved tracks | 0 | 0 | `make route-figures` |
 | padding violations | 0 | 0 | `make route-figures` |
 | pins and outline as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make pins-check` |
-| coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% by the design's own bench (mutant 109 survives it) | `signoff run`, coverage and mutants |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% control, by the design's own bench (mutant 109 survives it; 100% in the record run, which also counts the clock-gate bench) | `signoff run`, coverage and mutants |
 | metal-only change on 1.1's base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 102 nets rerouted; base layers, clock tree, pins, outline and V5 to M9 unchanged; masks M1 to M5 and V1 to V4 | `signoff run`, frozen; `make clamp-masks` |
 | base equal to release 1.1 | equal | final DEF, netlist and eight views equal | `make clamp-base-check` |
 
@@ -91,17 +91,19 @@ as goals. Its views are in `views/viewport_clamp/`, and
 `doc/integration.rst` gives the chip team the function change, the masks
 and the spares left.
 
-Release 1.2 is not released yet. Its record run, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit da7df40 with an empty
-`build/` (3 h 1 min), built the base, found it equal to 1.1's, gave
-`SIGNOFF PASS par: 29 passed`, applied the ECO and gave `SIGNOFF PASS
-par_viewport_clamp: 30 passed` with frozen passing and its four cell
-figures 0, and all 38 of the project's steps passed (`runs/release_1.2.rst`).
-The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of the commit that holds this run's records, follows with 20 further DRC
-draws. The changed nets over the layout are in
+Release 1.2 is commit e5c3287, and the changed block is signed off. The
+release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+that commit with an empty `build/` (2 h 34 min), built the base, found it
+equal to 1.1's, gave `SIGNOFF PASS par: 30 passed`, applied the ECO and
+gave `SIGNOFF PASS par_viewport_clamp: 31 passed` with frozen passing and
+its four cell figures 0, nothing open (`signoff/pending` is empty;
+antenna, levels and faults do not apply), and all 38 of the project's
+steps passed (`runs/release_1.2.rst`). Its databases have the MD5 of the
+record run's (da7df40, 3 h 1 min), and the committed views equal its
+rebuild. Later commits add its records, documents and the DRC window
+listing's make target and self-test only. The changed nets over the layout are in
 `runs/release_1.2_changed_nets_inputs.png` (from `make clamp-image` in the
-record run).
+record run; the release run drew the same file).
 
 ## Release 1.1
 

@@ -26,4 +26,6 @@ the pin order are byte-equal to release 1.1's. The sign-off of the ECO
 These copies come from `make clamp-views` on a build whose base
 `make clamp-base-check` found equal to the release 1.1 run, and the
 release 1.2 record run (`make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of da7df40) rebuilt all eight equal to them.
+clone of da7df40) and its release run (`make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of e5c3287) rebuilt all eight
+equal to them.
