@@ -305,4 +305,7 @@ descriptor and bank read. Model tests are named as in
      - The record and release runs are made apart, with a landing between.
        Twenty further DRC draws run beside the release run, and the
        windows that hold a changed net and were not drawn are listed.
-     - The two clean-clone runs and the release 1.2 record
+     - The record run (da7df40) and the release run (e5c3287) landed
+       apart. Seeds 10 to 29 drew 292 windows with the release run's own
+       draw, all 15 that hold a changed shape among them (``make
+       clamp-drc-windows``, release 1.2 record)

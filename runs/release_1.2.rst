@@ -415,28 +415,50 @@ DRC draws
 ---------
 
 The drc check of a run draws 76 of the die's 378 windows, cells of a
-grid of 21 by 18. ``flow/scripts/drc_windows.py`` finds the windows that
-hold a changed shape (15) and those that the given runs drew. Before the
-record run, seeds 2 to 9 (``signoff run --only drc --seed N``, each with
-its own ``--out``) ran on the development build, whose final DEF and
-netlist equal this run's, and all passed with 0 violations. With that
-build's own draw they covered 252 windows, all 15 that hold a changed
-shape among them. The 20 further draws on the release database come
-with the release run.
+grid of 21 by 18. Beside the release run, 20 further draws ran on its
+changed database, seeds 10 to 29, each as ``signoff run
+signoff/par_viewport_clamp.toml --only drc --seed N -j 3`` with its own
+``--out``, from 11:25 to 12:38, two at a time while the release run
+worked and four after it. All 20 passed with 0 violations. Each took 684
+to 751 s and set aside 30,751 to 32,974 markers in the 15 rules that
+stock blocks break too, as the run's own draw does.
 
-The same script counts 290 windows for the 20 draws of release 1.1,
-where the 1.1 record gives 284 from a one-off reading. The script places
-a window by the extent of its vias, which for each run of 76 draws gave
-76 distinct windows. It is not a check and has no self-test.
+``make clamp-drc-windows`` (``flow/scripts/drc_windows.py``) finds the
+windows that hold a changed shape and those that the given runs drew:
+
+.. code-block:: text
+
+   die in 21 by 18 windows of 9.820 by 9.585 um
+   changed shapes 3397 in 15 windows; 292 windows drawn in 21 runs
+   windows with a change not drawn: 0 of 15
+   drawn windows that could not be placed (no wire to place them by): 0
+
+The release run's draw and the 20 seeds therefore cover 292 windows of
+the release database, and every window with a changed shape among them.
+No window with a change went undrawn. With seeds 2 to 9, which ran on the
+development build before the record run (same final DEF and netlist, all
+passed), 306 windows have been drawn. The other 72 have not been checked
+on the changed block.
+
+The script places a window by the extent of its vias, which for each run
+of 76 draws gave 76 distinct windows. It counts 290 windows for the 20
+draws of release 1.1, where the 1.1 record gives 284 from a one-off
+reading. It is a listing, not a check. Its self-test in ``make check``
+writes small layouts and must report one changed window undrawn, and must
+stop on a run without drawn windows and on two equal layouts.
 
 What failed or went unchecked
 -----------------------------
 
-- Nothing failed in the record run. It is not the release: the release
-  run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the
-  release commit, follows in a later landing, with the 20 DRC draws.
-- DRC has seen 252 of 378 windows of the changed block, every window with
-  a changed shape among them. There is no LVS deck and no antenna rule.
+- Nothing failed in the record run, the release run or the 20 DRC draws.
+  The record and release runs built the same databases.
+- DRC has seen 292 of 378 windows of the release database (306 with the
+  development build's draws), every window with a changed shape among
+  them. The other 72 are unchecked. There is no LVS deck and no antenna
+  rule.
+- The summary of ``make signoff`` ends with the base's sign-off line
+  only. The changed block's line is in its own log and in the run's
+  output above the summary.
 - The ECO stage's setup and hold before and after use the flow's
   extraction; the sign-off figures above are the command's own.
 - The gate-level change was written by hand. The equiv check proves it

@@ -59,7 +59,7 @@ the specification gives their power. Release 1.0's figures are in
 | `scan_en` to every SE pin, tester's lead time and hold | 2,500 ps, 500 ps | 2,004.1 ps, 276.6 ps at SS | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 checks, on the RTL and on the final netlist | `make xcheck` |
 | static IR drop per rail | 3% | 1.97% on VDD, 1.90% on VSS, fed at the M9 pins (estimate: RAM power) | `signoff run`, ir |
-| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 252 over nine draws on the same layout, every window with a changed shape among them; LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
+| DRC, LVS | no class beyond a stock block's | 0 DRC violations in the run's 76 of 378 windows, and in 292 with 20 further draws on the release database, all 15 windows with a changed shape among them (72 windows unchecked); LVS passes (metal traced to the cells' pins: the kit has no LVS deck) | `signoff run`, drc and lvs |
 | clock trunk on M6/M7 | 100% | 100.00% of 2,186.8 um | `make route-figures` |
 | wires on reserved tracks | 0 | 0 | `make route-figures` |
 | padding violations | 0 | 0 | `make route-figures` |
@@ -101,9 +101,20 @@ antenna, levels and faults do not apply), and all 38 of the project's
 steps passed (`runs/release_1.2.rst`). Its databases have the MD5 of the
 record run's (da7df40, 3 h 1 min), and the committed views equal its
 rebuild. Later commits add its records, documents and the DRC window
-listing's make target and self-test only. The changed nets over the layout are in
+listing's make target and self-test only. Twenty further DRC draws on
+the release database, seeds 10 to 29, all passed, and with the run's own
+draw they cover 292 of the 378 windows, every window that holds a changed
+shape among them. The changed nets over the layout are in
 `runs/release_1.2_changed_nets_inputs.png` (from `make clamp-image` in the
 record run; the release run drew the same file).
+
+Open at the release: DRC has not checked 86 of the die's 378 windows on
+the release 1.2 database; the kit has no LVS deck, so LVS traced metal to
+the cells' pins without device extraction, and no antenna rules; timing
+and IR drop that rest on the RAMs are estimates; the gate-level change
+was written by hand and rests on the equiv check and the bench on the
+final netlist; mutant 109 survives the design's own bench. The known
+weaknesses below give the rest.
 
 ## Release 1.1
 
@@ -281,7 +292,9 @@ content of its inputs changes.
   ps too high, so the tree is judged on extracted parasitics only.
 - DRC has seen 284 of the die's 378 windows on the release 1.1 database,
   in 20 draws (`runs/release_1.1.rst`); 70 of the other 94 lie at least
-  partly over a RAM. The rest have not been checked.
+  partly over a RAM. On the release 1.2 database it has seen 292, every
+  window with a changed shape among them (`runs/release_1.2.rst`). The
+  rest have not been checked.
 - The place and clock stages run on one thread, since on four threads they
   did not give the same database twice; the other stages gave the same
   results from the same inputs in the runs that we compared, which is no
