@@ -11,10 +11,12 @@ $(eval $(call stamp,final,flow/par/final.tcl flow/par/trunk_jogs.tcl $(FLOW_COMM
 $(eval $(call stage,grt,$(BUILD)/cts/par.odb))
 
 # Detailed routing runs on eight threads, in its own stage, in the trunk stage and in the timing ECO.
+# A build beside another one gives ROUTE_THREADS a lower count.
+ROUTE_THREADS ?= 8
 SAVED_OPENROAD := $(OPENROAD)
 SAVED_THREADS := $(THREADS)
-OPENROAD := openroad -exit -no_init -threads 8
-THREADS := 8
+OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
+THREADS := $(ROUTE_THREADS)
 $(eval $(call stage,drt,$(BUILD)/grt/par.odb))
 $(eval $(call stage,final,$(BUILD)/eco/par.odb))
 OPENROAD := $(SAVED_OPENROAD)
@@ -143,8 +145,11 @@ SIGNOFF_STEPS := layout views model-check signoff-run scan-sim xcheck route-cloc
   scan-en-timing route-images floorplan-check start-utilisation vt-share spare-check spare-check-selftest \
   pins-check pins-check-selftest
 
+SIGNOFF_CLEAN := $(BUILD)
+SIGNOFF_LOGS := $(BUILD)/signoff.log
+
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(SIGNOFF_CLEAN)
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -158,7 +163,9 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	    case " $$failed " in *" $$step "*) echo "  FAIL  $$step";; *) echo "  pass  $$step";; esac; \
 	done; \
-	grep -h '^SIGNOFF ' $(BUILD)/signoff.log 2>/dev/null | tail -1 | sed 's/^/  /'; \
+	for log in $(SIGNOFF_LOGS); do \
+	    grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -1 | grep . || echo "no SIGNOFF line in $$log"; \
+	done | sed 's/^/  /'; \
 	echo "signoff: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 

@@ -25,16 +25,20 @@ check-function:
 check-model:
 	python3 model/test_par_model.py
 
+# The 1.15 GHz grade runs beside the base as a second make job.
 check-flow:
-	$(MAKE) ci-flow
+	$(MAKE) -j 2 --output-sync=recurse ci-flow grade-ci-flow
 	tests/eco_stage_selftest.sh
 
 check-early:
 	signoff run signoff/par.toml --early build/par/place/par.odb --out $(CHECK_OUT)/early
+	$(MAKE) --no-print-directory grade-early
 
 check-floorplan:
 	$(MAKE) floorplan-check
 	$(MAKE) spare-check spare-check-selftest SPARE_STAGE=place
+	$(MAKE) --no-print-directory grade-floorplan-check
+	$(MAKE) --no-print-directory grade-spare-check grade-spare-check-selftest SPARE_STAGE=place
 
 # viewport clamp ECO on its patched copy
 check-clamp: clamp-source

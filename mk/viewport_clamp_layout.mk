@@ -188,6 +188,7 @@ $(addprefix clamp-,$(CLAMP_STEPS)): clamp-%: $(CLAMP_FINAL)/par.odb $(CLAMP_DIR)
 # MAKE SIGNOFF
 # After the base and its steps: the base held to release 1.1, the ECO and its sign-off, then the
 # project's steps on the changed block.
+SIGNOFF_LOGS += $(CLAMP_DIR)/signoff.log
 SIGNOFF_STEPS += clamp-base-check clamp-base-check-selftest clamp-layout clamp-masks clamp-masks-selftest \
   clamp-views clamp-signoff-run $(addprefix clamp-,$(CLAMP_STEPS)) clamp-spare-used-selftest clamp-image
 

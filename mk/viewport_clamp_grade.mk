@@ -1,0 +1,96 @@
+# SPEED GRADE AT 1.15 GHZ
+# par_1150 is release 1.2's RTL implemented again at 869 ps. Its build folder holds a copy of flow/ and
+# constraints/ with the grade's files from par_1150/ laid over at the same paths, and the flow's own
+# make runs in that copy, so that every stage sources the grade's setup and its stamps hash the copy.
+
+GRADE_DIR ?= build/par_1150
+GRADE_ABS := $(CURDIR)/$(GRADE_DIR)
+GRADE_TREE := $(GRADE_DIR)/tree
+GRADE_CONFIG := signoff/par_1150.toml
+GRADE_PERIOD_NS := 0.869
+GRADE_LINKS := Makefile mk tests sim tb model eco signoff views
+
+.PHONY: grade-tree grade-early grade-signoff-run
+
+# The grade's stages run in a make of their own inside the copy, where these rules must not stand.
+ifndef GRADE_INSIDE
+
+# Seven threads at most where the base uses eight, so that both builds fit the machine's 15 cores.
+GRADE_THREADS := 7
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) GRADE_INSIDE=1 BUILD=$(GRADE_ABS) \
+  ROUTE_THREADS=$(GRADE_THREADS) SCAN_OUT=$(GRADE_ABS)/scan XCHECK_OUT=$(GRADE_ABS)/xcheck \
+  -o $(GRADE_ABS)/synth/inputs.sha
+
+# COPY OF THE FLOW
+# A file of the copy is written only when its content changes, since the flow's reports follow their
+# scripts by date.
+grade-tree: $(GRADE_DIR)/design.json $(GRADE_DIR)/synth/par.v
+	@mkdir -p $(GRADE_TREE) $(GRADE_DIR)/staged
+	@rm -rf $(GRADE_DIR)/staged/*
+	@cp -r flow constraints $(GRADE_DIR)/staged/
+	@cp -r par_1150/flow par_1150/constraints $(GRADE_DIR)/staged/
+	@rsync -rlc --delete --out-format='grade-tree: %n' $(GRADE_DIR)/staged/flow $(GRADE_DIR)/staged/constraints $(GRADE_TREE)/
+	@for link in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$link $(GRADE_TREE)/$$link; done
+	@ln -sfn $(CURDIR)/build $(GRADE_TREE)/build
+	@ln -sfn $(GRADE_ABS)/design.json $(GRADE_TREE)/design.json
+
+# The changed copy's design, with the grade's clock.
+$(GRADE_DIR)/design.json: $(CLAMP_DESIGN) flow/scripts/design_clock.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/design_clock.py $< $@ $(GRADE_PERIOD_NS) par_1150/flow/par/setup.tcl par_1150/constraints/par_func.sdc
+
+# The netlist is the changed copy's synthesis, taken over only when its content changes.
+$(GRADE_DIR)/synth/par.v: $(CLAMP_SYNTH)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo "grade: netlist taken from $<"; }
+
+# STAGES AND STEPS
+# Any target of the flow, made in the copy: make grade-place, grade-final, grade-views and so on.
+grade-%: grade-tree
+	+$(GRADE_MAKE) $*
+
+# The pin check reads release 1.0's views from git, which the copy is not.
+grade-pins-check grade-pins-check-selftest: $(GRADE_DIR)/pins_check/base.lef
+$(GRADE_DIR)/pins_check/base.lef:
+	$(MAKE) --no-print-directory BUILD=$(GRADE_DIR) $(GRADE_DIR)/pins_check/base.lef $(GRADE_DIR)/pins_check/base.pins
+
+# WHAT-IF TIMING
+# Release 1.2's final database timed with the grade's constraints, setup at SS in both modes, by class
+# of path.
+GRADE_WHATIF := $(GRADE_DIR)/whatif
+.PHONY: grade-whatif
+grade-whatif:
+	@mkdir -p $(GRADE_WHATIF)
+	@for mode in func shift; do \
+	  PAR_FUNC_SDC=$(CURDIR)/par_1150/constraints/par_func.sdc CLASSES_DB=$(CLAMP_FINAL)/par.odb \
+	    CLASSES_SPEF=$(CLAMP_FINAL)/par.spef CLASSES_MODE=$$mode CLASSES_REPORT=$(GRADE_WHATIF)/classes_$$mode.rpt \
+	    $(OPENROAD) flow/scripts/path_classes.tcl > $(GRADE_WHATIF)/classes_$$mode.log 2>&1 \
+	    || { tail -20 $(GRADE_WHATIF)/classes_$$mode.log; exit 1; }; \
+	  cat $(GRADE_WHATIF)/classes_$$mode.rpt; \
+	done
+
+# SIGN-OFF
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/par.odb --out $(CHECK_OUT)/grade_early
+
+# Only a full pass signs the grade off. SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv.
+grade-signoff-run: clamp-source clamp-synth
+	signoff validate $(GRADE_CONFIG)
+	signoff run $(GRADE_CONFIG) -j 7 $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE_DIR)/signoff.log
+	@tail -1 $(GRADE_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
+
+# MAKE SIGNOFF
+# The grade's layout is built beside the base's as a second make job, each routing on its own pinned
+# thread count. The grade's sign-off and the project's steps on it follow the base's steps.
+GRADE_STEPS := views model-check scan-sim xcheck route-clock-report route-figures scan-en-timing route-images \
+  floorplan-check start-utilisation vt-share spare-check spare-check-selftest pins-check pins-check-selftest
+
+.PHONY: layouts
+layouts:
+	$(MAKE) -j 2 --output-sync=recurse layout grade-layout
+
+SIGNOFF_CLEAN += $(GRADE_DIR)
+SIGNOFF_LOGS += $(GRADE_DIR)/signoff.log
+SIGNOFF_STEPS := layouts $(SIGNOFF_STEPS) grade-views grade-signoff-run $(addprefix grade-,$(filter-out views,$(GRADE_STEPS)))
+
+endif
