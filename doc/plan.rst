@@ -1107,3 +1107,115 @@ Flops, leaf clock buffers and most logic are LVT. SLVT is allowed on the
 trunk buffers, the clock gates and the paths above, up to 35% of cells. RVT
 is not used. The project's own script counts the SLVT share on the final
 netlist.
+
+Speed grade at 1.15 GHz (release 1.3)
+-------------------------------------
+
+``par_1150`` is the same block for a faster bin: release 1.2's function
+(the viewport_clamp copy of the RTL, ``JOIN_DEPTH`` = 8) implemented again
+on new base layers at gclk 869 ps, in release 1.0's outline with its pins
+and pin order, so that it takes the 1.06 GHz block's place in the chip. The
+RTL does not change, so the chip's verification and equivalence carry
+over. Its sign-off configuration is ``signoff/par_1150.toml``, its build
+folder ``build/par_1150`` and its views ``views/par_1150/``.
+
+Budgets
+~~~~~~~
+
+The chip keeps each interface's share of the period, so the outside
+delays scale with the clock. Inside is the period less the outside delay
+and the 30 ps setup uncertainty, as in the timing section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - share of the period
+     - outside at 869 ps
+     - inside at 869 ps
+     - inside at 943 ps
+   * - ``geo`` in and out, ``ras`` in and out, ``attr`` in, ``scan`` in functional mode
+     - 49.85%
+     - 433.2
+     - 405.8
+     - 443
+   * - ``vtx`` in and out
+     - 38.18%
+     - 331.8
+     - 507.2
+     - 553
+   * - ``attr`` out
+     - 45.07%
+     - 391.7
+     - 447.3
+     - 488
+   * - every port, shift mode (5.0 ns)
+     -
+     - 2,500
+     - 2,470
+     - 2,470
+
+Port paths thus lose 37 ps and internal paths 74 ps. Uncertainty, derates,
+the ``rst_n`` bound and the shift mode stay as they are. The port registers
+must stay within 43.5 ps (5% of 869 ps) of the mean clock arrival.
+
+What release 1.2 gives at 869 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's final database, timed with the grade's constraints at SS with
+its SPEF, fails on 4 endpoints, all from ``ras3_ready`` to the descriptor
+register of bank writer 3 (worst -3.9 ps, TNS -9.1 ps). The next classes
+are the reorder buffer's bound counters at +124 ps and the input units'
+records at +156 ps, and every other class keeps more than 150 ps. Shift mode
+meets with 166 ps to spare. The table and the failing path are in
+``runs/grade_whatif.rst``. On that path the time goes to three hold buffers
+ahead of the port's fan-out (62 ps), a capture clock 44 ps earlier than the
+reference register, and a BUFx2 tree with a weak NOR2x1 at its end (94 ps of
+slew).
+
+Implementation
+~~~~~~~~~~~~~~
+
+- Synthesis: none of the grade's own. The base's ABC script maps for least
+  delay without a clock, so a rerun gives the same netlist, and the table
+  shows no internal class that a delay target could help. The grade starts
+  from the clamp synthesis (53,181 cells).
+- Floorplan: the base derives the core from the netlist's area, which keeps
+  1.0's width only within a 9 um2 window of cell area. The grade sets
+  1.0's die (206.226 x 172.530 um) and its 2.16 um core inset by
+  coordinates, so that a netlist of another area keeps the outline, the pin
+  places and the die-area goal. Macro places and orientations and pin
+  places follow from the core as in the base and so are 1.0's. No macro
+  place limits a class (RAM reads +412 ps, RAM inputs +254 ps).
+- Placement and clock tree: the base's settings. Timing repair after
+  placement and after the tree now works against 869 ps, so it sizes the
+  ``ras{r}_ready`` enable trees, which at 943 ps it had no reason to touch.
+  We expect that to cover the 3.9 ps, since the weak NOR2x1 and the three
+  BUFx2 stages alone take 168 ps. The clock tree keeps its trunk, balance
+  and limits (350 ps insertion, 80 ps skew, port registers within 43.5 ps).
+- ECO: the base's scripted timing ECO on the routed database, with the same
+  hold targets (7 ps on its estimate, a round goal of 6.5 ps, 5 ps at sign-off).
+- Vt: the base's plan. SLVT stays on the trunk, the clock gates and what
+  repair picks, at most 35% of cells. Release 1.2 has 16.6%, and the grade
+  should add little, because repair has only the ``ras`` input paths to
+  work on.
+
+Should the ``ras`` inputs still fail after the timing ECO, the next steps
+are hold buffers after the fan-out instead of ahead of it, and a later clock
+for the descriptor registers, which the 43.5 ps window allows.
+
+Build
+~~~~~
+
+Every base stage script sources ``flow/par/setup.tcl`` by its relative
+path, and the base's scripts stay as at release 1.1. The grade is therefore
+built from a copy of ``flow/`` and ``constraints/`` in
+``build/par_1150/tree``, with the files in ``par_1150/`` laid over at the
+same paths: setup (the die by coordinates), floorplan, the ECO and trunk
+stage scripts (seven threads), the drop analysis (RAM power of 4.4 and 6.6
+mW) and the functional SDC. The flow's own make runs in the copy, so every
+stage sources the grade's files and its stamps hash them. A file of the copy
+is rewritten only when its content changes. Routing, the trunk stage and
+the ECO run on seven threads beside the base's eight, so that ``make
+signoff`` can build both on the machine's 15 cores. Each grade stage prints
+the grade's name, die and SDC at the top of its log.
