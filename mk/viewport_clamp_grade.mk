@@ -18,13 +18,14 @@ ifndef GRADE_INSIDE
 # Seven threads at most where the base uses eight, so that both builds fit the machine's 15 cores.
 GRADE_THREADS := 7
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) GRADE_INSIDE=1 BUILD=$(GRADE_ABS) \
-  ROUTE_THREADS=$(GRADE_THREADS) SCAN_OUT=$(GRADE_ABS)/scan XCHECK_OUT=$(GRADE_ABS)/xcheck \
-  -o $(GRADE_ABS)/synth/inputs.sha
+  ROUTE_THREADS=$(GRADE_THREADS) SCAN_OUT=$(GRADE_ABS)/scan XCHECK_OUT=$(GRADE_ABS)/xcheck
 
 # COPY OF THE FLOW
 # A file of the copy is written only when its content changes, since the flow's reports follow their
-# scripts by date.
-grade-tree: $(GRADE_DIR)/design.json $(GRADE_DIR)/synth/par.v
+# scripts by date. The netlist is the changed copy's synthesis, which the flow's synthesis in the copy
+# would repeat: it is taken over when its content changes, and kept newer than the copy's synthesis
+# stamp, so that no make inside the copy synthesizes again.
+grade-tree: $(GRADE_DIR)/design.json $(CLAMP_SYNTH)
 	@mkdir -p $(GRADE_TREE) $(GRADE_DIR)/staged
 	@rm -rf $(GRADE_DIR)/staged/*
 	@cp -r flow constraints $(GRADE_DIR)/staged/
@@ -33,16 +34,14 @@ grade-tree: $(GRADE_DIR)/design.json $(GRADE_DIR)/synth/par.v
 	@for link in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$link $(GRADE_TREE)/$$link; done
 	@ln -sfn $(CURDIR)/build $(GRADE_TREE)/build
 	@ln -sfn $(GRADE_ABS)/design.json $(GRADE_TREE)/design.json
+	@$(GRADE_MAKE) $(GRADE_ABS)/synth/inputs.sha
+	@cmp -s $(CLAMP_SYNTH) $(GRADE_DIR)/synth/par.v || { cp $(CLAMP_SYNTH) $(GRADE_DIR)/synth/par.v; echo "grade: netlist taken from $(CLAMP_SYNTH)"; }
+	@test $(GRADE_DIR)/synth/par.v -nt $(GRADE_DIR)/synth/inputs.sha || touch $(GRADE_DIR)/synth/par.v
 
 # The changed copy's design, with the grade's clock.
 $(GRADE_DIR)/design.json: $(CLAMP_DESIGN) flow/scripts/design_clock.py
 	@mkdir -p $(@D)
 	python3 flow/scripts/design_clock.py $< $@ $(GRADE_PERIOD_NS) par_1150/flow/par/setup.tcl par_1150/constraints/par_func.sdc
-
-# The netlist is the changed copy's synthesis, taken over only when its content changes.
-$(GRADE_DIR)/synth/par.v: $(CLAMP_SYNTH)
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || { cp $< $@; echo "grade: netlist taken from $<"; }
 
 # STAGES AND STEPS
 # Any target of the flow, made in the copy: make grade-place, grade-final, grade-views and so on.

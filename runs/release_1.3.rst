@@ -1,0 +1,195 @@
+Release 1.3 runs
+================
+
+Release 1.3 adds ``par_1150``, a 1.15 GHz grade of release 1.2's function:
+the viewport_clamp copy of the RTL implemented again at gclk 869 ps in
+release 1.0's outline, with its pins and pin order. The plan is in
+Compiegne-PAR design, Speed grade at 1.15 GHz, and the what-if timing of
+release 1.2 at 869 ps, which the plan follows, in ``runs/grade_whatif.rst``.
+The base (release 1.1) and the ECO (release 1.2) are built as before.
+
+First build of the grade
+------------------------
+
+The first build ran in the development build folder with ``make
+grade-final``, then ``make grade-views`` and ``signoff run
+signoff/par_1150.toml -j 7``, at commit c8e7d9c with the grade's files as
+committed there. It used the base's settings with the grade's outline and
+constraints, as the plan says, and no other change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - grade at 869 ps
+     - release 1.1 base at 943 ps
+   * - placement, setup (estimate)
+     - +19.9 ps, 16,853 um2
+     - +26.7 ps, 16,846 um2
+   * - clock tree, setup (estimate)
+     - +0.1 ps, 17,884 um2
+     - +2.3 ps, 17,903 um2
+   * - clock tree at SS: insertion, skew, port registers from the mean
+     - 333.0, 66.6, 13.4 ps
+     -
+   * - global route, setup (estimate), TNS
+     - -7.7 ps, -145.2 ps, overflow 0
+     - -3.1 ps, -7.6 ps, overflow 0
+   * - detailed route
+     - 0 violations, 1,086 s at 7 threads
+     - 0 violations, 1,119 s at 8 threads
+   * - trunk stage
+     - 1 round, 698 s at 7 threads
+     - 2 rounds, 1,444 s at 8 threads
+   * - timing ECO
+     - 3 rounds, 3,296 s at 7 threads
+     - 3 rounds, 2,356 s at 8 threads
+
+All failing endpoints at global route were ``ras0_ready`` to descriptor
+registers of bank writer 0, within 2% of the period, so detailed routing
+started. The ECO read setup +6.1 ps and hold -3.5 ps as routed, and after
+its three rounds (82, 9 and 1 hold buffers) +15.3 ps and 7.00 ps in both
+modes. The whole flow from the netlist to GDS took 89 min 25 s.
+
+Sign-off of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/par_1150.toml -j 7`` took 22 min 34 s::
+
+    PASS  slack        36 of 36 items passed, 322 s
+    PASS  drc          3 of 3 items passed, 1022 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.committed: there is no file views/par_1150/par.lef
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for par_1150: run once with --record, and commit it
+    SIGNOFF FAIL par_1150 (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Every check but those two passed. The views were then committed from this
+build, and the record row comes from the record run.
+
+The worst setup path is still ``ras0_ready`` to the descriptor register of
+bank writer 0, at +9.4 ps. Repair against 869 ps replaced the weak cells
+of the what-if path (OR3x4 and BUFx6f, BUFx4f and BUFx3 stages, all SLVT),
+and the port's net has no hold buffer ahead of the fan-out any more, so
+that the 3.9 ps deficit became a 9.4 ps margin. The capture register is
+still clocked about 39 ps before the reference register (264 against 303
+ps), which leaves room for the next step of the plan should a later build
+need it. Hold is worst at the reorder-buffer RAM inputs, at +7.0 ps.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are from its release run (``runs/release_1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - par_1150, first build
+     - release 1.2
+   * - period
+     - 869 ps
+     - 943 ps
+   * - setup at SS, functional mode
+     - +9.4 ps
+     - +33.3 ps
+   * - setup at SS, shift mode
+     - +166.4 ps
+     - +165.8 ps
+   * - hold at FF, both modes
+     - +7.0 ps
+     - +6.3 ps
+   * - clock latency, skew (sign-off)
+     - 280.1, 61.3 ps
+     - 281.1, 39.0 ps
+   * - port skew
+     - 23.6 ps
+     - 24.1 ps
+   * - power (RAMs estimated)
+     - 116.7 mW
+     - 107.0 mW
+   * - RAM power
+     - 81.5 mW
+     - 74.6 mW
+   * - static IR drop (RAMs at 4.4 and 6.6 mW)
+     - 2.15%
+     - 1.97% (at 4 and 6 mW)
+   * - cells placed, logic cells
+     - 72,498, 49,930
+     - 71,984, 49,930
+   * - cell area
+     - 11,608 um2
+     - 11,551 um2
+   * - SLVT share
+     - 17.0%
+     - 16.6%
+   * - wire length, vias
+     - 455,769 um, 647,233
+     - 453,371 um, 644,069
+   * - DRC, router violations
+     - 0, 0 (32,060 stock markers)
+     - 0, 0 (33,105 stock markers)
+   * - die, core
+     - 35,580, 33,963 um2
+     - 35,580, 33,963 um2
+   * - throughput, mutants
+     - 2.0 primitives a cycle, 100%
+     - 2.0 primitives a cycle, 100%
+
+Power rises by 9.1%, close to the 8.5% of the clock, since the activity
+per cycle is the bench's own and only repair and hold cells were added.
+
+Build of the grade from a copy
+------------------------------
+
+Every grade stage prints the grade's settings at the top of its log, as
+the floorplan stage of the first build did::
+
+    setup: grade par_1150, die 206.226 x 172.530 um, /var/cache/dev-build/par_1150/tree/constraints/par_func.sdc
+
+To see that an edit to one grade file redoes its stage, we built the
+grade's floorplan in a scratch folder (``make GRADE_DIR=build/grade_stamp
+grade-floorplan``), added a comment line to
+``par_1150/flow/par/floorplan.tcl`` and made the same target again::
+
+    grade-tree: flow/par/floorplan.tcl
+    floorplan: inputs changed
+    floorplan: 7 s at 4 threads
+
+The edit was then taken back. ``make clamp-base-check`` on the
+development build still found the base equal to release 1.1 after the
+grade's changes to ``mk/backend.mk``.
+
+What went wrong
+~~~~~~~~~~~~~~~
+
+The first ``make grade-views`` synthesized again inside the copy. The view
+of the spare list runs ``make spare-check`` in a make of its own, which did
+not get the option that kept the copy's synthesis stamp from being read,
+so the copy's make synthesized, found the stamp newer than the netlist,
+and rebuilt placement, the clock tree and global route before it was
+stopped. The netlist came out equal to the clamp synthesis, and global
+route gave the same figures (-7.7 ps, TNS -145.2 ps, hold +7.4 ps, 18,511
+um2). The stage databases' dates were set back in the development folder,
+so the routed database was not built again, and the sign-off run had
+already read its copy. Since then the grade's make writes the copy's
+synthesis stamp itself and keeps the netlist newer than it, so no make
+inside the copy can synthesize. A release run starts from an empty folder
+and is not affected.
+
+CI
+--
+
+``.ci/run`` on a clean clone of f678918, with an empty HOME and no
+standard input, passed its 6 steps in 428 s (7 min 8 s), while the
+grade's detailed routing ran on 7 threads beside it. The grade's flow to
+placement ran beside the base's as a second make job, then the two early
+checks and the two floorplan checks.
+
+Not run yet
+-----------
+
+- The record run and the release run (``make signoff`` with the base, the
+  ECO and the grade).
+- The 20 further DRC draws beside the release run.

@@ -29,3 +29,15 @@ release 1.2 record run (`make signoff SIGNOFF_FLAGS=--record` on a clean
 clone of da7df40) and its release run (`make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of e5c3287) rebuilt all eight
 equal to them.
+
+## Release 1.3 (par_1150)
+
+`views/par_1150/` holds the same views of the 1.15 GHz grade: its
+Liberty models are written for gclk at 869 ps, and its SDC views carry the
+grade's period and port budgets. `make grade-views` writes them in the
+grade's build folder (`build/par_1150/views/`), where the GDS, netlist
+and SPEF are also built, and the grade's sign-off
+(`signoff/par_1150.toml`) holds these copies to its rebuild. These copies
+come from the grade's first build in the development folder
+(`runs/release_1.3.rst`). They are to be renewed from the release 1.3
+record run.
