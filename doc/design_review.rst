@@ -309,3 +309,67 @@ descriptor and bank read. Model tests are named as in
        apart. Seeds 10 to 29 drew 292 windows with the release run's own
        draw, all 15 that hold a changed shape among them (``make
        clamp-drc-windows``, release 1.2 record)
+
+Speed grade at 1.15 GHz (release 1.3)
+-------------------------------------
+
+Release 1.3 adds ``par_1150``, release 1.2's function implemented again at
+869 ps in the same outline (Compiegne-PAR design, Speed grade at 1.15
+GHz). One review pass over that plan, with the grade's locked limits and
+the project at release 1.2, found four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - case
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - high
+     - Every base stage script sources ``flow/par/setup.tcl`` by its path,
+       and only the build folder, netlist and SDCs can be given from
+       outside. A grade setup would be replaced by the base's with no
+       message, the stamps would hash the base's files, so an edit to a
+       grade file would redo nothing, and the routing, trunk and ECO
+       stages would take eight threads each beside the base's eight.
+     - The grade is built from a copy of ``flow/`` and ``constraints/`` in
+       its build folder with its own files laid over at the same paths,
+       and the flow's make runs in the copy. Routing, trunk and ECO run on
+       seven threads.
+     - Each grade stage prints the grade's name, die and SDC in its log;
+       an edit to the grade's floorplan script redid the floorplan stage;
+       ``make clamp-base-check`` still found the base equal
+       (``runs/release_1.3.rst``)
+   * - G2
+     - high
+     - The base ABC script maps for least delay with no clock, so a
+       synthesis at 869 ps gives the clamp netlist unchanged. The base
+       floorplan sizes the core from cell area, and 1.1's width holds only
+       within a 9 um2 window of it: one site wider breaks the core goal and
+       the pin check, 26 um2 more breaks the die-area limit.
+     - The grade starts from the clamp synthesis, since the what-if timing
+       shows no internal class that a synthesis could help. Its floorplan
+       sets 1.0's die and core inset by coordinates.
+     - ``make grade-pins-check`` equal to 1.0, the outline goals of
+       ``signoff/par_1150.toml``; the copy's own synthesis, run once by
+       mistake, gave the clamp netlist byte for byte
+   * - G3
+     - medium
+     - CI's ``make check`` took 871 s before spares and 38 s more for the
+       clamp copy, and the grade's flow to placement and its early check
+       would add about 318 s, over 20 minutes.
+     - The grade's flow runs beside the base's as a second make job, and
+       CI's time goes in the run table.
+     - ``.ci/run`` on a clean clone of f678918: 428 s (``runs/runs.csv``)
+   * - G4
+     - medium
+     - 870 ps is 1.1494 GHz, not 1.15 GHz (869.6 ps). A path closed at 0 to
+       0.4 ps at 870 ps fails at the chip's clock, and the ``ras{r}_ready``
+       class was expected to close near zero.
+     - gclk is 869 ps in the locked limits, the SDC and the grade's
+       design description, with budgets of 433.2, 331.8 and 391.7 ps.
+     - ``sdc`` and ``slack`` of ``signoff run signoff/par_1150.toml``:
+       period 0.869 ns, setup +9.4 ps in the first build

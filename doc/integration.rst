@@ -636,3 +636,52 @@ Seven clusters lend cells to the change. The other 57 keep all 19 spares.
 
 ``views/viewport_clamp/par.spares`` names each used spare with the net that
 it drives and lists the free spares of every cluster.
+
+Release 1.3: 1.15 GHz grade
+---------------------------
+
+``par_1150`` is a second grade of the block for the faster bin. It has
+release 1.2's function (the viewport clamp included) and drops into the
+same place in the chip, so its outline, pins and pin order are release
+1.0's: its LEF and pin order are byte-equal to ``views/par.lef`` and
+``views/par.pins``. It is a new implementation, so every mask differs
+from the 1.06 GHz block's. Its views are in ``views/par_1150/``, and
+``make grade-views`` also writes its GDS, netlist and SPEF into
+``build/par_1150/views/``.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``par`` (1.06 GHz)
+     - ``par_1150`` (1.15 GHz)
+   * - gclk
+     - 943 ps
+     - 869 ps
+   * - outside delays (geo, ras, attr requests, scan / vtx / read data)
+     - 470 / 360 / 425 ps
+     - 433.2 / 331.8 / 391.7 ps, the same shares of the period
+   * - timing model
+     - ``views/par_*.lib``
+     - ``views/par_1150/par_*.lib``, written for 869 ps
+   * - power at the bench's workload (RAMs estimated)
+     - 107.0 mW (release 1.2)
+     - 116.7 mW
+   * - RAM power for IR
+     - 4 and 6 mW
+     - 4.4 and 6.6 mW
+   * - SLVT share
+     - 16.6%
+     - 17.0%
+   * - spares
+     - 53 used by the release 1.2 ECO
+     - all 1,216 spare cells free
+
+What stays: the outline (206.226 x 172.530 um), pins and pin order, the
+function and every rule at the ports, the clock entry at the southwest
+corner, scan (32 chains, shift at 5.0 ns), the insertion and skew limits
+(350 and 80 ps at SS), the hold kept for the chip (5 ps at FF in both
+modes), and the spare plan of 64 clusters. Figures are from the grade's
+first build (``runs/release_1.3.rst``) until its record run.

@@ -4,6 +4,7 @@
 # make runs in that copy, so that every stage sources the grade's setup and its stamps hash the copy.
 
 GRADE_DIR ?= build/par_1150
+GRADE_SOURCE ?= par_1150
 GRADE_ABS := $(CURDIR)/$(GRADE_DIR)
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_CONFIG := signoff/par_1150.toml
@@ -29,7 +30,7 @@ grade-tree: $(GRADE_DIR)/design.json $(CLAMP_SYNTH)
 	@mkdir -p $(GRADE_TREE) $(GRADE_DIR)/staged
 	@rm -rf $(GRADE_DIR)/staged/*
 	@cp -r flow constraints $(GRADE_DIR)/staged/
-	@cp -r par_1150/flow par_1150/constraints $(GRADE_DIR)/staged/
+	@cp -r $(GRADE_SOURCE)/flow $(GRADE_SOURCE)/constraints $(GRADE_DIR)/staged/
 	@rsync -rlc --delete --out-format='grade-tree: %n' $(GRADE_DIR)/staged/flow $(GRADE_DIR)/staged/constraints $(GRADE_TREE)/
 	@for link in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$link $(GRADE_TREE)/$$link; done
 	@ln -sfn $(CURDIR)/build $(GRADE_TREE)/build
@@ -49,9 +50,11 @@ grade-%: grade-tree
 	+$(GRADE_MAKE) $*
 
 # The pin check reads release 1.0's views from git, which the copy is not.
-grade-pins-check grade-pins-check-selftest: $(GRADE_DIR)/pins_check/base.lef
-$(GRADE_DIR)/pins_check/base.lef:
-	$(MAKE) --no-print-directory BUILD=$(GRADE_DIR) $(GRADE_DIR)/pins_check/base.lef $(GRADE_DIR)/pins_check/base.pins
+grade-pins-check grade-pins-check-selftest: $(GRADE_DIR)/pins_check/base.lef $(GRADE_DIR)/pins_check/base.pins
+$(GRADE_DIR)/pins_check/base.lef $(GRADE_DIR)/pins_check/base.pins &:
+	@mkdir -p $(GRADE_DIR)/pins_check
+	git show $(PINS_BASE):views/par.lef > $(GRADE_DIR)/pins_check/base.lef
+	git show $(PINS_BASE):views/par.pins > $(GRADE_DIR)/pins_check/base.pins
 
 # WHAT-IF TIMING
 # Release 1.2's final database timed with the grade's constraints, setup at SS in both modes, by class
