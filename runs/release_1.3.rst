@@ -140,6 +140,90 @@ Release 1.2's figures are from its release run (``runs/release_1.2.rst``).
 Power rises by 9.1%, close to the 8.5% of the clock, since the activity
 per cycle is the bench's own and only repair and hold cells were added.
 
+Project steps on the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step ran as ``make grade-STEP`` on the first build. All passed but
+the clock report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - model-check
+     - pass at SS and FF (131 s)
+   * - scan-sim
+     - 32 chains of 538 or 539 flops, 32 passed
+   * - xcheck
+     - 16 of 16 on the RTL and on the final netlist
+   * - route-clock-report
+     - **failed**: skew with OCV below the common branch 94.0 ps at SS
+       against 80 ps (79.2 ps at TT, 72.8 ps at FF); insertion 337.2 ps
+   * - route-figures
+     - trunk 100.00% of 2,185.6 um on M6 and M7, 0 shapes on reserved
+       tracks, 0 padding violations
+   * - scan-en-timing
+     - lead time 1,959.1 ps of 2,500 ps, hold 272.0 ps against 500 ps, at SS
+   * - route-images, floorplan-check, start-utilisation
+     - pass; utilization 48.0%, aspect 1.200
+   * - vt-share
+     - SLVT 17.0% of 72,498 cells
+   * - spare-check and its self-test
+     - 1,280 spare and tie cells as planned; the moved spare failed
+   * - pins-check and its self-test
+     - 2,089 LEF pins, outline and 2,087 pin-order rows equal to 1.0's;
+       the moved pin failed
+
+Clock skew
+~~~~~~~~~~
+
+The clock report of the routed tree at SS::
+
+    insertion delay                       337.2 ps  limit  350.0  pass
+      latest                           u_bank3.write_record[104]_reg/CLK
+        below u_bank3.u_write_icg.u_cell_copy_1, tap clock_trunk_tap_3_1; 38 sinks within 5 ps, in 2 groups
+    skew, with OCV below the branch        94.0 ps  limit   80.0  FAIL
+      earliest                         u_rob3.g_source[0].bound_count[0]_reg/CLK
+        below clock_leaf_0_1, tap clock_trunk_tap_0_1; 17 sinks within 5 ps, in 1 groups
+    latency spread, nominal                61.3 ps
+
+At the tree stage the same report read 66.6 ps (35.6 ps nominal). We
+measured the mean late latency of every group below a clock gate or leaf
+driver, at the tree stage on its estimate and on the routed database with
+its SPEF. Of 220 groups, most fell by 15 to 20 ps once routed (leaf
+groups by 17.2 ps on average, gated groups by 15.1 ps). Two gated groups
+did not: ``u_bank3.u_write_icg.u_cell_copy_1`` (328.7 to 328.5 ps) and
+``u_bank2.u_queue_icg.u_cell`` (328.5 to 326.6 ps). Both stood 15 ps over
+the balance target of 313.1 ps, because a whole delay cell had taken them
+past it, and the balance only adds cells. At the other end, the last
+buffers of ``clock_leaf_0_1`` spread from 294.1 to 312.5 ps at the tree
+stage and from 269.1 to 299.2 ps routed, and the group's mean was left
+7 ps under the target, within the balance tolerance.
+
+The release 1.1 base has the same spread below that leaf (290.8 to 321.5
+ps routed), but there the group had one delay cell more, and its latest
+groups fell with the rest. Its report reads 68.5 ps.
+
+Trial of a fix
+~~~~~~~~~~~~~~
+
+For the grade we gave the clock stage two more steps after the balance
+(``cts.tcl`` in the grade's folder of a trial build). A group more than
+half a step over the target loses the last delay cell that it got, and a
+last tree buffer whose registers are more than three quarters of a step
+short of the target gets a delay cell at its input. At the tree stage of
+the trial build::
+
+    overshoot: 13 groups over 322.9 ps lost a delay cell
+    leaf balance: 18 of 1984 last buffers more than 14.7 ps short got a delay cell
+    insertion delay                       330.4 ps  limit  350.0  pass
+    skew, with OCV below the branch        63.2 ps  limit   80.0  pass
+    latency spread, nominal                31.8 ps
+
+Setup read +0.7 ps at that stage (first build: +0.1 ps). The trial was
+routed from there in the same session.
+
 Build of the grade from a copy
 ------------------------------
 
@@ -192,4 +276,6 @@ Not run yet
 
 - The record run and the release run (``make signoff`` with the base, the
   ECO and the grade).
-- The 20 further DRC draws beside the release run.
+- The 20 further DRC draws beside the release run. Three draws on the
+  first build's database (seeds 10 to 12, each ``signoff run --only drc
+  --seed N -j 3`` with its own ``--out``) passed with 0 violations.

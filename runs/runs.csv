@@ -44,3 +44,8 @@ release 1.1: make signoff --release at a49b00e (sign-off figures),final,32.8,0,6
 viewport_clamp ECO on a copy of the 1.1 release build (sign-off of the changed block; record failed with no rows yet),final,33.3,0,6.32,0,0,11551,release_1.2.rst
 record run of release 1.2: make signoff --record at da7df40 (sign-off figures of the changed block),final,33.3,0,6.32,0,0,11551,release_1.2.rst
 release 1.2: make signoff --release at e5c3287 (sign-off figures of the changed block),final,33.3,0,6.32,0,0,11551,release_1.2.rst
+what-if: release 1.2 final database timed at 869 ps with the grade's constraints (setup at SS; make grade-whatif),final,-3.9,-9.1,,,,11551,grade_whatif.rst
+par_1150 first build at global route (flow estimate),grt,-7.7,-145.2,7.4,0,,18511,release_1.3.rst
+par_1150 first build at sign-off (rebuilt and record failing before views and record row; clock report skew 94.0 ps at SS),final,9.4,0,7.0,0,0,11608,release_1.3.rst
+CI .ci/run on a clean clone of f678918 with the grade's flow to placement beside the base's: 428 s,place,,,,,,,release_1.3.rst
+par_1150 trial with overshoot removal and leaf balance in the clock stage at global route (flow estimate),grt,-1.0,-2.1,8.4,0,,18530,release_1.3.rst

@@ -68,6 +68,65 @@ the specification gives their power. Release 1.0's figures are in
 | metal-only change on 1.1's base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 102 nets rerouted; base layers, clock tree, pins, outline and V5 to M9 unchanged; masks M1 to M5 and V1 to V4 | `signoff run`, frozen; `make clamp-masks` |
 | base equal to release 1.1 | equal | final DEF, netlist and eight views equal | `make clamp-base-check` |
 
+## Release 1.3 (1.15 GHz grade, in progress)
+
+Release 1.3 adds `par_1150`, a second grade of the block for the chip's
+faster bin: release 1.2's function, with no RTL change, implemented again
+at gclk 869 ps (1.15 GHz) in release 1.0's outline, with its pins and pin
+order, so that it drops into the same place in the chip. Each interface
+keeps its share of the period, so the outside delays are 433.2, 331.8 and
+391.7 ps. The plan is in `doc/plan.rst` (Speed grade at 1.15 GHz), and the
+what-if timing of release 1.2 at 869 ps that it follows is in
+`runs/grade_whatif.rst`: 4 endpoints failed, all from `ras3_ready`, at
+-3.9 ps, and every internal class had more than 120 ps.
+
+The grade is built by `make grade-<target>` (`grade-final`,
+`grade-views`, `grade-signoff-run` and every project step) in
+`build/par_1150/`, from a copy of `flow/` and `constraints/` with the
+files of `par_1150/` laid over at the same paths, on the clamp synthesis
+(53,181 cells). Its sign-off configuration is `signoff/par_1150.toml`,
+including the specification's `signoff/par_1150.limits.toml`, and its
+views are in `views/par_1150/`. `make signoff` builds the grade's layout
+beside the base's as a second make job (seven routing threads beside
+eight), then signs off and checks the base, the grade and the ECO in turn,
+and prints all three SIGNOFF lines.
+
+The grade is not signed off yet. Its first build (`runs/release_1.3.rst`,
+development folder at c8e7d9c) passed 28 sign-off checks, and 4 did not apply; the
+two others, `rebuilt` and `record`, failed only because its views and
+record row did not exist yet, and its views are now committed. The record
+run and the release run are still to come. Of the project's 14 steps on
+the grade, 13 passed, and the clock report failed on skew at SS (below).
+
+| target | limit | measured, first build of the grade | from |
+|---|---|---|---|
+| setup at SS, both modes | 869 ps | +9.4 ps, `ras0_ready` to a bank 0 descriptor register (1.2 at 943 ps: +33.3 ps) | `signoff run`, slack |
+| hold at FF, both modes, kept for the chip | 5 ps | +7.0 ps, at a reorder-buffer RAM input | `signoff run`, slack and goals |
+| port registers from the mean | 5% of the period (43.5 ps) | 23.6 ps (sign-off), 18.3 ps at SS (clock report) | `signoff run`, clocks; `make grade-route-clock-report` |
+| clock insertion at SS | 350 ps | 337.2 ps | `make grade-route-clock-report` |
+| clock skew at SS, with OCV below the common branch | 80 ps | **94.0 ps, missed** (61.3 ps nominal; TT 79.2, FF 72.8 ps) | `make grade-route-clock-report` |
+| throughput, unicast workload | at least 1.9 primitives/cycle | 2.0 | `signoff run`, bench and goals |
+| die, core | 35,600 um2; 1.0's outline | 35,580 um2; 206.226 x 172.530 um, core 33,963 um2 | `signoff run`, goals |
+| pins and pin order as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make grade-pins-check` |
+| SLVT share | at most 35% | 17.0% of 72,498 cells (1.2: 16.6%) | `make grade-vt-share` |
+| power at the workload (estimate: RAMs) | | 116.7 mW (1.2 at 943 ps: 107.0 mW) | `signoff run`, power |
+| static IR drop per rail, RAMs at 4.4 and 6.6 mW | 3% | 2.15% in sign-off; 2.17% VDD, 2.12% VSS in the flow | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 violations in the run's own draw and in 3 further draws (seeds 10 to 12) | `signoff run`, drc |
+| scan chains | 32, within 5% | 32 of 538 or 539 flops, all shift | `make grade-scan-sim` |
+| `scan_en` lead time and hold | 2,500 ps, 500 ps | 1,959.1 ps, 272.0 ps at SS | `make grade-scan-en-timing` |
+| no control output unknown after reset | | 16 of 16, RTL and final netlist | `make grade-xcheck` |
+| timing models against flat timing | | pass at SS and FF | `make grade-model-check` |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,185.6 um, 0, 0 | `make grade-route-figures` |
+| utilization at start | 48% | 48.0% | `make grade-start-utilisation` |
+| spare cells | the plan of 1.1 | 1,216 spares and 64 ties in 64 clusters, 19.5 um at most | `make grade-spare-check` |
+
+The skew miss comes from the tree stage's balance. Two gated groups were
+left 15 ps over the balance target by a whole delay cell and kept their
+latency through routing, while the other groups fell by 15 to 20 ps; and
+one leaf group's last buffers spread by 30 ps once routed. A trial build
+with both fixed in the grade's clock script is described in the run
+record.
+
 ## Release 1.2
 
 Release 1.2 changes one function of the input units: a viewport index at
@@ -198,7 +257,9 @@ core 201.906 x 168.210 um, 33,963 um2; see `doc/plan.rst`).
 Tools that the project needs, all on the `chip` machine: Yosys (with
 read_slang), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, and
 the machine's `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` from `signoff run signoff/par.toml` signs the block off.
+`SIGNOFF PASS` from `signoff run signoff/par.toml` signs the block off,
+and from `signoff/par_viewport_clamp.toml` and `signoff/par_1150.toml` the
+ECO and the 1.15 GHz grade.
 
 The test command is `make check` (CI runs it through `.ci/run`). It runs the
 sign-off checks lock, design, bench, coverage and mutants, the reference model's
@@ -207,6 +268,8 @@ macro and supply checks, `signoff run --early` on the placed database, the
 floorplan check, and on the changed copy of release 1.2 (the patches in
 `eco/viewport_clamp/` applied by `make clamp-source`) its model tests and the
 sign-off checks design and bench, and the DRC window listing's self-test.
+The 1.15 GHz grade's flow through placement runs beside the base's as a
+second make job, followed by its early check and floorplan check.
 
 | command | what it does |
 |---|---|
@@ -227,7 +290,9 @@ sign-off checks design and bench, and the DRC window listing's self-test.
 | `make clamp-masks`, `make clamp-masks-selftest` | the layers whose shapes differ from the base's GDS; standard cells, macros and layers below M1 must be the base's, and the self-test shifts one inverter |
 | `make clamp-signoff-run`, `make clamp-STEP` | `signoff run signoff/par_viewport_clamp.toml`, and each project step above (`clamp-route-figures`, `clamp-spare-check` and so on) on the ECO's database; `make clamp-spare-used-selftest` gives one used spare a wrong net and must see the spare check fail |
 | `make clamp-drc-windows DRC_DRAWS="..."` | the DRC windows that hold a shape of the change, against the windows that the named sign-off runs drew; `make drc-windows-selftest` (in `make check`) must see an undrawn window in small layouts of its own |
-| `make signoff` | a clean rebuild to GDS and views, `signoff run signoff/par.toml` and the project's own checks, then the base check, the ECO, its sign-off and the same checks on the changed block; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make grade-whatif` | release 1.2's final database timed with the grade's constraints at 869 ps, setup at SS in both modes, by class of path |
+| `make grade-TARGET` | any flow target or project step on the 1.15 GHz grade (`grade-place`, `grade-final`, `grade-views`, `grade-route-clock-report`, `grade-pins-check` and so on), made in the grade's copy of the flow in `build/par_1150/tree`; `make grade-early` and `make grade-signoff-run` run the sign-off command on it |
+| `make signoff` | a clean rebuild to GDS and views, `signoff run signoff/par.toml` and the project's own checks, the grade's layout built beside the base's, its sign-off and the same checks, then the base check, the ECO, its sign-off and the same checks on the changed block; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
@@ -240,10 +305,21 @@ content of its inputs changes.
 - `doc/ordering_model.rst`: the model-checked ordering protocol.
 - `doc/integration.rst`: what the chip must provide, and the hand-off views.
 - `runs/`: run table and records.
-- `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells).
+- `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells), with `views/viewport_clamp/` and `views/par_1150/`.
 
 ## Known weaknesses
 
+- The 1.15 GHz grade misses the clock skew target on its first build
+  (94.0 ps with OCV at SS against 80 ps), and is not signed off: its record
+  and release runs have not been made. Both items stand in
+  `signoff/pending`. The grade's flow estimate of port slack at global
+  route was 17 ps under what sign-off read once routed (-7.7 against +9.4
+  ps), so global route is a coarse gauge of the `ras{r}_ready` class.
+- The grade's first build is a development build: a make inside its copy
+  of the flow synthesized again by mistake and rebuilt its stages to
+  global route, which gave the same netlist and figures, and the stage
+  dates were then set back by hand (`runs/release_1.3.rst`). Its committed
+  views are to be renewed from the record run.
 - The viewport clamp of release 1.2 was written by hand against the 1.1
   netlist. The equiv check proves it against the changed RTL's synthesis,
   and gatesim runs the bench on the final netlist, but the ECO stage's
