@@ -1191,8 +1191,17 @@ Implementation
   placement and after the tree now works against 869 ps, so it sizes the
   ``ras{r}_ready`` enable trees, which at 943 ps it had no reason to touch.
   We expect that to cover the 3.9 ps, since the weak NOR2x1 and the three
-  BUFx2 stages alone take 168 ps. The clock tree keeps its trunk, balance
-  and limits (350 ps insertion, 80 ps skew, port registers within 43.5 ps).
+  BUFx2 stages alone take 168 ps. The first build met it with 9.4 ps.
+  The clock tree keeps its trunk, balance and limits (350 ps insertion,
+  80 ps skew, port registers within 43.5 ps).
+- Clock balance: the first build's routed tree had 94.0 ps of skew with
+  OCV at SS, because two gated groups that a whole delay cell had taken
+  15 ps past the balance target kept their latency through routing while
+  the rest fell by 15 to 20 ps, and one leaf group's last buffers spread
+  by 30 ps. The grade's clock script therefore takes the last delay cell
+  out of a group more than half a step over the target, and gives one
+  delay cell to each last tree buffer whose registers are more than three
+  quarters of a step short of it (``runs/release_1.3.rst``).
 - ECO: the base's scripted timing ECO on the routed database, with the same
   hold targets (7 ps on its estimate, a round goal of 6.5 ps, 5 ps at sign-off).
 - Vt: the base's plan. SLVT stays on the trunk, the clock gates and what
@@ -1211,8 +1220,8 @@ Every base stage script sources ``flow/par/setup.tcl`` by its relative
 path, and the base's scripts stay as at release 1.1. The grade is therefore
 built from a copy of ``flow/`` and ``constraints/`` in
 ``build/par_1150/tree``, with the files in ``par_1150/`` laid over at the
-same paths: setup (the die by coordinates), floorplan, the ECO and trunk
-stage scripts (seven threads), the drop analysis (RAM power of 4.4 and 6.6
+same paths: setup (the die by coordinates), floorplan, the clock stage,
+the ECO and trunk stage scripts (seven threads), the drop analysis (RAM power of 4.4 and 6.6
 mW) and the functional SDC. The flow's own make runs in the copy, so every
 stage sources the grade's files and its stamps hash them. A file of the copy
 is rewritten only when its content changes. Routing, the trunk stage and

@@ -209,7 +209,8 @@ Trial of a fix
 ~~~~~~~~~~~~~~
 
 For the grade we gave the clock stage two more steps after the balance
-(``cts.tcl`` in the grade's folder of a trial build). A group more than
+(``cts.tcl`` in the grade's folder, in a trial build ``build/par_1150_try``
+that took the first build's placement). A group more than
 half a step over the target loses the last delay cell that it got, and a
 last tree buffer whose registers are more than three quarters of a step
 short of the target gets a delay cell at its input. At the tree stage of
@@ -221,8 +222,20 @@ the trial build::
     skew, with OCV below the branch        63.2 ps  limit   80.0  pass
     latency spread, nominal                31.8 ps
 
-Setup read +0.7 ps at that stage (first build: +0.1 ps). The trial was
-routed from there in the same session.
+Setup read +0.7 ps at that stage (first build: +0.1 ps), and -1.0 ps at
+global route (first build: -7.7 ps, TNS -2.1 against -145.2 ps), with no
+overflow. Detailed routing ended with 0 violations in 1,249 s. The trunk
+stage then stopped in its first round::
+
+    [ERROR DRT-1231] Pin u_bank2.queue_desc\[123\]_reg/SE does not have access point
+    Error: trunk_fix.tcl, 139 DRT-1231
+
+so the trial has no routed clock report yet. The timing ECO already routes
+again the nets of such a pin (``ECO_ACCESS_NETS``), but the trunk stage's
+round does not. The two clock steps are now the grade's clock script
+(``par_1150/flow/par/cts.tcl``), since they improved the tree and global
+route; the trunk stage needs the same retry before the grade is built
+again.
 
 Build of the grade from a copy
 ------------------------------
@@ -267,7 +280,8 @@ CI
 
 ``.ci/run`` on a clean clone of f678918, with an empty HOME and no
 standard input, passed its 6 steps in 428 s (7 min 8 s), while the
-grade's detailed routing ran on 7 threads beside it. The grade's flow to
+grade's detailed routing ran on 7 threads beside it. On a clean clone of
+ba61bdf it passed in 497 s, beside the trial build's detailed routing. The grade's flow to
 placement ran beside the base's as a second make job, then the two early
 checks and the two floorplan checks.
 

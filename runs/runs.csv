@@ -49,3 +49,5 @@ par_1150 first build at global route (flow estimate),grt,-7.7,-145.2,7.4,0,,1851
 par_1150 first build at sign-off (rebuilt and record failing before views and record row; clock report skew 94.0 ps at SS),final,9.4,0,7.0,0,0,11608,release_1.3.rst
 CI .ci/run on a clean clone of f678918 with the grade's flow to placement beside the base's: 428 s,place,,,,,,,release_1.3.rst
 par_1150 trial with overshoot removal and leaf balance in the clock stage at global route (flow estimate),grt,-1.0,-2.1,8.4,0,,18530,release_1.3.rst
+CI .ci/run on a clean clone of ba61bdf (beside the trial's detailed routing): 497 s,place,,,,,,,release_1.3.rst
+par_1150 trial: trunk stage stopped on DRT-1231 (u_bank2.queue_desc[123]_reg/SE) after detailed routing with 0 violations,drt,,,,0,0,,release_1.3.rst

@@ -123,9 +123,13 @@ the grade, 13 passed, and the clock report failed on skew at SS (below).
 The skew miss comes from the tree stage's balance. Two gated groups were
 left 15 ps over the balance target by a whole delay cell and kept their
 latency through routing, while the other groups fell by 15 to 20 ps; and
-one leaf group's last buffers spread by 30 ps once routed. A trial build
-with both fixed in the grade's clock script is described in the run
-record.
+one leaf group's last buffers spread by 30 ps once routed. The grade's
+clock script (`par_1150/flow/par/cts.tcl`) now takes the overshooting
+delay cells out and balances the last buffers. In a trial build that
+brought the tree stage's skew to 63.2 ps and setup at global route from
+-7.7 to -1.0 ps, but its trunk stage stopped on a pin without access
+(DRT-1231) before the tree was routed, so the fix is not yet measured on
+a routed tree. The committed views are still the first build's.
 
 ## Release 1.2
 
