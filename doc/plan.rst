@@ -1221,7 +1221,8 @@ path, and the base's scripts stay as at release 1.1. The grade is therefore
 built from a copy of ``flow/`` and ``constraints/`` in
 ``build/par_1150/tree``, with the files in ``par_1150/`` laid over at the
 same paths: setup (the die by coordinates), floorplan, the clock stage,
-the ECO and trunk stage scripts (seven threads), the drop analysis (RAM power of 4.4 and 6.6
+the ECO and trunk stage scripts (seven threads), the trunk round (which
+routes again the net of a pin that the router finds without access), the drop analysis (RAM power of 4.4 and 6.6
 mW) and the functional SDC. The flow's own make runs in the copy, so every
 stage sources the grade's files and its stamps hash them. A file of the copy
 is rewritten only when its content changes. Routing, the trunk stage and

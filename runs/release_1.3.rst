@@ -230,12 +230,16 @@ stage then stopped in its first round::
     [ERROR DRT-1231] Pin u_bank2.queue_desc\[123\]_reg/SE does not have access point
     Error: trunk_fix.tcl, 139 DRT-1231
 
-so the trial has no routed clock report yet. The timing ECO already routes
-again the nets of such a pin (``ECO_ACCESS_NETS``), but the trunk stage's
-round does not. The two clock steps are now the grade's clock script
+The timing ECO already routes again the nets of such a pin
+(``ECO_ACCESS_NETS``), but the trunk stage's round did not. The grade's
+copy of the round (``par_1150/flow/par/trunk_fix.tcl``) now does the same:
+on DRT-1231 it starts the round again in a session of its own with the
+pin's net routed again too, three sessions at most. In the trial it named
+``net1425`` and started a second session, which was still routing when
+this record was written, so the trial has no routed clock report yet.
+The two clock steps are the grade's clock script
 (``par_1150/flow/par/cts.tcl``), since they improved the tree and global
-route; the trunk stage needs the same retry before the grade is built
-again.
+route.
 
 Build of the grade from a copy
 ------------------------------

@@ -129,7 +129,8 @@ delay cells out and balances the last buffers. In a trial build that
 brought the tree stage's skew to 63.2 ps and setup at global route from
 -7.7 to -1.0 ps, but its trunk stage stopped on a pin without access
 (DRT-1231) before the tree was routed, so the fix is not yet measured on
-a routed tree. The committed views are still the first build's.
+a routed tree. The grade's trunk round now routes such a pin's net again
+in a session of its own, as the timing ECO does. The committed views are still the first build's.
 
 ## Release 1.2
 
