@@ -235,8 +235,22 @@ The timing ECO already routes again the nets of such a pin
 copy of the round (``par_1150/flow/par/trunk_fix.tcl``) now does the same:
 on DRT-1231 it starts the round again in a session of its own with the
 pin's net routed again too, three sessions at most. In the trial it named
-``net1425`` and started a second session, which was still routing when
-this record was written, so the trial has no routed clock report yet.
+``net1425``, and the second session routed the round with 0 router
+violations (trunk stage 1,323 s at 7 threads, 2 trunk nets routed again).
+
+We then extracted the trial's trunk-stage database with the rules that
+the ECO uses and ran the clock report on it at SS. The timing ECO that
+follows adds hold buffers on data nets only, so the tree is as routed
+here, but the ECO and the final stage were not run::
+
+    insertion delay                       327.1 ps  limit  350.0  pass
+    skew, with OCV below the branch        75.9 ps  limit   80.0  pass
+      earliest                         u_bank0.queue_desc[38]_reg/CLK
+    latency spread, nominal                42.3 ps
+    port registers from the mean           15.7 ps  limit   43.5  pass
+
+The skew falls from 94.0 to 75.9 ps (nominal spread 61.3 to 42.3 ps), 4.1
+ps under the limit, so the margin is thin. TT and FF were not reported.
 The two clock steps are the grade's clock script
 (``par_1150/flow/par/cts.tcl``), since they improved the tree and global
 route.

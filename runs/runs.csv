@@ -51,3 +51,4 @@ CI .ci/run on a clean clone of f678918 with the grade's flow to placement beside
 par_1150 trial with overshoot removal and leaf balance in the clock stage at global route (flow estimate),grt,-1.0,-2.1,8.4,0,,18530,release_1.3.rst
 CI .ci/run on a clean clone of ba61bdf (beside the trial's detailed routing): 497 s,place,,,,,,,release_1.3.rst
 par_1150 trial: trunk stage stopped on DRT-1231 (u_bank2.queue_desc[123]_reg/SE) after detailed routing with 0 violations,drt,,,,0,0,,release_1.3.rst
+par_1150 trial: trunk stage routed after the pin-access retry; clock report at SS on its extracted database: skew 75.9 ps with OCV (first build 94.0),trunk,,,,0,0,,release_1.3.rst

@@ -127,10 +127,11 @@ one leaf group's last buffers spread by 30 ps once routed. The grade's
 clock script (`par_1150/flow/par/cts.tcl`) now takes the overshooting
 delay cells out and balances the last buffers. In a trial build that
 brought the tree stage's skew to 63.2 ps and setup at global route from
--7.7 to -1.0 ps, but its trunk stage stopped on a pin without access
-(DRT-1231) before the tree was routed, so the fix is not yet measured on
-a routed tree. The grade's trunk round now routes such a pin's net again
-in a session of its own, as the timing ECO does. The committed views are still the first build's.
+-7.7 to -1.0 ps. Its trunk stage first stopped on a pin without access
+(DRT-1231), and the grade's trunk round now routes such a pin's net again
+in a session of its own, as the timing ECO does. On the trial's routed
+tree the clock report then read 75.9 ps at SS, 4.1 ps under the limit,
+before the ECO and final stage, which have not been run on it. The committed views are still the first build's.
 
 ## Release 1.2
 
