@@ -81,6 +81,16 @@ grade-signoff-run: clamp-source clamp-synth
 	signoff run $(GRADE_CONFIG) -j 7 $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE_DIR)/signoff.log
 	@tail -1 $(GRADE_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
 
+# The windows of the DRC check's grid that none of the given sign-off runs drew (GRADE_DRC_DRAWS: their
+# --out folders). The grade is a new layout, so every window of its die counts.
+.PHONY: grade-drc-windows
+GRADE_DRC_DRAWS ?= build/signoff/par_1150
+grade-drc-windows:
+	@mkdir -p $(GRADE_DIR)/final/reports
+	$(PYTHON_EXE) flow/scripts/drc_windows.py - $(GRADE_DIR)/final/par.gds $(GRADE_DRC_DRAWS) \
+	  > $(GRADE_DIR)/final/reports/drc_windows.rpt
+	@sed -n '1,2p;/^windows not drawn/,$$p' $(GRADE_DIR)/final/reports/drc_windows.rpt
+
 # MAKE SIGNOFF
 # The grade's layout is built beside the base's as a second make job, each routing on its own pinned
 # thread count. The grade's sign-off and the project's steps on it follow the base's steps.

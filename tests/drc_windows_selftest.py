@@ -3,8 +3,10 @@
 A die of 210 by 180 um (a grid of 21 by 18 windows of 10 um) in a base GDS, and a changed GDS
 with two more shapes: an M2 wire in window (3, 2) and a V2 cut in window (7, 1). One drawn
 window, placed by a V2 cut at (35, 25), covers window (3, 2) only. The listing must name both
-changed windows, mark (3, 2) drawn and (7, 1) not drawn, and count one window not drawn. The
-script must stop on a run folder with no drawn window and on two equal layouts.
+changed windows, mark (3, 2) drawn and (7, 1) not drawn, and count one window not drawn. With no
+base ("-"), every window of the die counts, and the listing must name (7, 1) and not (3, 2) among
+377 windows not drawn of 378. The script must stop on a run folder with no drawn window and on two
+equal layouts.
 
 usage: drc_windows_selftest.py WORK_DIR
 """
@@ -66,6 +68,17 @@ def main(work):
     for line in expected:
         if line not in text.splitlines():
             failures.append("missing line: %r" % line)
+
+    code, text = run("-", changed_path, os.path.join(work, "drawn"))
+    lines = text.splitlines()
+    if code != 0:
+        failures.append("whole-layout listing stopped with %d" % code)
+    for line in ["whole layout in 378 windows; 1 windows drawn in 1 runs", "   7  1  (  70.0,   10.0)",
+                 "windows not drawn: 377 of 378"]:
+        if line not in lines:
+            failures.append("missing line in the whole-layout listing: %r" % line)
+    if "   3  2  (  30.0,   20.0)" in lines:
+        failures.append("the drawn window (3, 2) is listed as not drawn")
 
     code, text = run(base_path, changed_path, os.path.join(work, "empty"))
     if code == 0 or "no drawn window" not in text:

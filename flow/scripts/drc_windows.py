@@ -79,7 +79,29 @@ def drawn_windows(folders, grid):
     return drawn, unplaced
 
 
+def whole_layout(path, folders):
+    # A new implementation has no base to compare with, so every window of its die counts.
+    layout = db.Layout()
+    layout.read(path)
+    grid = Grid(layout.top_cell().dbbox())
+    drawn, unplaced = drawn_windows(folders, grid)
+    windows = [(column, row) for column in range(grid.columns) for row in range(grid.rows)]
+    missed = [key for key in windows if key not in drawn]
+    print("die in %d by %d windows of %.3f by %.3f um" % (grid.columns, grid.rows, grid.width, grid.height))
+    print("whole layout in %d windows; %d windows drawn in %d runs" % (len(windows), len(drawn), len(folders)))
+    print("window (column, row, lower left in um) never drawn")
+    for key in missed:
+        print("  %2d %2d  (%6.1f, %6.1f)" % (key[0], key[1], key[0] * grid.width, key[1] * grid.height))
+    print("windows not drawn: %d of %d" % (len(missed), len(windows)))
+    print("drawn windows that could not be placed (no wire to place them by): %d" % len(unplaced))
+    for path in unplaced:
+        print("  %s" % path)
+
+
 def main(base_path, changed_path, *folders):
+    if base_path == "-":
+        whole_layout(changed_path, folders)
+        return
     boxes = changed_shapes(base_path, changed_path)
     if not boxes:
         raise SystemExit("no shape differs between %s and %s" % (base_path, changed_path))
@@ -110,5 +132,5 @@ def main(base_path, changed_path, *folders):
 
 if __name__ == "__main__":
     if len(sys.argv) < 4:
-        sys.exit("usage: drc_windows.py BASE.gds CHANGED.gds SIGNOFF_OUT...")
+        sys.exit("usage: drc_windows.py BASE.gds|- CHANGED.gds SIGNOFF_OUT...")
     main(*sys.argv[1:])
