@@ -668,13 +668,13 @@ What differs for the chip:
      - ``views/par_1150/par_*.lib``, written for 869 ps
    * - power at the bench's workload (RAMs estimated)
      - 107.0 mW (release 1.2)
-     - 116.7 mW
+     - 116.8 mW
    * - RAM power for IR
      - 4 and 6 mW
      - 4.4 and 6.6 mW
    * - SLVT share
      - 16.6%
-     - 17.0%
+     - 16.9%
    * - spares
      - 53 used by the release 1.2 ECO
      - all 1,216 spare cells free
@@ -684,4 +684,5 @@ function and every rule at the ports, the clock entry at the southwest
 corner, scan (32 chains, shift at 5.0 ns), the insertion and skew limits
 (350 and 80 ps at SS), the hold kept for the chip (5 ps at FF in both
 modes), and the spare plan of 64 clusters. Figures are from the grade's
-first build (``runs/release_1.3.rst``) until its record run.
+record run (``runs/release_1.3.rst``), whose views are the ones in
+``views/par_1150/``.

@@ -1201,7 +1201,8 @@ Implementation
   by 30 ps. The grade's clock script therefore takes the last delay cell
   out of a group more than half a step over the target, and gives one
   delay cell to each last tree buffer whose registers are more than three
-  quarters of a step short of it (``runs/release_1.3.rst``).
+  quarters of a step short of it. In the record run the routed skew was
+  75.9 ps at SS (``runs/release_1.3.rst``).
 - ECO: the base's scripted timing ECO on the routed database, with the same
   hold targets (7 ps on its estimate, a round goal of 6.5 ps, 5 ps at sign-off).
 - Vt: the base's plan. SLVT stays on the trunk, the clock gates and what

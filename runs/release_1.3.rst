@@ -255,6 +255,212 @@ The two clock steps are the grade's clock script
 (``par_1150/flow/par/cts.tcl``), since they improved the tree and global
 route.
 
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+76bf99e, beside the locked limits with ``build/`` a link to an empty cache
+folder, from 21:57 to 01:26 by the machine's clock (3 h 28 min). Beside it
+ran only one clock report at SS, on one thread, on the grade's final
+database. The grade's clock stage and trunk round were the ones of the
+trial, and its stages gave the trial's figures up to the trunk stage
+(the same 13 overshoot cells and 18 leaf delays, setup +0.7 ps after the
+tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base (release 1.1), 8 threads
+     - grade, 7 threads
+   * - floorplan, grid, global placement (4 threads)
+     - 8, 64, 44 s
+     - 9, 65, 45 s
+   * - placement, tree (one thread)
+     - 60, 250 s
+     - 65, 274 s
+   * - global route (4 threads)
+     - 213 s
+     - 241 s, setup -1.0 ps, TNS -2.1 ps, overflow 0
+   * - detailed route
+     - 1,115 s
+     - 1,280 s, 0 violations
+   * - trunk stage
+     - 2 rounds, 1,617 s
+     - 1 round in 2 sessions (DRT-1231 on ``net1425``, routed again), 1,346 s
+   * - timing ECO
+     - 3 rounds, 2,557 s
+     - 3 rounds, 3,011 s
+   * - final stage, GDS
+     - 71 s, done at 23:38
+     - 76 s, done at 23:45, setup +12.4 ps and hold +6.9 ps in the flow
+   * - views, model check, ``signoff run``, 15 steps
+     - 23:47 to 00:16
+     -
+   * - grade views, ``signoff run`` at ``-j 7``, 14 steps
+     -
+     - 00:16 to 00:43 (``signoff run`` 00:17 to 00:35)
+   * - base check, viewport_clamp ECO, its sign-off and steps
+     - 00:43 to 01:26 (ECO and GDS to 00:57, ``signoff run`` to 01:18)
+     -
+
+The two layouts ran side by side on 15 threads and took 1 h 48 min to
+the grade's GDS, synthesis included. The three SIGNOFF lines of the
+summary::
+
+    SIGNOFF PASS par: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF FAIL par_1150 (not signed off): 28 passed; failed: record; open: rebuilt; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_viewport_clamp: 30 passed; not applicable: antenna, levels, faults, record
+    signoff: 54 passed, 1 failed
+
+The one failed step was ``grade-signoff-run``, whose verdict was not a
+PASS. The base check found the base's final DEF and netlist equal to
+release 1.1's, and the ECO and its 19 steps passed as in release 1.2,
+with its rows of ``runs/signoff.csv`` unchanged.
+
+The base passed as in release 1.2, and its rows of ``runs/signoff.csv``
+came out unchanged. The grade's run passed 28 checks. Two did not pass,
+for reasons in the pending list, not in the layout:
+
+- ``rebuilt`` was open, as listed. The committed views were the first
+  build's, and 5 of 8 differ from this run's (the three Liberty views and
+  both SDCs). The LEF, pin order and spare list are byte-equal. The views
+  of this run are now committed.
+- ``record`` failed with ``nothing fails under the pending row
+  par_1150:record: remove the row``. The run wrote the grade's 14 rows of
+  ``runs/signoff.csv``, so the row that said they were missing no longer
+  applied. The row had been kept for the run. It is now removed, with the
+  rows committed.
+
+The grade's 14 project steps all passed, the clock report included. The
+clock report of the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion
+     - skew with OCV below the branch
+     - nominal spread
+     - port registers from the mean
+   * - SS
+     - 327.1 ps
+     - 75.9 ps
+     - 42.3 ps
+     - 15.7 ps
+   * - TT
+     - 265.5 ps
+     - 63.9 ps
+     - 37.9 ps
+     - 16.2 ps
+   * - FF
+     - 235.7 ps
+     - 60.6 ps
+     - 38.4 ps
+     - 20.9 ps
+
+The figures at SS equal those measured on the trial's trunk-stage
+database, so the ECO's hold buffers and the final stage left the tree's
+timing as it was. The skew stays 4.1 ps under the limit of 80 ps.
+
+Clock fix, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - record run
+   * - tree stage, skew with OCV at SS (estimate)
+     - 66.6 ps
+     - 63.2 ps (trial; not reported in the record run)
+   * - global route, setup and TNS (estimate)
+     - -7.7 ps, -145.2 ps
+     - -1.0 ps, -2.1 ps
+   * - routed skew with OCV at SS, TT, FF
+     - 94.0, 79.2, 72.8 ps
+     - 75.9, 63.9, 60.6 ps
+   * - nominal spread at SS
+     - 61.3 ps
+     - 42.3 ps
+   * - insertion at SS
+     - 337.2 ps
+     - 327.1 ps
+   * - setup, hold (sign-off)
+     - +9.4, +7.0 ps
+     - +17.3, +6.9 ps
+   * - timing ECO
+     - 3 rounds, 3,296 s
+     - 3 rounds, 3,011 s
+
+Sign-off figures of the record run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are from its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - par_1150, record run
+     - release 1.2
+   * - period
+     - 869 ps
+     - 943 ps
+   * - setup at SS, functional mode
+     - +17.3 ps, ``ras3_ready`` to ``u_bank3.ras_desc[99]_reg/D``
+     - +33.3 ps
+   * - setup at SS, shift mode
+     - +166.4 ps
+     - +165.8 ps
+   * - hold at FF, both modes
+     - +6.9 ps, at a reorder-buffer RAM address input
+     - +6.3 ps
+   * - clock latency, skew, port skew (sign-off)
+     - 279.5, 42.3, 20.9 ps
+     - 281.1, 39.0, 24.1 ps
+   * - power (RAMs estimated)
+     - 116.8 mW, of which the RAMs 81.5 mW and the clock 11.9 mW
+     - 107.0 mW
+   * - static IR drop (RAMs at 4.4 and 6.6 mW)
+     - 2.15%
+     - 1.97% (at 4 and 6 mW)
+   * - cells placed, logic cells
+     - 72,778, 49,930
+     - 71,984, 49,930
+   * - cell area
+     - 11,628 um2
+     - 11,551 um2
+   * - SLVT share
+     - 16.9% (12,326 of 72,778)
+     - 16.6%
+   * - wire length, vias
+     - 456,643 um, 649,219
+     - 453,371 um, 644,069
+   * - DRC, router violations
+     - 0, 0 (32,168 stock markers; 76 of 378 windows drawn)
+     - 0, 0 (33,105 stock markers)
+   * - die, core
+     - 35,580, 33,963 um2
+     - 35,580, 33,963 um2
+   * - throughput, coverage, mutants
+     - 2.0 primitives a cycle, 100% of lines and branches, 100%
+     - 2.0 primitives a cycle, 100%, 100%
+
+Power rises by 9.1% over release 1.2, close to the 8.5% of the clock. The
+other steps on the grade: trunk 100.00% of 2,192.3 um on M6 and M7, 0
+shapes on reserved tracks and 0 padding violations; 32 chains of 538 or
+539 flops shifted; 16 of 16 control outputs known after reset on the RTL
+and the final netlist; ``scan_en`` lead time 1,958.8 ps of 2,500 and hold
+281.1 ps against 500 at SS; models within their tolerance of flat timing
+at SS and FF; 1,280 spare and tie cells as planned; 2,089 LEF pins and
+2,087 pin-order rows equal to release 1.0's. Each self-test failed on its
+moved spare or pin, as it must.
+
+The routed layout of the grade (``make grade-route-images`` in the record
+run) is ``runs/release_1.3_layout.png``.
+
 Build of the grade from a copy
 ------------------------------
 
@@ -306,8 +512,12 @@ checks and the two floorplan checks.
 Not run yet
 -----------
 
-- The record run and the release run (``make signoff`` with the base, the
-  ECO and the grade).
-- The 20 further DRC draws beside the release run. Three draws on the
-  first build's database (seeds 10 to 12, each ``signoff run --only drc
-  --seed N -j 3`` with its own ``--out``) passed with 0 violations.
+- The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  clone of the release commit), which must give SIGNOFF PASS for the
+  base, the ECO and the grade with nothing open.
+- The 20 further DRC draws beside the release run, and ``make
+  grade-drc-windows`` over them. The record run's own draw covered 76 of
+  the die's 378 windows. Three draws on the first build's database (seeds
+  10 to 12, each ``signoff run --only drc --seed N -j 3`` with its own
+  ``--out``) passed with 0 violations.
+- The tree stage's clock report was not run in the record run.

@@ -13,6 +13,20 @@ par,setup_slack_ns,0.032837
 par,synth_cells,53155
 par,timed_endpoints,73416
 par,wire_length_um,452750
+par_1150,bench_prims_per_cycle,2
+par_1150,cell_area_um2,11627.7
+par_1150,core_area_um2,33962.6
+par_1150,die_area_um2,35580.2
+par_1150,excepted_endpoints,4
+par_1150,exceptions,6
+par_1150,hold_slack_ns,0.006878
+par_1150,max_delays_ns,0.2
+par_1150,period_ns,0.869
+par_1150,power_mw,116.784
+par_1150,setup_slack_ns,0.017267
+par_1150,synth_cells,53181
+par_1150,timed_endpoints,73428
+par_1150,wire_length_um,456643
 par_viewport_clamp,bench_prims_per_cycle,2
 par_viewport_clamp,cell_area_um2,11550.6
 par_viewport_clamp,core_area_um2,33962.6

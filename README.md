@@ -91,47 +91,48 @@ beside the base's as a second make job (seven routing threads beside
 eight), then signs off and checks the base, the grade and the ECO in turn,
 and prints all three SIGNOFF lines.
 
-The grade is not signed off yet. Its first build (`runs/release_1.3.rst`,
-development folder at c8e7d9c) passed 28 sign-off checks, and 4 did not apply; the
-two others, `rebuilt` and `record`, failed only because its views and
-record row did not exist yet, and its views are now committed. The record
-run and the release run are still to come. Of the project's 14 steps on
-the grade, 13 passed, and the clock report failed on skew at SS (below).
+The grade is not signed off yet: its release run is still to come. In
+the record run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+76bf99e, `runs/release_1.3.rst`) the grade passed 28 sign-off checks, 4
+did not apply, and all 14 project steps passed. Its `signoff run` read
+SIGNOFF FAIL for two reasons of the pending list, not of the layout:
+`rebuilt` was open because the committed views were the first build's,
+and `record` failed because the row that said the grade had no record row
+still stood after the run had written it. The run's views and record rows
+are now committed and both rows removed. The base and the ECO passed
+(SIGNOFF PASS par and SIGNOFF PASS par_viewport_clamp), and 54 of the
+55 steps of `make signoff` passed, all but the grade's `signoff run`.
 
-| target | limit | measured, first build of the grade | from |
+| target | limit | measured, record run of the grade | from |
 |---|---|---|---|
-| setup at SS, both modes | 869 ps | +9.4 ps, `ras0_ready` to a bank 0 descriptor register (1.2 at 943 ps: +33.3 ps) | `signoff run`, slack |
-| hold at FF, both modes, kept for the chip | 5 ps | +7.0 ps, at a reorder-buffer RAM input | `signoff run`, slack and goals |
-| port registers from the mean | 5% of the period (43.5 ps) | 23.6 ps (sign-off), 18.3 ps at SS (clock report) | `signoff run`, clocks; `make grade-route-clock-report` |
-| clock insertion at SS | 350 ps | 337.2 ps | `make grade-route-clock-report` |
-| clock skew at SS, with OCV below the common branch | 80 ps | **94.0 ps, missed** (61.3 ps nominal; TT 79.2, FF 72.8 ps) | `make grade-route-clock-report` |
+| setup at SS, both modes | 869 ps | +17.3 ps, `ras3_ready` to a bank 3 descriptor register (1.2 at 943 ps: +33.3 ps); shift mode +166.4 ps | `signoff run`, slack |
+| hold at FF, both modes, kept for the chip | 5 ps | +6.9 ps, at a reorder-buffer RAM address input | `signoff run`, slack and goals |
+| port registers from the mean | 5% of the period (43.5 ps) | 20.9 ps (sign-off); 15.7, 16.2, 20.9 ps at SS, TT, FF (clock report) | `signoff run`, clocks; `make grade-route-clock-report` |
+| clock insertion at SS | 350 ps | 327.1 ps | `make grade-route-clock-report` |
+| clock skew, with OCV below the common branch | 80 ps | 75.9 ps at SS, 63.9 at TT, 60.6 at FF (42.3 ps nominal at SS) | `make grade-route-clock-report` |
 | throughput, unicast workload | at least 1.9 primitives/cycle | 2.0 | `signoff run`, bench and goals |
 | die, core | 35,600 um2; 1.0's outline | 35,580 um2; 206.226 x 172.530 um, core 33,963 um2 | `signoff run`, goals |
 | pins and pin order as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make grade-pins-check` |
-| SLVT share | at most 35% | 17.0% of 72,498 cells (1.2: 16.6%) | `make grade-vt-share` |
-| power at the workload (estimate: RAMs) | | 116.7 mW (1.2 at 943 ps: 107.0 mW) | `signoff run`, power |
-| static IR drop per rail, RAMs at 4.4 and 6.6 mW | 3% | 2.15% in sign-off; 2.17% VDD, 2.12% VSS in the flow | `signoff run`, ir |
-| DRC | no class beyond a stock block's | 0 violations in the run's own draw and in 3 further draws (seeds 10 to 12) | `signoff run`, drc |
+| SLVT share | at most 35% | 16.9% of 72,778 cells (1.2: 16.6%) | `make grade-vt-share` |
+| power at the workload (estimate: RAMs) | | 116.8 mW (1.2 at 943 ps: 107.0 mW) | `signoff run`, power |
+| static IR drop per rail, RAMs at 4.4 and 6.6 mW | 3% | 2.15% | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 violations in the run's own draw (76 of 378 windows); the 20 further draws come with the release run | `signoff run`, drc |
 | scan chains | 32, within 5% | 32 of 538 or 539 flops, all shift | `make grade-scan-sim` |
-| `scan_en` lead time and hold | 2,500 ps, 500 ps | 1,959.1 ps, 272.0 ps at SS | `make grade-scan-en-timing` |
+| `scan_en` lead time and hold | 2,500 ps, 500 ps | 1,958.8 ps, 281.1 ps at SS | `make grade-scan-en-timing` |
 | no control output unknown after reset | | 16 of 16, RTL and final netlist | `make grade-xcheck` |
 | timing models against flat timing | | pass at SS and FF | `make grade-model-check` |
-| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,185.6 um, 0, 0 | `make grade-route-figures` |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,192.3 um, 0, 0 | `make grade-route-figures` |
 | utilization at start | 48% | 48.0% | `make grade-start-utilisation` |
-| spare cells | the plan of 1.1 | 1,216 spares and 64 ties in 64 clusters, 19.5 um at most | `make grade-spare-check` |
+| spare cells | the plan of 1.1 | 1,216 spares and 64 ties in 64 clusters, as planned | `make grade-spare-check` |
 
-The skew miss comes from the tree stage's balance. Two gated groups were
-left 15 ps over the balance target by a whole delay cell and kept their
-latency through routing, while the other groups fell by 15 to 20 ps; and
+The grade's first build missed the skew (94.0 ps at SS). Two gated groups
+were left 15 ps over the tree's balance target by a whole delay cell, and
 one leaf group's last buffers spread by 30 ps once routed. The grade's
-clock script (`par_1150/flow/par/cts.tcl`) now takes the overshooting
-delay cells out and balances the last buffers. In a trial build that
-brought the tree stage's skew to 63.2 ps and setup at global route from
--7.7 to -1.0 ps. Its trunk stage first stopped on a pin without access
-(DRT-1231), and the grade's trunk round now routes such a pin's net again
-in a session of its own, as the timing ECO does. On the trial's routed
-tree the clock report then read 75.9 ps at SS, 4.1 ps under the limit,
-before the ECO and final stage, which have not been run on it. The committed views are still the first build's.
+clock script (`par_1150/flow/par/cts.tcl`) takes such delay cells out and
+balances the last buffers, and its trunk round routes a pin without
+access (DRT-1231) again in a session of its own, as the timing ECO does.
+The record run's figures come from the build of these files. The layout
+picture `runs/release_1.3_layout.png` is from the record run.
 
 ## Release 1.2
 
@@ -296,6 +297,7 @@ second make job, followed by its early check and floorplan check.
 | `make clamp-masks`, `make clamp-masks-selftest` | the layers whose shapes differ from the base's GDS; standard cells, macros and layers below M1 must be the base's, and the self-test shifts one inverter |
 | `make clamp-signoff-run`, `make clamp-STEP` | `signoff run signoff/par_viewport_clamp.toml`, and each project step above (`clamp-route-figures`, `clamp-spare-check` and so on) on the ECO's database; `make clamp-spare-used-selftest` gives one used spare a wrong net and must see the spare check fail |
 | `make clamp-drc-windows DRC_DRAWS="..."` | the DRC windows that hold a shape of the change, against the windows that the named sign-off runs drew; `make drc-windows-selftest` (in `make check`) must see an undrawn window in small layouts of its own |
+| `make grade-drc-windows GRADE_DRC_DRAWS="..."` | every window of the grade's die that none of the named sign-off runs drew |
 | `make grade-whatif` | release 1.2's final database timed with the grade's constraints at 869 ps, setup at SS in both modes, by class of path |
 | `make grade-TARGET` | any flow target or project step on the 1.15 GHz grade (`grade-place`, `grade-final`, `grade-views`, `grade-route-clock-report`, `grade-pins-check` and so on), made in the grade's copy of the flow in `build/par_1150/tree`; `make grade-early` and `make grade-signoff-run` run the sign-off command on it |
 | `make signoff` | a clean rebuild to GDS and views, `signoff run signoff/par.toml` and the project's own checks, the grade's layout built beside the base's, its sign-off and the same checks, then the base check, the ECO, its sign-off and the same checks on the changed block; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
@@ -315,17 +317,19 @@ content of its inputs changes.
 
 ## Known weaknesses
 
-- The 1.15 GHz grade misses the clock skew target on its first build
-  (94.0 ps with OCV at SS against 80 ps), and is not signed off: its record
-  and release runs have not been made. Both items stand in
-  `signoff/pending`. The grade's flow estimate of port slack at global
-  route was 17 ps under what sign-off read once routed (-7.7 against +9.4
-  ps), so global route is a coarse gauge of the `ras{r}_ready` class.
-- The grade's first build is a development build: a make inside its copy
-  of the flow synthesized again by mistake and rebuilt its stages to
-  global route, which gave the same netlist and figures, and the stage
-  dates were then set back by hand (`runs/release_1.3.rst`). Its committed
-  views are to be renewed from the record run.
+- The 1.15 GHz grade is not signed off until its release run. Its clock
+  skew keeps 4.1 ps under the limit at SS (75.9 against 80 ps), and its
+  hold at FF 1.9 ps over the 5 ps kept for the chip. The grade's flow
+  estimate of port slack at global route was 17 ps under what sign-off
+  read once routed in its first build (-7.7 against +9.4 ps), so global
+  route is a coarse gauge of the `ras{r}_ready` class.
+- The grade's record run read SIGNOFF FAIL on its `record` check alone,
+  because the pending row for the missing record row was left in for the
+  run that wrote it (`runs/release_1.3.rst`).
+- `make grade-drc-windows` lists the DRC windows of the grade's die that
+  no named sign-off run drew. Like `make clamp-drc-windows`, it places each
+  drawn window by the extent of its vias, and its self-test runs on small
+  layouts of its own.
 - The viewport clamp of release 1.2 was written by hand against the 1.1
   netlist. The equiv check proves it against the changed RTL's synthesis,
   and gatesim runs the bench on the final netlist, but the ECO stage's
