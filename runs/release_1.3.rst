@@ -332,6 +332,13 @@ for reasons in the pending list, not in the layout:
   applied. The row had been kept for the run. It is now removed, with the
   rows committed.
 
+After the commit of the views and rows (b2f3900), ``signoff run
+signoff/par_1150.toml`` on the record run's build, once with ``--only
+lock,rebuilt,record`` and once with ``--only`` record and the nine checks
+that give its figures, each with its own ``--out``, found all 8 views
+equal (``rebuilt``) and all 11 record figures within their bounds
+(``record``). The full release run is still to come.
+
 The grade's 14 project steps all passed, the clock report included. The
 clock report of the final database:
 
@@ -508,6 +515,7 @@ grade's detailed routing ran on 7 threads beside it. On a clean clone of
 ba61bdf it passed in 497 s, beside the trial build's detailed routing. The grade's flow to
 placement ran beside the base's as a second make job, then the two early
 checks and the two floorplan checks.
+On a clean clone of b2f3900, after the record run, it passed in 523 s.
 
 Not run yet
 -----------

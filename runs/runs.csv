@@ -53,3 +53,4 @@ CI .ci/run on a clean clone of ba61bdf (beside the trial's detailed routing): 49
 par_1150 trial: trunk stage stopped on DRT-1231 (u_bank2.queue_desc[123]_reg/SE) after detailed routing with 0 violations,drt,,,,0,0,,release_1.3.rst
 par_1150 trial: trunk stage routed after the pin-access retry; clock report at SS on its extracted database: skew 75.9 ps with OCV (first build 94.0),trunk,,,,0,0,,release_1.3.rst
 record run of release 1.3: make signoff --record at 76bf99e (sign-off figures of par_1150; clock skew 75.9 ps with OCV at SS),final,17.3,0,6.9,0,0,11628,release_1.3.rst
+CI .ci/run on a clean clone of b2f3900 (after the release 1.3 record run): 523 s,place,,,,,,,release_1.3.rst

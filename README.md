@@ -132,7 +132,7 @@ clock script (`par_1150/flow/par/cts.tcl`) takes such delay cells out and
 balances the last buffers, and its trunk round routes a pin without
 access (DRT-1231) again in a session of its own, as the timing ECO does.
 The record run's figures come from the build of these files. The layout
-picture `runs/release_1.3_layout.png` is from the record run.
+picture `runs/release_1.3_layout.png` is from the record run at 76bf99e.
 
 ## Release 1.2
 
