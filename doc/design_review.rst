@@ -373,4 +373,4 @@ the project at release 1.2, found four faults.
        design description, with budgets of 433.2, 331.8 and 391.7 ps.
      - ``sdc`` and ``slack`` of ``signoff run signoff/par_1150.toml``:
        period 0.869 ns, setup +9.4 ps in the first build and +17.3 ps
-       in the record run
+       in the record and release runs

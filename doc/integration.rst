@@ -685,4 +685,6 @@ corner, scan (32 chains, shift at 5.0 ns), the insertion and skew limits
 (350 and 80 ps at SS), the hold kept for the chip (5 ps at FF in both
 modes), and the spare plan of 64 clusters. Figures are from the grade's
 record run (``runs/release_1.3.rst``), whose views are the ones in
-``views/par_1150/``.
+``views/par_1150/``. The release run (``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of c8c8ee4) rebuilt the same
+databases and views, gave the same figures, and signed the grade off.

@@ -337,7 +337,7 @@ signoff/par_1150.toml`` on the record run's build, once with ``--only
 lock,rebuilt,record`` and once with ``--only`` record and the nine checks
 that give its figures, each with its own ``--out``, found all 8 views
 equal (``rebuilt``) and all 11 record figures within their bounds
-(``record``). The full release run is still to come.
+(``record``). The release run below repeated both in full.
 
 The grade's 14 project steps all passed, the clock report included. The
 clock report of the final database:
@@ -381,7 +381,7 @@ Clock fix, before and after
      - record run
    * - tree stage, skew with OCV at SS (estimate)
      - 66.6 ps
-     - 63.2 ps (trial; not reported in the record run)
+     - 63.2 ps (the record run's tree-stage database, read after the run)
    * - global route, setup and TNS (estimate)
      - -7.7 ps, -145.2 ps
      - -1.0 ps, -2.1 ps
@@ -400,6 +400,39 @@ Clock fix, before and after
    * - timing ECO
      - 3 rounds, 3,296 s
      - 3 rounds, 3,011 s
+
+The tree stage's clock report (``flow/scripts/clock_report.tcl`` at each
+corner on one thread, in the grade's copy of the flow, on the record run's
+``cts`` database, with the flow's wire estimate and no SPEF) was run after
+the record run, in the session of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion
+     - skew with OCV below the branch
+     - nominal spread
+     - port registers from the mean
+   * - SS
+     - 330.4 ps
+     - 63.2 ps
+     - 31.8 ps
+     - 11.9 ps
+   * - TT
+     - 262.1 ps
+     - 47.6 ps
+     - 23.7 ps
+     - 8.7 ps
+   * - FF
+     - 231.5 ps
+     - 44.6 ps
+     - 23.1 ps
+     - 11.8 ps
+
+All three read PASS. The figure at SS equals the trial's. Routing adds
+12.7 ps of skew at SS (63.2 to 75.9 ps) against 27.4 ps in the first
+build (66.6 to 94.0 ps).
 
 Sign-off figures of the record run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,6 +501,223 @@ moved spare or pin, as it must.
 The routed layout of the grade (``make grade-route-images`` in the record
 run) is ``runs/release_1.3_layout.png``.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+c8c8ee4, which holds the record run's views and rows of
+``runs/signoff.csv`` and an empty pending list, beside the locked limits
+with ``build/`` a link to an empty cache folder, an empty HOME and no
+standard input, from 01:49 to 05:27 by the machine's clock (3 h 38 min).
+Two DRC draws at a time ran beside it from 03:34, once the grade's GDS was
+written (below), and a tree-stage clock report on the record run's
+database ran on one thread from 01:50 to 01:55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base (release 1.1), 8 threads
+     - grade, 7 threads
+   * - floorplan, grid, global placement (4 threads)
+     - 8, 65, 38 s
+     - 7, 68, 38 s
+   * - placement, tree (one thread)
+     - 56, 217 s
+     - 57, 229 s
+   * - global route (4 threads)
+     - 187 s
+     - 214 s
+   * - detailed route
+     - 1,104 s
+     - 1,239 s
+   * - trunk stage
+     - 2 rounds, 1,463 s
+     - 1 round, 1,215 s
+   * - timing ECO
+     - 3 rounds, 2,554 s
+     - 3 rounds, 3,043 s
+   * - final stage, GDS
+     - 81 s, GDS at 03:26
+     - 80 s, GDS at 03:33
+   * - views, model check, ``signoff run --release`` at ``-j 8``, 15
+       steps
+     - 03:33 to about 04:03 (``signoff run`` 03:41 to 03:57)
+     -
+   * - grade views, ``signoff run --release`` at ``-j 7``, 14 steps
+     -
+     - 04:03 to about 04:40 (``signoff run`` 04:10 to 04:29)
+   * - base check, viewport_clamp ECO (925 s), final (95 s), its
+       ``signoff run --release`` and steps
+     - about 04:40 to 05:27 (GDS at 04:55, ``signoff run`` 05:03 to
+       05:18)
+     -
+
+The two layouts took 1 h 44 min to the grade's GDS, synthesis included.
+The summary of the run::
+
+    SIGNOFF PASS par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_viewport_clamp: 31 passed; not applicable: antenna, levels, faults
+    signoff: 55 passed, 0 failed
+
+All 55 steps passed: the three sign-off runs and every project step on
+the base, the grade and the ECO. Each of the three reports has
+``"release": true`` and an empty ``not_run``, and ``signoff/pending`` is
+empty. ``rebuilt`` found the eight views of ``views/``,
+``views/viewport_clamp/`` and ``views/par_1150/`` equal to this run's, and
+``record`` compared 16 figures of each with ``runs/signoff.csv`` and
+passed. The only checks that did not apply were antenna (no antenna
+rules in the kit), levels (no hardened block), faults (none listed) and,
+for the base and the grade, frozen (nothing frozen). The failure that the
+log shows in ``clamp-base-check`` is its self-test's moved cell, which
+must fail, and did.
+
+The release run rebuilt the record run's databases. These files have the
+record run's bytes (``cmp``): the base's synthesis, detailed-route
+database, final DEF, netlist and database; the grade's synthesis and its
+tree, global-route, detailed-route, trunk, ECO and final databases, final
+DEF and netlist; the viewport_clamp ECO's routed and final databases, DEF
+and netlist. Each of the three SPEF files differs in its date line alone.
+The three GDS files differ in 840 to 1,128 bytes of time stamps, and
+KLayout's layout compare (``LayoutDiff``) found each equal to the record
+run's. The sign-off figures equal the record run's, with two exceptions
+in each of the three reports:
+
+- Control mutants read 95% in place of 100%, since a release counts the
+  design's own bench alone. Mutant 109 (``rtl/par_xbar.sv:152``,
+  ``|request[o]`` stuck at 1 in the enable of an output's clock gate)
+  survives it, as in release 1.2. All mutants read 100%.
+- The bench's simulation time was 0.80, 1.00 and 1.09 s (base, grade,
+  ECO) in place of 0.82, 1.15 and 1.06 s.
+
+The grade's project steps gave the record run's figures: clock report
+327.1 / 75.9 / 42.3 / 15.7 ps at SS (insertion, skew with OCV, nominal
+spread, port registers), 265.5 / 63.9 / 37.9 / 16.2 at TT and 235.7 /
+60.6 / 38.4 / 20.9 at FF; trunk 100.00% of 2,192.3 um, 0 shapes on
+reserved tracks, 0 padding violations; ``scan_en`` lead time 1,958.8 ps
+and hold 281.1 ps at SS; 32 chains of 538 or 539 flops; pins equal to
+release 1.0 (2,089 LEF pins, 2,087 pin-order rows).
+
+DRC draws
+---------
+
+The drc check of a run draws 76 of the die's 378 windows, cells of a grid
+of 21 by 18. Beside the release run, 20 further draws ran on the grade's
+release database, seeds 10 to 29, each as ``signoff run
+signoff/par_1150.toml --only drc --seed N -j 3`` with its own ``--out``
+in a cache folder, from 03:34 to 05:56: two at a time while the release
+run worked, and four at a time after it ended. All 20 passed with 0
+violations, with 0 wires, vias or pins missing from the GDS and 0 cells
+differing from the database. Each took 828 to 1,042 s and set aside
+30,562 to 33,748 markers in 14 to 16 rules that stock blocks break too,
+as the run's own draw does (32,168 in 15).
+
+``make grade-drc-windows GRADE_DRC_DRAWS="build/signoff/par_1150
+<the 20 folders>"`` (``flow/scripts/drc_windows.py`` with base ``-``, so
+that every window of the die counts) wrote this listing in the release
+clone, in 52 s:
+
+.. code-block:: text
+
+   die in 21 by 18 windows of 9.820 by 9.585 um
+   whole layout in 378 windows; 296 windows drawn in 21 runs
+   window (column, row, lower left in um) never drawn
+      1  1  (   9.8,    9.6)
+      1  2  (   9.8,   19.2)
+      2  0  (  19.6,    0.0)
+      2 17  (  19.6,  162.9)
+      3  1  (  29.5,    9.6)
+      4  0  (  39.3,    0.0)
+      4  1  (  39.3,    9.6)
+      4  3  (  39.3,   28.8)
+      4  5  (  39.3,   47.9)
+      4 10  (  39.3,   95.9)
+      4 16  (  39.3,  153.4)
+      4 17  (  39.3,  162.9)
+      5  0  (  49.1,    0.0)
+      5  1  (  49.1,    9.6)
+      5  2  (  49.1,   19.2)
+      5  4  (  49.1,   38.3)
+      5 13  (  49.1,  124.6)
+      5 14  (  49.1,  134.2)
+      5 16  (  49.1,  153.4)
+      6  0  (  58.9,    0.0)
+      6  1  (  58.9,    9.6)
+      6  2  (  58.9,   19.2)
+      6  3  (  58.9,   28.8)
+      6 14  (  58.9,  134.2)
+      6 15  (  58.9,  143.8)
+      7  0  (  68.7,    0.0)
+      7  1  (  68.7,    9.6)
+      7  2  (  68.7,   19.2)
+      7  3  (  68.7,   28.8)
+      7  4  (  68.7,   38.3)
+      7 15  (  68.7,  143.8)
+      8  1  (  78.6,    9.6)
+      8  2  (  78.6,   19.2)
+      8  3  (  78.6,   28.8)
+      8  5  (  78.6,   47.9)
+      8  6  (  78.6,   57.5)
+      8  8  (  78.6,   76.7)
+      8  9  (  78.6,   86.3)
+      9  0  (  88.4,    0.0)
+      9  1  (  88.4,    9.6)
+      9  2  (  88.4,   19.2)
+      9  4  (  88.4,   38.3)
+      9  5  (  88.4,   47.9)
+      9  6  (  88.4,   57.5)
+      9  7  (  88.4,   67.1)
+      9  8  (  88.4,   76.7)
+     10  1  (  98.2,    9.6)
+     11  1  ( 108.0,    9.6)
+     12  2  ( 117.8,   19.2)
+     12  3  ( 117.8,   28.8)
+     12  4  ( 117.8,   38.3)
+     12  5  ( 117.8,   47.9)
+     12  6  ( 117.8,   57.5)
+     12  7  ( 117.8,   67.1)
+     12  8  ( 117.8,   76.7)
+     12  9  ( 117.8,   86.3)
+     12 15  ( 117.8,  143.8)
+     13  2  ( 127.7,   19.2)
+     13  3  ( 127.7,   28.8)
+     13  5  ( 127.7,   47.9)
+     13  6  ( 127.7,   57.5)
+     13  7  ( 127.7,   67.1)
+     13  8  ( 127.7,   76.7)
+     13  9  ( 127.7,   86.3)
+     14  2  ( 137.5,   19.2)
+     14  3  ( 137.5,   28.8)
+     14  4  ( 137.5,   38.3)
+     14  5  ( 137.5,   47.9)
+     14  6  ( 137.5,   57.5)
+     14  7  ( 137.5,   67.1)
+     14  8  ( 137.5,   76.7)
+     14  9  ( 137.5,   86.3)
+     15  3  ( 147.3,   28.8)
+     18  3  ( 176.8,   28.8)
+     18  4  ( 176.8,   38.3)
+     18  6  ( 176.8,   57.5)
+     18  7  ( 176.8,   67.1)
+     18  8  ( 176.8,   76.7)
+     18  9  ( 176.8,   86.3)
+     19  0  ( 186.6,    0.0)
+     20 15  ( 196.4,  143.8)
+     20 16  ( 196.4,  153.4)
+   windows not drawn: 82 of 378
+   drawn windows that could not be placed (no wire to place them by): 0
+
+The release run's draw and the 20 seeds cover 296 of the 378 windows.
+Column 0 is the die's west edge and row 0 its south edge. Of the 82
+windows never drawn, 59 lie at least partly over a RAM and 22 wholly over
+RAMs (by the RAMs' placed outlines in the final database): the bank RAMs
+span x = 81 to 188 um and y = 17 to 101 um, and the reorder-buffer column
+x = 42 to 51 um. The other 23 hold logic only: 13 in the south-west (4
+near the corner, and 9 between the reorder-buffer column and bank 0, in
+columns 6 and 7 of rows 0 to 4), 3 more along the south edge, and 7 in the
+north half. These 82 windows have not been checked on the grade's layout.
+
 Build of the grade from a copy
 ------------------------------
 
@@ -517,15 +767,23 @@ placement ran beside the base's as a second make job, then the two early
 checks and the two floorplan checks.
 On a clean clone of b2f3900, after the record run, it passed in 523 s.
 
-Not run yet
------------
+What failed or went unchecked
+-----------------------------
 
-- The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  clone of the release commit), which must give SIGNOFF PASS for the
-  base, the ECO and the grade with nothing open.
-- The 20 further DRC draws beside the release run, and ``make
-  grade-drc-windows`` over them. The record run's own draw covered 76 of
-  the die's 378 windows. Three draws on the first build's database (seeds
-  10 to 12, each ``signoff run --only drc --seed N -j 3`` with its own
-  ``--out``) passed with 0 violations.
-- The tree stage's clock report was not run in the record run.
+- Nothing failed in the release run or the 20 DRC draws. The release run
+  rebuilt the record run's databases. The record run's verdict on the
+  grade (SIGNOFF FAIL, on its ``record`` check and the open ``rebuilt``)
+  came from the pending list and is described above.
+- DRC has seen 296 of the 378 windows of the grade's layout. The other 82
+  are unchecked, 59 of them at least partly over a RAM. There is no LVS
+  deck (the lvs check traces metal to the cells' pins) and no antenna
+  rule.
+- Control mutants read 95% at release: mutant 109 survives the design's
+  own bench and only the clock-gate bench catches it, as in releases 1.1
+  and 1.2.
+- The grade's margins are thin: clock skew 4.1 ps under the limit at SS,
+  and hold 1.9 ps over the 5 ps kept for the chip. The chip's flat timing
+  with the grade's views has not been run.
+- Every timing figure rests on the RAMs' typical-only Liberty with a 10%
+  derate, and power and IR drop on the specification's RAM power, so they
+  are estimates.

@@ -68,7 +68,7 @@ the specification gives their power. Release 1.0's figures are in
 | metal-only change on 1.1's base layers | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 102 nets rerouted; base layers, clock tree, pins, outline and V5 to M9 unchanged; masks M1 to M5 and V1 to V4 | `signoff run`, frozen; `make clamp-masks` |
 | base equal to release 1.1 | equal | final DEF, netlist and eight views equal | `make clamp-base-check` |
 
-## Release 1.3 (1.15 GHz grade, in progress)
+## Release 1.3 (1.15 GHz grade)
 
 Release 1.3 adds `par_1150`, a second grade of the block for the chip's
 faster bin: release 1.2's function, with no RTL change, implemented again
@@ -91,19 +91,24 @@ beside the base's as a second make job (seven routing threads beside
 eight), then signs off and checks the base, the grade and the ECO in turn,
 and prints all three SIGNOFF lines.
 
-The grade is not signed off yet: its release run is still to come. In
-the record run (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-76bf99e, `runs/release_1.3.rst`) the grade passed 28 sign-off checks, 4
-did not apply, and all 14 project steps passed. Its `signoff run` read
-SIGNOFF FAIL for two reasons of the pending list, not of the layout:
-`rebuilt` was open because the committed views were the first build's,
-and `record` failed because the row that said the grade had no record row
-still stood after the run had written it. The run's views and record rows
-are now committed and both rows removed. The base and the ECO passed
-(SIGNOFF PASS par and SIGNOFF PASS par_viewport_clamp), and 54 of the
-55 steps of `make signoff` passed, all but the grade's `signoff run`.
+The grade is signed off. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of c8c8ee4 with `build/` empty
+(`runs/release_1.3.rst`, 3 h 38 min), gave SIGNOFF PASS for all three
+configurations with nothing open, and all 55 steps of `make signoff`
+passed:
 
-| target | limit | measured, record run of the grade | from |
+    SIGNOFF PASS par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_viewport_clamp: 31 passed; not applicable: antenna, levels, faults
+
+It rebuilt the databases of the record run (`make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 76bf99e) byte for byte, GDS
+time stamps and SPEF date lines aside, and gave the same figures but for
+the control mutants (95% in a release, which counts the design's own bench
+alone; mutant 109 survives it, as in release 1.2). The figures below are
+the release run's.
+
+| target | limit | measured, release run of the grade | from |
 |---|---|---|---|
 | setup at SS, both modes | 869 ps | +17.3 ps, `ras3_ready` to a bank 3 descriptor register (1.2 at 943 ps: +33.3 ps); shift mode +166.4 ps | `signoff run`, slack |
 | hold at FF, both modes, kept for the chip | 5 ps | +6.9 ps, at a reorder-buffer RAM address input | `signoff run`, slack and goals |
@@ -111,12 +116,13 @@ are now committed and both rows removed. The base and the ECO passed
 | clock insertion at SS | 350 ps | 327.1 ps | `make grade-route-clock-report` |
 | clock skew, with OCV below the common branch | 80 ps | 75.9 ps at SS, 63.9 at TT, 60.6 at FF (42.3 ps nominal at SS) | `make grade-route-clock-report` |
 | throughput, unicast workload | at least 1.9 primitives/cycle | 2.0 | `signoff run`, bench and goals |
+| coverage, mutants | 90% lines and branches; 85% / 70% | 100% and 100%; 100% and 95% control by the design's own bench (mutant 109 survives it, as in release 1.2) | `signoff run`, coverage and mutants |
 | die, core | 35,600 um2; 1.0's outline | 35,580 um2; 206.226 x 172.530 um, core 33,963 um2 | `signoff run`, goals |
 | pins and pin order as release 1.0 | equal | 2,089 LEF pins, outline and 2,087 pin-order rows, 0 differences | `make grade-pins-check` |
 | SLVT share | at most 35% | 16.9% of 72,778 cells (1.2: 16.6%) | `make grade-vt-share` |
 | power at the workload (estimate: RAMs) | | 116.8 mW (1.2 at 943 ps: 107.0 mW) | `signoff run`, power |
 | static IR drop per rail, RAMs at 4.4 and 6.6 mW | 3% | 2.15% | `signoff run`, ir |
-| DRC | no class beyond a stock block's | 0 violations in the run's own draw (76 of 378 windows); the 20 further draws come with the release run | `signoff run`, drc |
+| DRC | no class beyond a stock block's | 0 violations in the run's own draw (76 of 378 windows) and in 20 further draws on the release database (seeds 10 to 29); 296 windows drawn, 82 never drawn, 59 of them at least partly over a RAM (listed in `runs/release_1.3.rst`) | `signoff run`, drc; `make grade-drc-windows` |
 | scan chains | 32, within 5% | 32 of 538 or 539 flops, all shift | `make grade-scan-sim` |
 | `scan_en` lead time and hold | 2,500 ps, 500 ps | 1,958.8 ps, 281.1 ps at SS | `make grade-scan-en-timing` |
 | no control output unknown after reset | | 16 of 16, RTL and final netlist | `make grade-xcheck` |
@@ -131,8 +137,9 @@ one leaf group's last buffers spread by 30 ps once routed. The grade's
 clock script (`par_1150/flow/par/cts.tcl`) takes such delay cells out and
 balances the last buffers, and its trunk round routes a pin without
 access (DRT-1231) again in a session of its own, as the timing ECO does.
-The record run's figures come from the build of these files. The layout
-picture `runs/release_1.3_layout.png` is from the record run at 76bf99e.
+The record and release runs' figures come from the build of these files.
+The layout picture `runs/release_1.3_layout.png` is from the record run at
+76bf99e, whose routed database the release run rebuilt equal.
 
 ## Release 1.2
 
@@ -317,15 +324,16 @@ content of its inputs changes.
 
 ## Known weaknesses
 
-- The 1.15 GHz grade is not signed off until its release run. Its clock
-  skew keeps 4.1 ps under the limit at SS (75.9 against 80 ps), and its
-  hold at FF 1.9 ps over the 5 ps kept for the chip. The grade's flow
+- The 1.15 GHz grade's margins are thin. Its clock skew keeps 4.1 ps
+  under the limit at SS (75.9 against 80 ps), and its hold at FF 1.9 ps
+  over the 5 ps kept for the chip. The grade's flow
   estimate of port slack at global route was 17 ps under what sign-off
   read once routed in its first build (-7.7 against +9.4 ps), so global
   route is a coarse gauge of the `ras{r}_ready` class.
 - The grade's record run read SIGNOFF FAIL on its `record` check alone,
   because the pending row for the missing record row was left in for the
-  run that wrote it (`runs/release_1.3.rst`).
+  run that wrote it (`runs/release_1.3.rst`). The release run, after the
+  row was removed, read SIGNOFF PASS.
 - `make grade-drc-windows` lists the DRC windows of the grade's die that
   no named sign-off run drew. Like `make clamp-drc-windows`, it places each
   drawn window by the extent of its vias, and its self-test runs on small
@@ -379,8 +387,10 @@ content of its inputs changes.
 - DRC has seen 284 of the die's 378 windows on the release 1.1 database,
   in 20 draws (`runs/release_1.1.rst`); 70 of the other 94 lie at least
   partly over a RAM. On the release 1.2 database it has seen 292, every
-  window with a changed shape among them (`runs/release_1.2.rst`). The
-  rest have not been checked.
+  window with a changed shape among them (`runs/release_1.2.rst`). On the
+  grade's layout it has seen 296, in the release run's draw and 20
+  further draws; the 82 others, 59 of them at least partly over a RAM,
+  are listed in `runs/release_1.3.rst`. The rest have not been checked.
 - The place and clock stages run on one thread, since on four threads they
   did not give the same database twice; the other stages gave the same
   results from the same inputs in the runs that we compared, which is no

@@ -38,6 +38,8 @@ grade's period and port budgets. `make grade-views` writes them in the
 grade's build folder (`build/par_1150/views/`), where the GDS, netlist
 and SPEF are also built, and the grade's sign-off
 (`signoff/par_1150.toml`) holds these copies to its rebuild. These copies
-come from the release 1.3 record run (`runs/release_1.3.rst`). Its LEF,
-pin order and spare list are byte-equal to those of the grade's first
-build, and the Liberty and SDC views differ.
+come from the release 1.3 record run (`runs/release_1.3.rst`), and its
+release run (`make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+c8c8ee4) rebuilt all eight equal to them. Their LEF, pin order and spare
+list are byte-equal to those of the grade's first build, and the Liberty
+and SDC views differ.
