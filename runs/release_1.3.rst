@@ -766,6 +766,7 @@ ba61bdf it passed in 497 s, beside the trial build's detailed routing. The grade
 placement ran beside the base's as a second make job, then the two early
 checks and the two floorplan checks.
 On a clean clone of b2f3900, after the record run, it passed in 523 s.
+On a clean clone of 19c6fbb, after the release run, it passed in 634 s.
 
 What failed or went unchecked
 -----------------------------

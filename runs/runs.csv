@@ -56,3 +56,4 @@ record run of release 1.3: make signoff --record at 76bf99e (sign-off figures of
 CI .ci/run on a clean clone of b2f3900 (after the release 1.3 record run): 523 s,place,,,,,,,release_1.3.rst
 release run of release 1.3: make signoff --release at c8c8ee4 (SIGNOFF PASS for par and par_1150 and par_viewport_clamp with nothing open; databases equal to the record run's),final,17.3,0,6.9,0,0,11628,release_1.3.rst
 par_1150 DRC draws beside the release 1.3 run: seeds 10 to 29 each with its own --out; 0 violations; 296 of 378 windows drawn with the run's own,final,,,,,0,,release_1.3.rst
+CI .ci/run on a clean clone of 19c6fbb (after the release 1.3 release run): 634 s,place,,,,,,,release_1.3.rst
