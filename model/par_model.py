@@ -86,7 +86,7 @@ def build_record(header, attributes, state):
     viewport = field(header, 36, 4)
     viewport_error = int(viewport >= state.viewport_count)
     if viewport_error:
-        viewport = 0
+        viewport = max(state.viewport_count - 1, 0)
 
     lanes = 0
     for lane in range(state.attribute_count):

@@ -1,6 +1,7 @@
 // Per-primitive attribute and shading-rate router.
 module par #(
-  parameter int JOIN_DEPTH = 8
+  parameter int JOIN_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         gclk,
   input  logic         rst_n,
@@ -107,14 +108,20 @@ module par #(
   assign scan_out = 32'd0;
 
   // INPUT UNITS
-  logic [3:0]        head_valid;
-  logic [3:0]        head_end;
-  logic [3:0][3:0]   head_dest;
-  logic [3:0]        head_eob;
-  logic [3:0][127:0] head_record;
-  logic [3:0]        head_pop;
+  logic [3:0]            head_valid;
+  logic [3:0]            head_end;
+  logic [3:0]            head_eob;
+  logic [3:0]            head_sent;
+  logic [3:0]            head_pop;
+  logic [3:0][3:0]       offer_valid;
+  logic [3:0][3:0]       offer_eob;
+  logic [3:0][3:0][63:0] offer_header;
+  logic [3:0][3:0][63:0] offer_attribute;
+  logic [3:0][3:0]       offer_grant;
 
-  par_input u_input0 (
+  par_input #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_input0 (
     .clk         (gclk),
     .rst         (input_rst[0]),
     .scan_en     (scan_en),
@@ -122,15 +129,21 @@ module par #(
     .geo_ready   (geo0_ready),
     .geo_flit    (geo0_flit),
     .geo_side    (geo0_side),
-    .head_valid  (head_valid[0]),
-    .head_end    (head_end[0]),
-    .head_dest   (head_dest[0]),
-    .head_eob    (head_eob[0]),
-    .head_record (head_record[0]),
-    .head_pop    (head_pop[0])
+    .head_valid      (head_valid[0]),
+    .head_end        (head_end[0]),
+    .head_eob        (head_eob[0]),
+    .head_sent       (head_sent[0]),
+    .head_pop        (head_pop[0]),
+    .offer_valid     (offer_valid[0]),
+    .offer_eob       (offer_eob[0]),
+    .offer_header    (offer_header[0]),
+    .offer_attribute (offer_attribute[0]),
+    .grant           (offer_grant[0])
   );
 
-  par_input u_input1 (
+  par_input #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_input1 (
     .clk         (gclk),
     .rst         (input_rst[1]),
     .scan_en     (scan_en),
@@ -138,15 +151,21 @@ module par #(
     .geo_ready   (geo1_ready),
     .geo_flit    (geo1_flit),
     .geo_side    (geo1_side),
-    .head_valid  (head_valid[1]),
-    .head_end    (head_end[1]),
-    .head_dest   (head_dest[1]),
-    .head_eob    (head_eob[1]),
-    .head_record (head_record[1]),
-    .head_pop    (head_pop[1])
+    .head_valid      (head_valid[1]),
+    .head_end        (head_end[1]),
+    .head_eob        (head_eob[1]),
+    .head_sent       (head_sent[1]),
+    .head_pop        (head_pop[1]),
+    .offer_valid     (offer_valid[1]),
+    .offer_eob       (offer_eob[1]),
+    .offer_header    (offer_header[1]),
+    .offer_attribute (offer_attribute[1]),
+    .grant           (offer_grant[1])
   );
 
-  par_input u_input2 (
+  par_input #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_input2 (
     .clk         (gclk),
     .rst         (input_rst[2]),
     .scan_en     (scan_en),
@@ -154,15 +173,21 @@ module par #(
     .geo_ready   (geo2_ready),
     .geo_flit    (geo2_flit),
     .geo_side    (geo2_side),
-    .head_valid  (head_valid[2]),
-    .head_end    (head_end[2]),
-    .head_dest   (head_dest[2]),
-    .head_eob    (head_eob[2]),
-    .head_record (head_record[2]),
-    .head_pop    (head_pop[2])
+    .head_valid      (head_valid[2]),
+    .head_end        (head_end[2]),
+    .head_eob        (head_eob[2]),
+    .head_sent       (head_sent[2]),
+    .head_pop        (head_pop[2]),
+    .offer_valid     (offer_valid[2]),
+    .offer_eob       (offer_eob[2]),
+    .offer_header    (offer_header[2]),
+    .offer_attribute (offer_attribute[2]),
+    .grant           (offer_grant[2])
   );
 
-  par_input u_input3 (
+  par_input #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_input3 (
     .clk         (gclk),
     .rst         (input_rst[3]),
     .scan_en     (scan_en),
@@ -170,12 +195,16 @@ module par #(
     .geo_ready   (geo3_ready),
     .geo_flit    (geo3_flit),
     .geo_side    (geo3_side),
-    .head_valid  (head_valid[3]),
-    .head_end    (head_end[3]),
-    .head_dest   (head_dest[3]),
-    .head_eob    (head_eob[3]),
-    .head_record (head_record[3]),
-    .head_pop    (head_pop[3])
+    .head_valid      (head_valid[3]),
+    .head_end        (head_end[3]),
+    .head_eob        (head_eob[3]),
+    .head_sent       (head_sent[3]),
+    .head_pop        (head_pop[3]),
+    .offer_valid     (offer_valid[3]),
+    .offer_eob       (offer_eob[3]),
+    .offer_header    (offer_header[3]),
+    .offer_attribute (offer_attribute[3]),
+    .grant           (offer_grant[3])
   );
 
   // CROSSBAR
@@ -192,10 +221,14 @@ module par #(
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_end     (head_end),
-    .head_dest    (head_dest),
     .head_eob     (head_eob),
-    .head_record  (head_record),
+    .head_sent    (head_sent),
     .head_pop     (head_pop),
+    .offer_valid  (offer_valid),
+    .offer_eob    (offer_eob),
+    .offer_header (offer_header),
+    .offer_attribute (offer_attribute),
+    .offer_grant  (offer_grant),
     .out_valid    (xbar_valid),
     .out_src      (xbar_src),
     .out_flit     (xbar_flit),

@@ -1,5 +1,7 @@
 // Input unit: link receiver, link state, record build and input queue.
-module par_input (
+module par_input #(
+  parameter int QUEUE_DEPTH = 8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -11,10 +13,15 @@ module par_input (
 
   output logic         head_valid,
   output logic         head_end,         // batch-end marker, no record
-  output logic [3:0]   head_dest,
   output logic         head_eob,
-  output logic [127:0] head_record,
-  input  logic         head_pop
+  output logic         head_sent,        // every copy of the head has left
+  input  logic         head_pop,
+
+  output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
+  output logic [3:0]   offer_eob,
+  output logic [3:0][63:0] offer_header,
+  output logic [3:0][63:0] offer_attribute, // entry granted in the previous cycle
+  input  logic [3:0]   grant
 );
 
   localparam logic [2:0] TYPE_PRIM = 3'd1;
@@ -212,12 +219,17 @@ module par_input (
   logic [1:0] rate_x;
   logic [1:0] rate_y;
   logic [3:0] viewport;
+  logic [3:0] viewport_last;
   logic       viewport_error;
 
   assign rate_x = combine_rate(pipe_rate_x, flit[33:32], combine_op);
   assign rate_y = combine_rate(pipe_rate_y, flit[35:34], combine_op);
   assign viewport_error = ({1'b0, flit[39:36]} >= viewport_count);
-  assign viewport = viewport_error ? 4'd0 : flit[39:36];
+
+  // An index out of range takes the last viewport in force. A count of 0 leaves no viewport, so the
+  // index is 0 there. A count above 16 never flags an index, so the wrap of bit 4 does not matter.
+  assign viewport_last = (viewport_count == 5'd0) ? 4'd0 : viewport_count[3:0] - 4'd1;
+  assign viewport = viewport_error ? viewport_last : flit[39:36];
 
   par_icg u_header_icg (
     .clk     (clk),
@@ -240,64 +252,179 @@ module par_input (
   assign push_eob = header_held ? flit_eob : 1'b1;
 
   // INPUT QUEUE
-  // Two whole packets. The head is registered and changes only on a pop or on a
-  // push into an empty queue.
-  logic         second_valid;
-  logic         second_end;
-  logic [3:0]   second_dest;
-  logic         second_eob;
-  logic [127:0] second_record;
-  logic         head_load;
-  logic         second_load;
-  logic         head_clk;
-  logic         second_clk;
+  // Packets may leave out of order: a record frees its entry once its last copy has left, so a
+  // record that waits for a busy output does not hold back copies for the others. Each output is
+  // offered the oldest entry that still owes it a copy, and nothing younger than a batch end is
+  // offered until the batch end has left as the oldest entry, because its strobe marks the
+  // boundary at every output at once.
+  logic [3:0][QUEUE_DEPTH-1:0] offer_select;    // by output, one-hot
+  logic [3:0][QUEUE_DEPTH-1:0] lock_select;
 
-  assign room = !second_valid || head_pop;
-  assign head_load = head_pop ? (second_valid || push) : (push && !head_valid);
-  assign second_load = push && (second_valid ? head_pop : (head_valid && !head_pop));
+  logic [QUEUE_DEPTH-1:0]                  entry_valid;
+  logic [QUEUE_DEPTH-1:0]                  entry_end;
+  logic [QUEUE_DEPTH-1:0]                  entry_eob;
+  logic [QUEUE_DEPTH-1:0][3:0]             entry_owed;    // outputs still owed a copy
+  logic [QUEUE_DEPTH-1:0][127:0]           entry_record;
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;         // older[i][j]: entry i came before entry j
+  logic [QUEUE_DEPTH-1:0]                  entry_clk;
+  logic                                    full;
 
-  par_icg u_head_icg (
-    .clk     (clk),
-    .en      (head_load || rst),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
+  logic [QUEUE_DEPTH-1:0] head_select;        // oldest valid entry
+  logic [QUEUE_DEPTH-1:0] sent;               // records with every copy gone
+  logic [QUEUE_DEPTH-1:0] leave;
+  logic [QUEUE_DEPTH-1:0] write_select;
 
-  par_icg u_second_icg (
-    .clk     (clk),
-    .en      (second_load || rst),
-    .test_en (scan_en),
-    .gclk    (second_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (second_valid) begin
-      head_end <= second_end;
-      head_dest <= second_dest;
-      head_eob <= second_eob;
-      head_record <= second_record;
-    end else begin
-      head_end <= push_end;
-      head_dest <= header_dest;
-      head_eob <= push_eob;
-      head_record <= push_record;
+  // HEAD
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_select[i] = entry_valid[i];
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (j != i && entry_valid[j] && older[j][i])
+          head_select[i] = 1'b0;
+      end
+      sent[i] = !entry_end[i] && (entry_owed[i] == 4'd0);
     end
   end
 
-  always_ff @(posedge second_clk) begin
-    second_end <= push_end;
-    second_dest <= header_dest;
-    second_eob <= push_eob;
-    second_record <= push_record;
+  assign head_valid = |head_select;
+  assign head_end = |(head_select & entry_end);
+  assign head_eob = |(head_select & entry_eob);
+  assign head_sent = |(head_select & sent);
+
+  // LEAVE AND WRITE
+  // A batch end leaves only as the head, when the crossbar pops it.
+  always_comb begin
+    logic found;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      leave[i] = entry_valid[i] && ((sent[i] && !entry_eob[i]) || (head_select[i] && head_pop));
+    end
+    found = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      write_select[i] = !found && (!entry_valid[i] || leave[i]);
+      found = found || !entry_valid[i] || leave[i];
+    end
   end
 
+  assign room = !full || (|leave);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    par_icg u_entry_icg (
+      .clk     (clk),
+      .en      ((push && write_select[i]) || rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_end[i] <= push_end;
+      entry_eob[i] <= push_eob;
+      entry_record[i] <= push_record;
+    end
+  end
+
+  // NEXT STATE
+  logic [QUEUE_DEPTH-1:0]                  write;
+  logic [QUEUE_DEPTH-1:0]                  valid_next;
+  logic [QUEUE_DEPTH-1:0]                  barrier_next;  // valid entries that end a batch
+  logic [QUEUE_DEPTH-1:0][3:0]             owed_next;
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older_next;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      write[i] = push && write_select[i];
+      valid_next[i] = (entry_valid[i] && !leave[i]) || write[i];
+      barrier_next[i] = valid_next[i] && (write[i] ? push_eob : entry_eob[i]);
+      for (int o = 0; o < 4; o++) begin
+        if (write[i])
+          owed_next[i][o] = !push_end && header_dest[o];
+        else
+          owed_next[i][o] = entry_owed[i][o] && !(grant[o] && offer_select[o][i]);
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (write[j])
+          older_next[i][j] = (i != j) && valid_next[i];
+        else if (write[i])
+          older_next[i][j] = 1'b0;
+        else
+          older_next[i][j] = older[i][j];
+      end
+    end
+  end
+
+  // OFFERS
+  logic [QUEUE_DEPTH-1:0] eligible_next;        // nothing older ends a batch
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      eligible_next[i] = 1'b1;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (j != i && barrier_next[j] && older_next[j][i])
+          eligible_next[i] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar o = 0; o < 4; o++) begin : g_offer
+    logic [QUEUE_DEPTH-1:0] candidate;
+    logic [QUEUE_DEPTH-1:0] oldest;
+
+    always_comb begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        candidate[i] = valid_next[i] && eligible_next[i] && owed_next[i][o];
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        oldest[i] = candidate[i];
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+          if (j != i && candidate[j] && older_next[j][i])
+            oldest[i] = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        offer_valid[o] <= 1'b0;
+        offer_select[o] <= '0;
+        offer_eob[o] <= 1'b0;
+      end else begin
+        offer_valid[o] <= |candidate;
+        offer_select[o] <= oldest;
+        offer_eob[o] <= |(barrier_next & oldest);
+      end
+    end
+
+    // The granted entry's attribute flit leaves in the next cycle.
+    always_ff @(posedge clk) begin
+      if (rst)
+        lock_select[o] <= '0;
+      else
+        lock_select[o] <= {QUEUE_DEPTH{grant[o]}} & offer_select[o];
+    end
+
+    always_comb begin
+      offer_header[o] = '0;
+      offer_attribute[o] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        offer_header[o] = offer_header[o] | ({64{offer_select[o][i]}} & entry_record[i][63:0]);
+        offer_attribute[o] = offer_attribute[o] | ({64{lock_select[o][i]}} & entry_record[i][127:64]);
+      end
+    end
+  end
+
+  // ENTRY STATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
+      entry_valid <= '0;
+      entry_owed <= '0;
+      older <= '0;
+      full <= 1'b0;
     end else begin
-      head_valid <= push || second_valid || (head_valid && !head_pop);
-      second_valid <= second_valid ? (!head_pop || push) : (head_valid && !head_pop && push);
+      entry_valid <= valid_next;
+      entry_owed <= owed_next;
+      older <= older_next;
+      full <= &valid_next;
     end
   end
 

@@ -6,10 +6,15 @@ module par_xbar (
 
   input  logic [3:0]            head_valid,     // by source
   input  logic [3:0]            head_end,
-  input  logic [3:0][3:0]       head_dest,
   input  logic [3:0]            head_eob,
-  input  logic [3:0][127:0]     head_record,
+  input  logic [3:0]            head_sent,
   output logic [3:0]            head_pop,
+
+  input  logic [3:0][3:0]       offer_valid,    // by source, then output
+  input  logic [3:0][3:0]       offer_eob,
+  input  logic [3:0][3:0][63:0] offer_header,
+  input  logic [3:0][3:0][63:0] offer_attribute,
+  output logic [3:0][3:0]       offer_grant,    // by source, then output
 
   output logic [3:0]            out_valid,      // by output
   output logic [3:0][1:0]       out_src,
@@ -30,7 +35,6 @@ module par_xbar (
     encode = {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
   endfunction
 
-  logic [3:0][3:0] copied;                // by source: outputs granted for the head
   logic [3:0][3:0] flit_credit_ok;        // by source, then output: at least two flit credits
   logic [3:0][3:0] bound_credit_nonzero;  // by source, then output, after this cycle
   logic [3:0]      bound_credit_ok;       // by source: a boundary credit at every output
@@ -46,7 +50,8 @@ module par_xbar (
   // first copy, so its strobe never has to wait once the copies have gone.
   for (genvar o = 0; o < 4; o++) begin : g_request
     for (genvar s = 0; s < 4; s++) begin : g_source
-      assign request[o][s] = head_valid[s] && !head_end[s] && head_dest[s][o] && !copied[s][o] && flit_credit_ok[s][o] && !locked[o] && (!head_eob[s] || bound_credit_ok[s]);
+      assign request[o][s] = offer_valid[s][o] && flit_credit_ok[s][o] && !locked[o] && (!offer_eob[s][o] || bound_credit_ok[s]);
+      assign offer_grant[s][o] = grant[o][s];
     end
   end
 
@@ -55,18 +60,8 @@ module par_xbar (
   // cycle after its last grant. A marker pops once every output has a boundary
   // credit for its source. Both depend on registers only.
   for (genvar s = 0; s < 4; s++) begin : g_pop
-    logic [3:0] granted;
-
-    assign head_pop[s] = head_valid[s] && (head_end[s] ? bound_credit_ok[s] : ((head_dest[s] & ~copied[s]) == 4'd0));
+    assign head_pop[s] = head_valid[s] && (head_end[s] ? bound_credit_ok[s] : head_sent[s]);
     assign strobe[s] = head_pop[s] && head_eob[s];
-    assign granted = {grant[3][s], grant[2][s], grant[1][s], grant[0][s]};
-
-    always_ff @(posedge clk) begin
-      if (rst || head_pop[s])
-        copied[s] <= 4'd0;
-      else
-        copied[s] <= copied[s] | granted;
-    end
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -142,10 +137,10 @@ module par_xbar (
     end
 
     // header of the granted source, or attribute flit of the locked one
-    assign flit_next = ({64{grant[o][0]}} & head_record[0][63:0]) | ({64{lock_select[o][0]}} & head_record[0][127:64])
-                     | ({64{grant[o][1]}} & head_record[1][63:0]) | ({64{lock_select[o][1]}} & head_record[1][127:64])
-                     | ({64{grant[o][2]}} & head_record[2][63:0]) | ({64{lock_select[o][2]}} & head_record[2][127:64])
-                     | ({64{grant[o][3]}} & head_record[3][63:0]) | ({64{lock_select[o][3]}} & head_record[3][127:64]);
+    assign flit_next = ({64{grant[o][0]}} & offer_header[0][o]) | ({64{lock_select[o][0]}} & offer_attribute[0][o])
+                     | ({64{grant[o][1]}} & offer_header[1][o]) | ({64{lock_select[o][1]}} & offer_attribute[1][o])
+                     | ({64{grant[o][2]}} & offer_header[2][o]) | ({64{lock_select[o][2]}} & offer_attribute[2][o])
+                     | ({64{grant[o][3]}} & offer_header[3][o]) | ({64{lock_select[o][3]}} & offer_attribute[3][o]);
 
     par_icg u_icg (
       .clk     (clk),

@@ -958,11 +958,24 @@ module par_tb;
   // TESTS
   task automatic test_workload();
     int batches;
+    int order[32];
+    int pick;
+    int swap;
 
     batches = 128;
     for (int n = 0; n < batches; n++) begin
+      // eight primitives for each raster, in a random order
       for (int i = 0; i < 32; i++)
-        add_prim(n % 4, 4'b0001 << (i % 4), i == 31, 0);
+        order[i] = i % 4;
+      for (int i = 31; i > 0; i--) begin
+        pick = urange(0, i);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+
+      for (int i = 0; i < 32; i++)
+        add_prim(n % 4, 4'b0001 << order[i], i == 31, 0);
       next_batch++;
     end
     window_low = batches * 32 / 8;
