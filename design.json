@@ -18,7 +18,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "par_tb",
-    "files": ["tb/par_tb_port_check.sv", "tb/par_tb.sv"],
+    "files": ["build/bench/tb/par_tb_port_check.sv", "build/bench/tb/par_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

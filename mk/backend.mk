@@ -175,7 +175,7 @@ layout: $(BUILD)/final/par.gds
 
 # Only a full pass signs the level off; OPEN and FAIL both leave this step failed. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
-signoff-run:
+signoff-run: bench-source
 	@mkdir -p $(BUILD)
 	signoff run signoff/par.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
 	@tail -1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'

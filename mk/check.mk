@@ -4,12 +4,12 @@
 
 CHECK_OUT := build/check
 
-.PHONY: check check-function check-model check-flow check-early check-floorplan check-clamp
+.PHONY: check check-function check-model check-flow check-early check-floorplan
 
 check:
 	@mkdir -p $(CHECK_OUT)
 	@pass=0; fail=0; \
-	for step in check-function check-model check-flow check-early check-floorplan check-clamp; do \
+	for step in check-function check-model check-flow check-early check-floorplan; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "$$step: passed"; pass=$$((pass+1)); \
 	    else \
@@ -19,7 +19,7 @@ check:
 	echo "check: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-check-function:
+check-function: bench-source
 	signoff run signoff/par.toml --only lock,design,bench,coverage,mutants -j 12 --out $(CHECK_OUT)/function
 
 check-model:
@@ -29,6 +29,7 @@ check-model:
 check-flow:
 	$(MAKE) -j 2 --output-sync=recurse ci-flow grade-ci-flow
 	tests/eco_stage_selftest.sh
+	$(MAKE) --no-print-directory drc-windows-selftest
 
 check-early:
 	signoff run signoff/par.toml --early build/par/place/par.odb --out $(CHECK_OUT)/early
@@ -39,9 +40,3 @@ check-floorplan:
 	$(MAKE) spare-check spare-check-selftest SPARE_STAGE=place
 	$(MAKE) --no-print-directory grade-floorplan-check
 	$(MAKE) --no-print-directory grade-spare-check grade-spare-check-selftest SPARE_STAGE=place
-
-# viewport clamp ECO on its patched copy
-check-clamp: clamp-source
-	python3 $(CLAMP_SOURCE)/model/test_par_model.py
-	signoff run $(CLAMP_CONFIG) --only design,bench -j 12 --out $(CHECK_OUT)/clamp
-	$(MAKE) --no-print-directory drc-windows-selftest

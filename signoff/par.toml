@@ -32,7 +32,7 @@ model = ["sim/fakeram_256x128.v"]
 
 [[extra_bench]]
 top = "par_tb"
-files = ["tb/par_tb_port_check.sv", "tb/par_tb.sv", "tb/par_tb_gate_check.sv"]
+files = ["build/bench/tb/par_tb_port_check.sv", "build/bench/tb/par_tb.sv", "build/bench/tb/par_tb_gate_check.sv"]
 plusargs = ["+test=workload", "+test=credits +seed=5"]
 
 # HAND-OFF VIEWS

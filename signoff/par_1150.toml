@@ -2,7 +2,6 @@ include = "signoff/par_1150.limits.toml"
 design = "$grade/design.json"
 
 [vars]
-clamp = "build/viewport_clamp"
 grade = "build/par_1150"
 
 [files]
@@ -27,11 +26,11 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
 # BENCHES
-# The changed copy's benches, as signoff/par_viewport_clamp.toml runs them.
+# The clock gate check runs as a second bench, as in signoff/par.toml.
 
 [[extra_bench]]
 top = "par_tb"
-files = ["$clamp/source/tb/par_tb_port_check.sv", "$clamp/source/tb/par_tb.sv", "$clamp/source/tb/par_tb_gate_check.sv"]
+files = ["build/bench/tb/par_tb_port_check.sv", "build/bench/tb/par_tb.sv", "build/bench/tb/par_tb_gate_check.sv"]
 plusargs = ["+test=workload", "+test=credits +seed=5"]
 
 # HAND-OFF VIEWS

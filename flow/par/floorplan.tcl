@@ -56,12 +56,11 @@ foreach inst [$block getInsts] {
 set area(total) [expr {$area(cells) + $area(scan) + $area(padding) + $area(macros)}]
 
 # OUTLINE
-set core_area [expr {$area(total) / $floorplan(utilisation)}]
-set core_width [expr {round(sqrt($core_area * $floorplan(aspect)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $floorplan(aspect) / $row_height) * $row_height}]
 set margin $floorplan(margin)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $floorplan(die_width)
+set die_height $floorplan(die_height)
+set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -33,6 +33,10 @@ set layers(pins_horizontal) M4                 ;# west and east edges
 set layers(power) {M1 M2 M5 M8 M9}
 
 # FLOORPLAN
+# The outline is fixed by the chip's place for this block, at the size that release 1.0's netlist gave
+# at 48% utilization and an aspect of 1.2. The core is set by coordinates and not sized from the cells.
+set floorplan(die_width) 206.226               ;# 3,739 sites and the two margins
+set floorplan(die_height) 172.530              ;# 623 rows and the two margins
 set floorplan(utilisation) 0.48
 set floorplan(utilisation_tolerance) 0.02
 set floorplan(aspect) 1.2

@@ -1,5 +1,5 @@
 # SPEED GRADE AT 1.15 GHZ
-# par_1150 is release 1.2's RTL implemented again at 869 ps. Its build folder holds a copy of flow/ and
+# par_1150 is the block's RTL implemented again at 869 ps. Its build folder holds a copy of flow/ and
 # constraints/ with the grade's files from par_1150/ laid over at the same paths, and the flow's own
 # make runs in that copy, so that every stage sources the grade's setup and its stamps hash the copy.
 
@@ -23,10 +23,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) GRADE_INSIDE=1 BUILD=
 
 # COPY OF THE FLOW
 # A file of the copy is written only when its content changes, since the flow's reports follow their
-# scripts by date. The netlist is the changed copy's synthesis, which the flow's synthesis in the copy
-# would repeat: it is taken over when its content changes, and kept newer than the copy's synthesis
-# stamp, so that no make inside the copy synthesizes again.
-grade-tree: $(GRADE_DIR)/design.json $(CLAMP_SYNTH)
+# scripts by date. The netlist is the base's synthesis, which the flow's synthesis in the copy would
+# repeat: it is taken over when its content changes, and kept newer than the copy's synthesis stamp,
+# so that no make inside the copy synthesizes again.
+grade-tree: $(GRADE_DIR)/design.json $(BUILD)/synth/par.v
 	@mkdir -p $(GRADE_TREE) $(GRADE_DIR)/staged
 	@rm -rf $(GRADE_DIR)/staged/*
 	@cp -r flow constraints $(GRADE_DIR)/staged/
@@ -36,11 +36,11 @@ grade-tree: $(GRADE_DIR)/design.json $(CLAMP_SYNTH)
 	@ln -sfn $(CURDIR)/build $(GRADE_TREE)/build
 	@ln -sfn $(GRADE_ABS)/design.json $(GRADE_TREE)/design.json
 	@$(GRADE_MAKE) $(GRADE_ABS)/synth/inputs.sha
-	@cmp -s $(CLAMP_SYNTH) $(GRADE_DIR)/synth/par.v || { cp $(CLAMP_SYNTH) $(GRADE_DIR)/synth/par.v; echo "grade: netlist taken from $(CLAMP_SYNTH)"; }
+	@cmp -s $(BUILD)/synth/par.v $(GRADE_DIR)/synth/par.v || { cp $(BUILD)/synth/par.v $(GRADE_DIR)/synth/par.v; echo "grade: netlist taken from $(BUILD)/synth/par.v"; }
 	@test $(GRADE_DIR)/synth/par.v -nt $(GRADE_DIR)/synth/inputs.sha || touch $(GRADE_DIR)/synth/par.v
 
-# The changed copy's design, with the grade's clock.
-$(GRADE_DIR)/design.json: $(CLAMP_DESIGN) flow/scripts/design_clock.py
+# The block's design, with the grade's clock.
+$(GRADE_DIR)/design.json: design.json flow/scripts/design_clock.py
 	@mkdir -p $(@D)
 	python3 flow/scripts/design_clock.py $< $@ $(GRADE_PERIOD_NS) par_1150/flow/par/setup.tcl par_1150/constraints/par_func.sdc
 
@@ -56,27 +56,12 @@ $(GRADE_DIR)/pins_check/base.lef $(GRADE_DIR)/pins_check/base.pins &:
 	git show $(PINS_BASE):views/par.lef > $(GRADE_DIR)/pins_check/base.lef
 	git show $(PINS_BASE):views/par.pins > $(GRADE_DIR)/pins_check/base.pins
 
-# WHAT-IF TIMING
-# Release 1.2's final database timed with the grade's constraints, setup at SS in both modes, by class
-# of path.
-GRADE_WHATIF := $(GRADE_DIR)/whatif
-.PHONY: grade-whatif
-grade-whatif:
-	@mkdir -p $(GRADE_WHATIF)
-	@for mode in func shift; do \
-	  PAR_FUNC_SDC=$(CURDIR)/par_1150/constraints/par_func.sdc CLASSES_DB=$(CLAMP_FINAL)/par.odb \
-	    CLASSES_SPEF=$(CLAMP_FINAL)/par.spef CLASSES_MODE=$$mode CLASSES_REPORT=$(GRADE_WHATIF)/classes_$$mode.rpt \
-	    $(OPENROAD) flow/scripts/path_classes.tcl > $(GRADE_WHATIF)/classes_$$mode.log 2>&1 \
-	    || { tail -20 $(GRADE_WHATIF)/classes_$$mode.log; exit 1; }; \
-	  cat $(GRADE_WHATIF)/classes_$$mode.rpt; \
-	done
-
 # SIGN-OFF
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/par.odb --out $(CHECK_OUT)/grade_early
 
 # Only a full pass signs the grade off. SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv.
-grade-signoff-run: clamp-source clamp-synth
+grade-signoff-run: bench-source
 	signoff validate $(GRADE_CONFIG)
 	signoff run $(GRADE_CONFIG) -j 7 $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE_DIR)/signoff.log
 	@tail -1 $(GRADE_DIR)/signoff.log | grep -q '^SIGNOFF PASS'
@@ -90,6 +75,11 @@ grade-drc-windows:
 	$(PYTHON_EXE) flow/scripts/drc_windows.py - $(GRADE_DIR)/final/par.gds $(GRADE_DRC_DRAWS) \
 	  > $(GRADE_DIR)/final/reports/drc_windows.rpt
 	@sed -n '1,2p;/^windows not drawn/,$$p' $(GRADE_DIR)/final/reports/drc_windows.rpt
+
+# The listing's self-test writes small layouts and needs no build.
+.PHONY: drc-windows-selftest
+drc-windows-selftest:
+	$(PYTHON_EXE) tests/drc_windows_selftest.py build/check/drc_windows
 
 # MAKE SIGNOFF
 # The grade's layout is built beside the base's as a second make job, each routing on its own pinned
