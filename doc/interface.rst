@@ -85,7 +85,8 @@ Index ``s`` is a source (mesh-shader link) and ``r`` a raster, both 0 to 3.
    * - ``attr{r}_free``
      - in
      - 1
-     - one pulse returns the oldest slot that raster ``r`` holds
+     - each cycle in which it is high returns the oldest slot that raster
+       ``r`` holds
    * - ``attr{r}_rsp_valid``
      - out
      - 1
@@ -312,8 +313,8 @@ Bad input never stalls a link or changes the order of the rest.
      - dropped as one flit; ends the batch if it carries ``eob``
 
 A dropped flit, a STATE or an EMPTY that ends a batch is a batch end with
-no record. It passes through the input queue like a packet and counts for
-the order in the same way as a PRIM's ``eob``.
+no record. It takes an entry of the input queue, as a record does, and
+counts for the order in the same way as a PRIM's ``eob``.
 
 Throughput
 ----------
@@ -322,19 +323,51 @@ Each link takes one flit in every cycle. Each raster output takes one flit
 per cycle from the crossbar and retires one primitive every two cycles. A
 multicast PRIM costs one output slot at each raster that it names.
 Batch ends use no output slot, and a run of batches with nothing for a
-raster is passed at one batch per cycle. With unicast traffic spread over
-the rasters, rasters always ready, and each record read once and freed,
-the block moves at least 1.9 primitives per cycle.
+raster is passed at one batch per cycle.
 
-The block stalls a link (``geo{s}_ready`` low) only while that source's
-head packet cannot move on. A packet moves on once each raster that it names
-has room for it in that source's part of the reorder buffer (32 flits), and a
-batch end once every raster has room for one more of that source's batch ends
-(8). A PRIM that ends its batch waits until both hold, room for its copies
-at the rasters it names and batch-end room at every raster, before any copy
+Each input unit keeps up to ``QUEUE_DEPTH`` entries (8 in the delivered
+block) in link order, each a record or a batch end with no record. For each
+raster, the crossbar takes from every source the oldest record that names
+that raster and has not yet been copied to it, and serves the four sources
+in round robin. No entry behind one that ends a batch is taken until that
+entry has left the queue. A source's copies can therefore leave out of link
+order across the rasters, while each raster receives that source's records
+in link order. Entries leave only from the head of the queue, in link
+order: a record once its last copy's attribute flit has left, and a batch
+end with no record once every raster has room for one more of that
+source's batch ends.
+
+The block moves at least 1.9 primitives per cycle in the steady state of
+the following traffic. No figure is given for other traffic.
+
+- Every link offers a flit in every cycle from reset.
+- Every batch holds 32 unicast PRIMs, eight for each raster in a random
+  order, and ends with ``eob`` on the attribute flit of the 32nd.
+- Every vertex descriptor is offered before the PRIM whose record it
+  pairs with is sent.
+- The rasters are always ready, and each slot is read once, in the cycle
+  after its descriptor is taken, and freed in that cycle.
+
+Outside reset, ``geo{s}_ready`` is low only after the input unit has stopped
+taking flits, and only until it has taken the flits that its two-entry skid
+buffer kept meanwhile. The input unit stops only while a flit that adds an
+entry (the attribute flit of a PRIM with ``dest`` non-zero, or any flit that
+ends a batch) finds ``QUEUE_DEPTH`` entries in the queue and the head does
+not leave in that cycle. The head cannot leave while any of these holds:
+
+- a raster that it names has no room for it in that source's part of the
+  reorder buffer (32 flits, two for each record),
+- one of its copies waits for a raster whose output another source's PRIM
+  holds or is granted in that cycle,
+- it ends a batch and some raster has no room for one more of that
+  source's batch ends (8).
+
+A PRIM that ends its batch waits until both hold, room for its copies at
+the rasters it names and batch-end room at every raster, before any copy
 moves. A raster that stops taking descriptors therefore stalls, after that
-slack is used, every source whose packets or batch ends it must take. A
-raster waits for the batch whose turn it is, whatever the other rasters do.
+slack and the input queue are used, every source whose records or batch
+ends it must take. A raster waits for the batch whose turn it is, whatever
+the other rasters do.
 
 Attribute bank
 --------------
@@ -343,10 +376,11 @@ Each raster has a bank of 256 slots of 128 bits, used as a ring. After
 reset all 256 slots are free and the first record goes to slot 0. Each
 record is written to the next slot of the ring (slot 0 after slot 255), and
 the raster descriptor names it. The raster holds the slot from
-the descriptor's transfer until it frees it. Each ``attr{r}_free`` pulse
-returns the oldest slot that the raster holds, so the raster frees slots in
-the order it received them. The block applies a free in the cycle after
-its pulse, and drops it if all 256 slots are free in that cycle.
+the descriptor's transfer until it frees it. A free always returns the
+oldest slot that the raster holds, so the raster frees slots in the order
+it received them. The block applies a free in the cycle after the one in
+which ``attr{r}_free`` is high, and drops it if all 256 slots are free in
+that cycle.
 A write waits while no slot is free. A raster must free only slots that it
 holds. A free while it holds none, with records written but not yet taken,
 releases the oldest written slot, whose record a later write can then
@@ -402,7 +436,12 @@ not stall and does not resynchronise, so pairing stays by position.
 
 Each join unit holds ``JOIN_DEPTH`` records and ``JOIN_DEPTH``
 descriptors (8 in the delivered block). A descriptor with no record yet waits,
-and so does a record with no descriptor.
+and so does a record with no descriptor. A descriptor is held from its
+transfer until it leaves with its record for the bank, so at most
+``JOIN_DEPTH`` are taken ahead of their records. ``vtx{r}_ready`` is low in
+every cycle in which ``JOIN_DEPTH`` descriptors are held. It is also low in
+a cycle in which ``JOIN_DEPTH - 1`` are held if it was high in the cycle
+before and no descriptor was taken then.
 
 Reset
 -----
@@ -413,7 +452,9 @@ every source starts at batch 0 on a packet boundary and the rasters hold no
 slot.
 
 ``rst_n`` is synchronised inside the block, and the block follows it five
-rising edges late in both directions.
+rising edges late in both directions, as a plain delay. A release of
+``rst_n`` for fewer than five cycles therefore takes the block out of reset
+for as many cycles.
 
 - From the fifth rising edge that samples ``rst_n`` low, every ready and
   valid output is low, and every input is ignored: flits, descriptors,
@@ -421,11 +462,11 @@ rising edges late in both directions.
 - Transfers in the four cycles before that may still be taken. They are
   discarded.
 - ``rst_n`` must stay low for at least eight cycles.
-- The block leaves reset at the fifth rising edge that samples ``rst_n``
-  high. From the cycle that begins there, ``geo{s}_ready`` and
-  ``vtx{r}_ready`` are high and every port works: a flit, a descriptor, a
-  request or a free in that cycle is taken. One in the cycle before is
-  ignored.
+- The block leaves reset at the fourth rising edge after the first one
+  that samples ``rst_n`` high. From the cycle that begins there,
+  ``geo{s}_ready`` and ``vtx{r}_ready`` are high and every port works: a
+  flit, a descriptor, a request or a free in that cycle is taken. One in
+  the cycle before is ignored.
 
 After reset all 256 slots of each bank are free, the rotation starts at
 source 0, and each link's state is as listed under STATE. The bank
@@ -447,7 +488,7 @@ flip-flop has only an inverted output, so a bit shifted in on ``scan_in[i]``
 comes out on ``scan_out[i]`` after as many cycles as the chain has flops,
 inverted when that number is odd. During shift ``rst_n`` and the functional
 inputs have no effect on the chains. In functional mode ``scan_en`` must be
-0 and ``scan_out`` carries no meaning.
+0, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
 Viewport clamp in release 1.2
 -----------------------------
