@@ -30,7 +30,7 @@ Units and pipeline
      - ``par_input``
      - 4
      - port register, two-entry skid buffer, link state, header register,
-       input queue of two packets
+       input queue of ``QUEUE_DEPTH`` entries
    * - crossbar
      - ``par_xbar``
      - 1
@@ -61,14 +61,17 @@ A record passes these stages:
    two-entry skid buffer sits behind the registered ``geo{s}_ready``. The
    decoder applies STATE to the link state, holds a PRIM header until its
    attribute flit arrives, and builds the record (combined rate, viewport
-   check, lane zeroing). The input queue holds whole packets: a record with
-   its mask and ``eob``, or a batch-end marker with no record. Its head is a
-   register.
-#. Crossbar. Each input asks for the outputs still left in its head
-   packet's mask. Request, grant and pop happen in one cycle, so a port can
-   send back to back. An output stays locked to one input for both flits of
-   a PRIM. Multicast copies go independently, and the packet pops in the
-   cycle its last copy's attribute flit leaves.
+   check, lane zeroing). The input queue is a circular queue of
+   ``QUEUE_DEPTH`` entries (8) in link order. An entry is a record with its
+   mask, the outputs that still await a copy and ``eob``, or a batch-end
+   marker with no record.
+#. Crossbar. For each output, every input offers its oldest entry that
+   names the output and still awaits a copy there, within the ordering
+   rules below. Request, grant and the update of the granted entry happen
+   in one cycle, so a port can send back to back. Each output is a
+   round-robin arbiter over the four inputs and stays locked to one input
+   for both flits of a PRIM. Copies to different outputs go independently,
+   so a multicast record can reach one output before another.
 #. Reorder buffer. Every flit is written into its source's 32-flit region.
    A strobe writes the region's write pointer into that source's boundary
    queue after the cycle's write. The sequencer reads the source whose
@@ -105,15 +108,18 @@ full flag has to travel back from the column.
      - one when the reorder buffer retires the boundary, by a registered
        pulse
 
-The throughput target follows from the outputs. Each output moves one flit
-a cycle, and a PRIM is two flits, so each raster retires one primitive every
+The throughput target follows from the outputs. Each output moves one flit a
+cycle, and a PRIM is two flits, so each raster retires one primitive every
 two cycles and four rasters give 2.0 primitives a cycle with unicast
 traffic. The workload deals batches of 32 primitives per source over the
 four rasters, so each raster reads 8 records (16 cycles) of a batch before
 it moves to the next source. One idle cycle at each switch would give
 2.0 x 16/17 = 1.88, under the specification's 1.9, so the sequencer
-switches with no idle cycle. The bank port is busy in every cycle of that
-workload (one write and one read per two cycles), which is why the
+switches with no idle cycle. Within a batch the destinations come in a
+random order, so a source's oldest record often waits for an output that
+another source holds. The input queue lets the other outputs take that
+source's later records meanwhile. The bank port is busy in every cycle of
+that workload (one write and one read per two cycles), which is why the
 descriptor queue decouples writes from offers.
 
 Attribute read
@@ -160,7 +166,8 @@ register to the response register cannot be split.
 Registers
 ~~~~~~~~~
 
-The counts below are estimates for sizing and scan, at ``JOIN_DEPTH`` = 8.
+The counts below are estimates for sizing and scan, at ``JOIN_DEPTH`` = 8
+and ``QUEUE_DEPTH`` = 8.
 The first synthesis replaces them. Control state (valid bits, pointers,
 counters, credits, link state) has a synchronous reset. Data registers
 have none.
@@ -174,9 +181,9 @@ have none.
      - total
    * - input unit x4
      - port register 73, ready 1, skid buffer 148, link state 16, header
-       register 69, record stage 135, input queue 272
-     - 714
-     - 2,856
+       register 69, record stage 135, input queue 1,114
+     - 1,556
+     - 6,224
    * - crossbar
      - flit credits 96, boundary credits 64, copy progress 16, locks 12,
        arbiter pointers 8, output registers 284
@@ -204,11 +211,14 @@ have none.
    * - total
      -
      -
-     - 18,140
+     - 21,508
 
-At the kit's SDFHx1 (0.3645 um2) the flops take about 6,610 um2, which
-leaves about 2,300 um2 for logic inside the 8,900 um2 of cells that the
-outline assumes. Each ``JOIN_DEPTH`` step adds 1,024 flops.
+An input queue entry has 138 bits (record 128, mask 4, copies outstanding
+4, end, ``eob``), and the head and tail pointers and the count take 10 more.
+At the kit's SDFHx1 (0.3645 um2) the flops take about 7,840 um2, which
+leaves about 1,060 um2 for logic inside the 8,900 um2 of cells that the
+outline assumes. Each ``JOIN_DEPTH`` step adds 1,024 flops and each
+``QUEUE_DEPTH`` step 552.
 
 Memories
 --------
@@ -278,7 +288,7 @@ at 0 and ``gclk`` runs at 943 ps. In ``shift`` mode ``scan_en`` is held at
 1 and ``scan_clk`` (5.0 ns) is created on the same port.
 
 - Every flop except the two synchronizer stages is on one of 32 chains.
-  With about 18,140 flops each chain holds 566 or 567, well within the 5%
+  With about 21,508 flops each chain holds 672 or 673, well within the 5%
   balance.
 - Chains are stitched by location and end on flops near the ``scan_out``
   pins in the west half of the south edge.
@@ -297,19 +307,29 @@ counterexamples are described in Compiegne-PAR ordering model. The
 decisions that the RTL follows are:
 
 - A batch end without a record (EMPTY, a STATE with ``eob``, a dropped flit
-  with ``eob``) enters the input queue as a batch-end marker. It pops when
-  its source holds a boundary credit at all four outputs, and raises the
-  strobe at all four outputs in that cycle.
-- A PRIM ending a batch raises the strobe in the cycle its attribute flit
-  leaves for its last destination. The reorder buffer records the boundary
-  after that cycle's write.
+  with ``eob``) enters the input queue as a batch-end marker.
+- For each output, every source offers only its oldest entry that names
+  the output and has not yet been copied to it. Each output therefore
+  receives a source's records in link order, and the order across outputs
+  is free.
+- No entry behind one that ends a batch (a batch-end marker, or a PRIM
+  whose attribute flit carries ``eob``) is offered until that entry has
+  left the queue, so no record of the next batch reaches an output before
+  the batch end's strobe.
+- Entries leave the queue in link order, from the head only. A record
+  leaves once it is at the head and its last copy's attribute flit has
+  left, at the earliest in the cycle that flit leaves. A batch-end marker
+  leaves when its source holds a boundary credit at all four outputs.
+- An entry that ends a batch raises the strobe at all four outputs in the
+  cycle it leaves. The reorder buffer records the boundary after that
+  cycle's write.
 - Boundary credits (8 per source and output) are taken at the strobe and
   returned when the boundary retires. Flit credits (32) are taken two at a
   grant.
-- A PRIM is granted only as a whole packet already in the input queue. A
+- A PRIM is granted only as a whole record already in the input queue. A
   PRIM whose attribute flit carries ``eob`` is not started at any output
   until all four boundary credits of its source are present, so an output
-  is never locked by a packet that waits (Compiegne-PAR design review,
+  is never locked by a record that waits (Compiegne-PAR design review,
   case S1).
 - STATE acts on its own link only, and a STATE carrying ``eob`` is applied
   and then ends the batch as a marker (cases S2 and S3).
@@ -1091,8 +1111,9 @@ corner, and room for about five hold buffers is left on each of them.
 
 The hardest internal paths are:
 
-- crossbar request to grant to input-queue pop and head update, across the
-  165 um height of the input units,
+- selection of each source's oldest entry for an output, through the
+  crossbar grant, to the update of that entry's copies outstanding, across
+  the 165 um height of the input units,
 - join queue head through the one-hot multiplexer to the bank write
   register,
 - bank data register to the south-edge response register,
