@@ -332,10 +332,11 @@ that raster and has not yet been copied to it, and serves the four sources
 in round robin. No entry behind one that ends a batch is taken until that
 entry has left the queue. A source's copies can therefore leave out of link
 order across the rasters, while each raster receives that source's records
-in link order. Entries leave only from the head of the queue, in link
-order: a record once its last copy's attribute flit has left, and a batch
-end with no record once every raster has room for one more of that
-source's batch ends.
+in link order. A record that does not end a batch leaves the queue once its
+last copy's attribute flit has left. An entry that ends a batch leaves only
+as the source's oldest entry: a record once its last copy's attribute flit
+has left, and a batch end with no record once every raster has room for one
+more of that source's batch ends.
 
 The block moves at least 1.9 primitives per cycle in the steady state of
 the following traffic. No figure is given for other traffic.
@@ -352,15 +353,19 @@ Outside reset, ``geo{s}_ready`` is low only after the input unit has stopped
 taking flits, and only until it has taken the flits that its two-entry skid
 buffer kept meanwhile. The input unit stops only while a flit that adds an
 entry (the attribute flit of a PRIM with ``dest`` non-zero, or any flit that
-ends a batch) finds ``QUEUE_DEPTH`` entries in the queue and the head does
-not leave in that cycle. The head cannot leave while any of these holds:
+ends a batch) finds ``QUEUE_DEPTH`` entries in the queue and no entry
+leaves in that cycle. An entry stays in the queue while any of these holds:
 
 - a raster that it names has no room for it in that source's part of the
   reorder buffer (32 flits, two for each record),
 - one of its copies waits for a raster whose output another source's PRIM
   holds or is granted in that cycle,
-- it ends a batch and some raster has no room for one more of that
-  source's batch ends (8).
+- one of its copies waits behind an older record of the same source for
+  the same raster,
+- it stands behind an entry of the same source that ends a batch and has
+  not left,
+- it ends a batch and an older entry of the same source has not left, or
+  some raster has no room for one more of that source's batch ends (8).
 
 A PRIM that ends its batch waits until both hold, room for its copies at
 the rasters it names and batch-end room at every raster, before any copy

@@ -61,10 +61,10 @@ A record passes these stages:
    two-entry skid buffer sits behind the registered ``geo{s}_ready``. The
    decoder applies STATE to the link state, holds a PRIM header until its
    attribute flit arrives, and builds the record (combined rate, viewport
-   check, lane zeroing). The input queue is a circular queue of
-   ``QUEUE_DEPTH`` entries (8) in link order. An entry is a record with its
-   mask, the outputs that still await a copy and ``eob``, or a batch-end
-   marker with no record.
+   check, lane zeroing). The input queue holds ``QUEUE_DEPTH`` entries (8).
+   An entry is a record with the outputs that still await a copy and
+   ``eob``, or a batch-end marker with no record. An age matrix keeps the
+   entries' link order, and a new packet takes the lowest free entry.
 #. Crossbar. For each output, every input offers its oldest entry that
    names the output and still awaits a copy there, within the ordering
    rules below. Request, grant and the update of the granted entry happen
@@ -181,14 +181,14 @@ have none.
      - total
    * - input unit x4
      - port register 73, ready 1, skid buffer 148, link state 16, header
-       register 69, record stage 135, input queue 1,114
-     - 1,556
-     - 6,224
+       register 69, record stage 135, input queue 1,209
+     - 1,651
+     - 6,604
    * - crossbar
-     - flit credits 96, boundary credits 64, copy progress 16, locks 12,
-       arbiter pointers 8, output registers 284
-     - 480
-     - 480
+     - flit credits 96, boundary credits 64, locks 12, arbiter pointers 8,
+       output registers 284
+     - 464
+     - 464
    * - reorder buffer x4
      - pointers 48, boundary queues 220, sequencer and read stage 10, header
        register 65, return pulses 8
@@ -211,14 +211,13 @@ have none.
    * - total
      -
      -
-     - 21,508
+     - 21,872
 
-An input queue entry has 138 bits (record 128, mask 4, copies outstanding
-4, end, ``eob``), and the head and tail pointers and the count take 10 more.
-At the kit's SDFHx1 (0.3645 um2) the flops take about 7,840 um2, which
-leaves about 1,060 um2 for logic inside the 8,900 um2 of cells that the
-outline assumes. Each ``JOIN_DEPTH`` step adds 1,024 flops and each
-``QUEUE_DEPTH`` step 552.
+An input queue entry has 135 bits (record 128, copies outstanding 4, end,
+``eob``, valid). The age matrix takes 56 more, the offers to the four
+outputs 40 and the attribute-flit selects 32. Each ``JOIN_DEPTH`` step adds
+1,024 flops and each ``QUEUE_DEPTH`` step about 560. The synthesized
+netlist has 20,960 flops, since the join units have no skid buffer.
 
 Memories
 --------
@@ -288,8 +287,8 @@ at 0 and ``gclk`` runs at 943 ps. In ``shift`` mode ``scan_en`` is held at
 1 and ``scan_clk`` (5.0 ns) is created on the same port.
 
 - Every flop except the two synchronizer stages is on one of 32 chains.
-  With about 21,508 flops each chain holds 672 or 673, well within the 5%
-  balance.
+  With the 20,958 scan flops of the synthesized netlist each chain holds
+  654 or 655, well within the 5% balance.
 - Chains are stitched by location and end on flops near the ``scan_out``
   pins in the west half of the south edge.
 - Every clock gate's test enable is ``scan_en``. The RAMs are not on
@@ -316,10 +315,11 @@ decisions that the RTL follows are:
   whose attribute flit carries ``eob``) is offered until that entry has
   left the queue, so no record of the next batch reaches an output before
   the batch end's strobe.
-- Entries leave the queue in link order, from the head only. A record
-  leaves once it is at the head and its last copy's attribute flit has
-  left, at the earliest in the cycle that flit leaves. A batch-end marker
-  leaves when its source holds a boundary credit at all four outputs.
+- A record that does not end a batch leaves the queue in the cycle its
+  last copy's attribute flit leaves, wherever it stands in the queue. An
+  entry that ends a batch leaves only as the oldest entry: a PRIM once its
+  last copy's attribute flit has left, a batch-end marker when its source
+  holds a boundary credit at all four outputs.
 - An entry that ends a batch raises the strobe at all four outputs in the
   cycle it leaves. The reorder buffer records the boundary after that
   cycle's write.
