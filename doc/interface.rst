@@ -353,8 +353,9 @@ Outside reset, ``geo{s}_ready`` is low only after the input unit has stopped
 taking flits, and only until it has taken the flits that its two-entry skid
 buffer kept meanwhile. The input unit stops only while a flit that adds an
 entry (the attribute flit of a PRIM with ``dest`` non-zero, or any flit that
-ends a batch) finds ``QUEUE_DEPTH`` entries in the queue and no entry
-leaves in that cycle. An entry stays in the queue while any of these holds:
+ends a batch) finds ``QUEUE_DEPTH`` entries in the queue. An entry that
+leaves is free from the next cycle on. An entry stays in the queue while
+any of these holds:
 
 - a raster that it names has no room for it in that source's part of the
   reorder buffer (32 flits, two for each record),

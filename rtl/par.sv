@@ -108,11 +108,8 @@ module par #(
   assign scan_out = 32'd0;
 
   // INPUT UNITS
-  logic [3:0]            head_valid;
-  logic [3:0]            head_end;
-  logic [3:0]            head_eob;
-  logic [3:0]            head_sent;
-  logic [3:0]            head_pop;
+  logic [3:0]            bound_ok;
+  logic [3:0]            batch_end;
   logic [3:0][3:0]       offer_valid;
   logic [3:0][3:0]       offer_eob;
   logic [3:0][3:0][63:0] offer_header;
@@ -129,11 +126,8 @@ module par #(
     .geo_ready   (geo0_ready),
     .geo_flit    (geo0_flit),
     .geo_side    (geo0_side),
-    .head_valid      (head_valid[0]),
-    .head_end        (head_end[0]),
-    .head_eob        (head_eob[0]),
-    .head_sent       (head_sent[0]),
-    .head_pop        (head_pop[0]),
+    .bound_ok        (bound_ok[0]),
+    .batch_end       (batch_end[0]),
     .offer_valid     (offer_valid[0]),
     .offer_eob       (offer_eob[0]),
     .offer_header    (offer_header[0]),
@@ -151,11 +145,8 @@ module par #(
     .geo_ready   (geo1_ready),
     .geo_flit    (geo1_flit),
     .geo_side    (geo1_side),
-    .head_valid      (head_valid[1]),
-    .head_end        (head_end[1]),
-    .head_eob        (head_eob[1]),
-    .head_sent       (head_sent[1]),
-    .head_pop        (head_pop[1]),
+    .bound_ok        (bound_ok[1]),
+    .batch_end       (batch_end[1]),
     .offer_valid     (offer_valid[1]),
     .offer_eob       (offer_eob[1]),
     .offer_header    (offer_header[1]),
@@ -173,11 +164,8 @@ module par #(
     .geo_ready   (geo2_ready),
     .geo_flit    (geo2_flit),
     .geo_side    (geo2_side),
-    .head_valid      (head_valid[2]),
-    .head_end        (head_end[2]),
-    .head_eob        (head_eob[2]),
-    .head_sent       (head_sent[2]),
-    .head_pop        (head_pop[2]),
+    .bound_ok        (bound_ok[2]),
+    .batch_end       (batch_end[2]),
     .offer_valid     (offer_valid[2]),
     .offer_eob       (offer_eob[2]),
     .offer_header    (offer_header[2]),
@@ -195,11 +183,8 @@ module par #(
     .geo_ready   (geo3_ready),
     .geo_flit    (geo3_flit),
     .geo_side    (geo3_side),
-    .head_valid      (head_valid[3]),
-    .head_end        (head_end[3]),
-    .head_eob        (head_eob[3]),
-    .head_sent       (head_sent[3]),
-    .head_pop        (head_pop[3]),
+    .bound_ok        (bound_ok[3]),
+    .batch_end       (batch_end[3]),
     .offer_valid     (offer_valid[3]),
     .offer_eob       (offer_eob[3]),
     .offer_header    (offer_header[3]),
@@ -219,11 +204,8 @@ module par #(
     .clk          (gclk),
     .rst          (xbar_rst),
     .scan_en      (scan_en),
-    .head_valid   (head_valid),
-    .head_end     (head_end),
-    .head_eob     (head_eob),
-    .head_sent    (head_sent),
-    .head_pop     (head_pop),
+    .batch_end    (batch_end),
+    .bound_ok     (bound_ok),
     .offer_valid  (offer_valid),
     .offer_eob    (offer_eob),
     .offer_header (offer_header),

@@ -11,11 +11,8 @@ module par_input #(
   input  logic [63:0]  geo_flit,
   input  logic [7:0]   geo_side,
 
-  output logic         head_valid,
-  output logic         head_end,         // batch-end marker, no record
-  output logic         head_eob,
-  output logic         head_sent,        // every copy of the head has left
-  input  logic         head_pop,
+  input  logic         bound_ok,         // a boundary credit at every output
+  output logic         batch_end,        // strobe: an entry that ends a batch leaves
 
   output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
   output logic [3:0]   offer_eob,
@@ -271,8 +268,9 @@ module par_input #(
 
   logic [QUEUE_DEPTH-1:0] head_select;        // oldest valid entry
   logic [QUEUE_DEPTH-1:0] sent;               // records with every copy gone
+  logic                   head_done;
   logic [QUEUE_DEPTH-1:0] leave;
-  logic [QUEUE_DEPTH-1:0] write_select;
+  logic [QUEUE_DEPTH-1:0] write_select;       // lowest free entry, kept as its own flops
 
   // HEAD
   always_comb begin
@@ -286,26 +284,21 @@ module par_input #(
     end
   end
 
-  assign head_valid = |head_select;
-  assign head_end = |(head_select & entry_end);
-  assign head_eob = |(head_select & entry_eob);
-  assign head_sent = |(head_select & sent);
+  // LEAVE
+  // A record leaves once its copies have gone. An entry that ends a batch leaves only as the head,
+  // and a marker needs a boundary credit at every output first.
+  assign head_done = |(head_select & (sent | (entry_end & {QUEUE_DEPTH{bound_ok}})));
+  assign batch_end = head_done && (|(head_select & entry_eob));
 
-  // LEAVE AND WRITE
-  // A batch end leaves only as the head, when the crossbar pops it.
   always_comb begin
-    logic found;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      leave[i] = entry_valid[i] && ((sent[i] && !entry_eob[i]) || (head_select[i] && head_pop));
-    end
-    found = 1'b0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      write_select[i] = !found && (!entry_valid[i] || leave[i]);
-      found = found || !entry_valid[i] || leave[i];
+      leave[i] = entry_valid[i] && ((sent[i] && !entry_eob[i]) || (head_select[i] && head_done));
     end
   end
 
-  assign room = !full || (|leave);
+  // An entry freed in this cycle takes a packet from the next cycle on, so that the write does not
+  // wait for the crossbar's credits.
+  assign room = !full;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     par_icg u_entry_icg (
@@ -420,11 +413,15 @@ module par_input #(
       entry_owed <= '0;
       older <= '0;
       full <= 1'b0;
+      write_select <= QUEUE_DEPTH'(1);
     end else begin
       entry_valid <= valid_next;
       entry_owed <= owed_next;
       older <= older_next;
       full <= &valid_next;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        write_select[i] <= !valid_next[i] && ((valid_next & ((QUEUE_DEPTH'(1) << i) - 1'b1)) == ((QUEUE_DEPTH'(1) << i) - 1'b1));
+      end
     end
   end
 

@@ -4,11 +4,8 @@ module par_xbar (
   input  logic                  rst,
   input  logic                  scan_en,
 
-  input  logic [3:0]            head_valid,     // by source
-  input  logic [3:0]            head_end,
-  input  logic [3:0]            head_eob,
-  input  logic [3:0]            head_sent,
-  output logic [3:0]            head_pop,
+  input  logic [3:0]            batch_end,      // by source
+  output logic [3:0]            bound_ok,       // by source
 
   input  logic [3:0][3:0]       offer_valid,    // by source, then output
   input  logic [3:0][3:0]       offer_eob,
@@ -55,14 +52,13 @@ module par_xbar (
     end
   end
 
-  // POP AND STROBE
-  // A record pops in the cycle its last copy's attribute flit leaves, which is the
-  // cycle after its last grant. A marker pops once every output has a boundary
-  // credit for its source. Both depend on registers only.
-  for (genvar s = 0; s < 4; s++) begin : g_pop
-    assign head_pop[s] = head_valid[s] && (head_end[s] ? bound_credit_ok[s] : head_sent[s]);
-    assign strobe[s] = head_pop[s] && head_eob[s];
+  // STROBE
+  // The input unit raises the batch end from registers alone, in the cycle the
+  // entry that ends the batch leaves.
+  assign strobe = batch_end;
+  assign bound_ok = bound_credit_ok;
 
+  for (genvar s = 0; s < 4; s++) begin : g_bound
     always_ff @(posedge clk) begin
       if (rst)
         bound_credit_ok[s] <= 1'b1;
