@@ -112,8 +112,7 @@ module par #(
   logic [3:0]            batch_end;
   logic [3:0][3:0]       offer_valid;
   logic [3:0][3:0]       offer_eob;
-  logic [3:0][3:0][63:0] offer_header;
-  logic [3:0][3:0][63:0] offer_attribute;
+  logic [3:0][3:0][63:0] offer_flit;
   logic [3:0][3:0]       offer_grant;
 
   par_input #(
@@ -130,8 +129,7 @@ module par #(
     .batch_end       (batch_end[0]),
     .offer_valid     (offer_valid[0]),
     .offer_eob       (offer_eob[0]),
-    .offer_header    (offer_header[0]),
-    .offer_attribute (offer_attribute[0]),
+    .offer_flit      (offer_flit[0]),
     .grant           (offer_grant[0])
   );
 
@@ -149,8 +147,7 @@ module par #(
     .batch_end       (batch_end[1]),
     .offer_valid     (offer_valid[1]),
     .offer_eob       (offer_eob[1]),
-    .offer_header    (offer_header[1]),
-    .offer_attribute (offer_attribute[1]),
+    .offer_flit      (offer_flit[1]),
     .grant           (offer_grant[1])
   );
 
@@ -168,8 +165,7 @@ module par #(
     .batch_end       (batch_end[2]),
     .offer_valid     (offer_valid[2]),
     .offer_eob       (offer_eob[2]),
-    .offer_header    (offer_header[2]),
-    .offer_attribute (offer_attribute[2]),
+    .offer_flit      (offer_flit[2]),
     .grant           (offer_grant[2])
   );
 
@@ -187,8 +183,7 @@ module par #(
     .batch_end       (batch_end[3]),
     .offer_valid     (offer_valid[3]),
     .offer_eob       (offer_eob[3]),
-    .offer_header    (offer_header[3]),
-    .offer_attribute (offer_attribute[3]),
+    .offer_flit      (offer_flit[3]),
     .grant           (offer_grant[3])
   );
 
@@ -208,8 +203,7 @@ module par #(
     .bound_ok     (bound_ok),
     .offer_valid  (offer_valid),
     .offer_eob    (offer_eob),
-    .offer_header (offer_header),
-    .offer_attribute (offer_attribute),
+    .offer_flit   (offer_flit),
     .offer_grant  (offer_grant),
     .out_valid    (xbar_valid),
     .out_src      (xbar_src),

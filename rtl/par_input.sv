@@ -16,8 +16,7 @@ module par_input #(
 
   output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
   output logic [3:0]   offer_eob,
-  output logic [3:0][63:0] offer_header,
-  output logic [3:0][63:0] offer_attribute, // entry granted in the previous cycle
+  output logic [3:0][63:0] offer_flit,     // header, or the locked entry's attribute flit
   input  logic [3:0]   grant
 );
 
@@ -396,12 +395,15 @@ module par_input #(
         lock_select[o] <= {QUEUE_DEPTH{grant[o]}} & offer_select[o];
     end
 
+    // While this source holds the output, the output takes the attribute flit and grants nobody, so
+    // one 64-bit bus per output carries either flit.
     always_comb begin
-      offer_header[o] = '0;
-      offer_attribute[o] = '0;
+      logic locked;
+      locked = |lock_select[o];
+      offer_flit[o] = '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        offer_header[o] = offer_header[o] | ({64{offer_select[o][i]}} & entry_record[i][63:0]);
-        offer_attribute[o] = offer_attribute[o] | ({64{lock_select[o][i]}} & entry_record[i][127:64]);
+        offer_flit[o] = offer_flit[o] | ({64{offer_select[o][i] && !locked}} & entry_record[i][63:0])
+                      | ({64{lock_select[o][i]}} & entry_record[i][127:64]);
       end
     end
   end

@@ -9,8 +9,7 @@ module par_xbar (
 
   input  logic [3:0][3:0]       offer_valid,    // by source, then output
   input  logic [3:0][3:0]       offer_eob,
-  input  logic [3:0][3:0][63:0] offer_header,
-  input  logic [3:0][3:0][63:0] offer_attribute,
+  input  logic [3:0][3:0][63:0] offer_flit,
   output logic [3:0][3:0]       offer_grant,    // by source, then output
 
   output logic [3:0]            out_valid,      // by output
@@ -133,10 +132,10 @@ module par_xbar (
     end
 
     // header of the granted source, or attribute flit of the locked one
-    assign flit_next = ({64{grant[o][0]}} & offer_header[0][o]) | ({64{lock_select[o][0]}} & offer_attribute[0][o])
-                     | ({64{grant[o][1]}} & offer_header[1][o]) | ({64{lock_select[o][1]}} & offer_attribute[1][o])
-                     | ({64{grant[o][2]}} & offer_header[2][o]) | ({64{lock_select[o][2]}} & offer_attribute[2][o])
-                     | ({64{grant[o][3]}} & offer_header[3][o]) | ({64{lock_select[o][3]}} & offer_attribute[3][o]);
+    assign flit_next = ({64{grant[o][0] || lock_select[o][0]}} & offer_flit[0][o])
+                     | ({64{grant[o][1] || lock_select[o][1]}} & offer_flit[1][o])
+                     | ({64{grant[o][2] || lock_select[o][2]}} & offer_flit[2][o])
+                     | ({64{grant[o][3] || lock_select[o][3]}} & offer_flit[3][o]);
 
     par_icg u_icg (
       .clk     (clk),
