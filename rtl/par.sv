@@ -112,8 +112,9 @@ module par #(
   logic [3:0]            batch_end;
   logic [3:0][3:0]       offer_valid;
   logic [3:0][3:0]       offer_eob;
-  logic [3:0][3:0][63:0] offer_flit;
-  logic [3:0][3:0]       offer_grant;
+  logic [3:0][3:0]       allocate;
+  logic [3:0][63:0]      header;
+  logic [3:0][63:0]      attribute;
 
   par_input #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -129,8 +130,9 @@ module par #(
     .batch_end       (batch_end[0]),
     .offer_valid     (offer_valid[0]),
     .offer_eob       (offer_eob[0]),
-    .offer_flit      (offer_flit[0]),
-    .grant           (offer_grant[0])
+    .allocate        (allocate[0]),
+    .header          (header[0]),
+    .attribute       (attribute[0])
   );
 
   par_input #(
@@ -147,8 +149,9 @@ module par #(
     .batch_end       (batch_end[1]),
     .offer_valid     (offer_valid[1]),
     .offer_eob       (offer_eob[1]),
-    .offer_flit      (offer_flit[1]),
-    .grant           (offer_grant[1])
+    .allocate        (allocate[1]),
+    .header          (header[1]),
+    .attribute       (attribute[1])
   );
 
   par_input #(
@@ -165,8 +168,9 @@ module par #(
     .batch_end       (batch_end[2]),
     .offer_valid     (offer_valid[2]),
     .offer_eob       (offer_eob[2]),
-    .offer_flit      (offer_flit[2]),
-    .grant           (offer_grant[2])
+    .allocate        (allocate[2]),
+    .header          (header[2]),
+    .attribute       (attribute[2])
   );
 
   par_input #(
@@ -183,8 +187,9 @@ module par #(
     .batch_end       (batch_end[3]),
     .offer_valid     (offer_valid[3]),
     .offer_eob       (offer_eob[3]),
-    .offer_flit      (offer_flit[3]),
-    .grant           (offer_grant[3])
+    .allocate        (allocate[3]),
+    .header          (header[3]),
+    .attribute       (attribute[3])
   );
 
   // CROSSBAR
@@ -203,8 +208,9 @@ module par #(
     .bound_ok     (bound_ok),
     .offer_valid  (offer_valid),
     .offer_eob    (offer_eob),
-    .offer_flit   (offer_flit),
-    .offer_grant  (offer_grant),
+    .allocate     (allocate),
+    .header       (header),
+    .attribute    (attribute),
     .out_valid    (xbar_valid),
     .out_src      (xbar_src),
     .out_flit     (xbar_flit),

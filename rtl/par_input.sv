@@ -16,8 +16,9 @@ module par_input #(
 
   output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
   output logic [3:0]   offer_eob,
-  output logic [3:0][63:0] offer_flit,     // header, or the locked entry's attribute flit
-  input  logic [3:0]   grant
+  input  logic [3:0]   allocate,         // by output: granted in the next cycle
+  output logic [63:0]  header,           // flit of the granted entry
+  output logic [63:0]  attribute         // flit of the entry granted a cycle ago
 );
 
   localparam logic [2:0] TYPE_PRIM = 3'd1;
@@ -254,7 +255,9 @@ module par_input #(
   // offered until the batch end has left as the oldest entry, because its strobe marks the
   // boundary at every output at once.
   logic [3:0][QUEUE_DEPTH-1:0] offer_select;    // by output, one-hot
-  logic [3:0][QUEUE_DEPTH-1:0] lock_select;
+  logic [3:0]                  granted;         // by output
+  logic [QUEUE_DEPTH-1:0]      header_select;   // entry granted in this cycle
+  logic [QUEUE_DEPTH-1:0]      attribute_select;
 
   logic [QUEUE_DEPTH-1:0]                  entry_valid;
   logic [QUEUE_DEPTH-1:0]                  entry_end;
@@ -330,7 +333,7 @@ module par_input #(
         if (write[i])
           owed_next[i][o] = !push_end && header_dest[o];
         else
-          owed_next[i][o] = entry_owed[i][o] && !(grant[o] && offer_select[o][i]);
+          owed_next[i][o] = entry_owed[i][o] && !(granted[o] && header_select[i]);
       end
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -386,25 +389,30 @@ module par_input #(
         offer_eob[o] <= |(barrier_next & oldest);
       end
     end
+  end
 
-    // The granted entry's attribute flit leaves in the next cycle.
-    always_ff @(posedge clk) begin
-      if (rst)
-        lock_select[o] <= '0;
-      else
-        lock_select[o] <= {QUEUE_DEPTH{grant[o]}} & offer_select[o];
+  // GRANTED ENTRY
+  // A source is granted one output at most in a cycle. Its header leaves in the grant cycle and its
+  // attribute flit in the next.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted <= 4'd0;
+      header_select <= '0;
+      attribute_select <= '0;
+    end else begin
+      granted <= allocate;
+      header_select <= ({QUEUE_DEPTH{allocate[0]}} & offer_select[0]) | ({QUEUE_DEPTH{allocate[1]}} & offer_select[1])
+                     | ({QUEUE_DEPTH{allocate[2]}} & offer_select[2]) | ({QUEUE_DEPTH{allocate[3]}} & offer_select[3]);
+      attribute_select <= header_select;
     end
+  end
 
-    // While this source holds the output, the output takes the attribute flit and grants nobody, so
-    // one 64-bit bus per output carries either flit.
-    always_comb begin
-      logic locked;
-      locked = |lock_select[o];
-      offer_flit[o] = '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        offer_flit[o] = offer_flit[o] | ({64{offer_select[o][i] && !locked}} & entry_record[i][63:0])
-                      | ({64{lock_select[o][i]}} & entry_record[i][127:64]);
-      end
+  always_comb begin
+    header = '0;
+    attribute = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      header = header | ({64{header_select[i]}} & entry_record[i][63:0]);
+      attribute = attribute | ({64{attribute_select[i]}} & entry_record[i][127:64]);
     end
   end
 
