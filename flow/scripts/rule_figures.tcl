@@ -188,13 +188,31 @@ foreach inst [$block getInsts] {
 }
 
 # PADDING
+# The padded masters are found again from each master's pins as the kit's LEF gives them, every pin
+# but a supply counting, and not taken from the kit rules, so that a layout legalised under an
+# out-of-date rule shows its violations.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 array set padded {}
-foreach name $kit_rules(padded_masters) {
-  set padded($name) 1
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      continue
+    }
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins >= 5} {
+      set padded([$master getName]) 1
+    }
+  }
 }
 array set rows {}
+array set unlisted {}
 set unplaced 0
+set padded_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_fill $master]} {
@@ -204,8 +222,15 @@ foreach inst [$block getInsts] {
     incr unplaced
     continue
   }
+  set is_padded [info exists padded([$master getName])]
+  if {$is_padded} {
+    incr padded_cells
+    if {[$master getName] ni $kit_rules(padded_masters)} {
+      incr unlisted([$master getName])
+    }
+  }
   set box [$inst getBBox]
-  lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [info exists padded([$master getName])] [$inst getName]]
+  lappend rows([$box yMin]) [list [$box xMin] [$box xMax] $is_padded [$inst getName]]
 }
 set padding_violations 0
 set padding_examples {}
@@ -325,9 +350,15 @@ puts $report [format "shapes on reserved tracks   %d (of %d shapes on %s)" $hits
 foreach example $examples {
   puts $report "  $example"
 }
-puts $report [format "padding violations          %d" $padding_violations]
+puts $report [format "padding violations          %d (%d padded cells)" $padding_violations $padded_cells]
 foreach example $padding_examples {
   puts $report "  $example"
+}
+if {[array size unlisted]} {
+  puts $report "padded masters that the kit rules leave out:"
+  foreach name [lsort [array names unlisted]] {
+    puts $report [format "  %-28s %6d cells" $name $unlisted($name)]
+  }
 }
 if {$unplaced} {
   puts $report "unplaced cells              $unplaced (padding not judged on them)"
