@@ -10,14 +10,15 @@ foreach lef $kit(cell_lefs) {
 set tech [[ord::get_db] getTech]
 
 # PADDED MASTERS
-# Pins are counted by their LEF USE, so clock pins (USE CLOCK) and supplies do not count.
+# Every pin but a supply counts as a signal pin, whatever its LEF USE, so the clock pin of a scan
+# flop (CLK, D, SE, SI, QN) counts and the flop is padded.
 set padded {}
 set listing [open $out/padded_masters.txt.tmp w]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set signal_pins 0
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL"} {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
         incr signal_pins
       }
     }
