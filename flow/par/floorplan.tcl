@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 suppress_message PPL 70
 
 # STARTING AREA
-# The outline is sized for the netlist as it will stand after the scan swap, with padding in force.
+# Taken for the netlist as it will stand after the scan swap, with padding in force.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $kit(site)]
   if {$site ne "NULL"} {
@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     set area(scan) [expr {$area(scan) + $extra}]
     set cell [expr {$cell + $extra}]
     incr count(scan)
+    set master $twin
   }
   if {[$master getName] in $kit_rules(padded_masters)} {
     set pad [expr {2 * $kit_rules(padding_sites) * $site_width * $row_height}]
@@ -56,12 +57,11 @@ foreach inst [$block getInsts] {
 set area(total) [expr {$area(cells) + $area(scan) + $area(padding) + $area(macros)}]
 
 # OUTLINE
-set core_area [expr {$area(total) / $floorplan(utilisation)}]
-set core_width [expr {round(sqrt($core_area * $floorplan(aspect)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $floorplan(aspect) / $row_height) * $row_height}]
 set margin $floorplan(margin)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $floorplan(die_width)
+set die_height $floorplan(die_height)
+set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
