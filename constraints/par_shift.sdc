@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds scan_en high, so every clock gate is open and every scan flop captures SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. Held at 1 by case analysis, it would let OpenSTA pass no clock edge through the
+# clock gates, and every register and RAM pin behind a gate would go untimed. The scan flops time D and
+# SI alike, and the gates ENA and SE, so every path of either value of scan_en is timed.
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -36,12 +37,19 @@ if {[info exists ::port_reference_corner]} {
     set outside [at_mean_arrival scan_clk]
 }
 
-set shift_in [get_ports {geo*_valid geo*_flit* geo*_side* vtx*_valid vtx*_desc* ras*_ready attr*_req_valid attr*_req_slot* attr*_free scan_en scan_in*}]
+set shift_in [get_ports {geo*_valid geo*_flit* geo*_side* vtx*_valid vtx*_desc* ras*_ready attr*_req_valid attr*_req_slot* attr*_free scan_in*}]
 set shift_out [get_ports {geo*_ready vtx*_ready ras*_valid ras*_desc* attr*_rsp_valid attr*_rsp_data* scan_out*}]
 set_input_delay {*}$outside -max 2500 $shift_in
 set_input_delay {*}$outside -min 0 $shift_in
 set_output_delay {*}$outside -max 2500 $shift_out
 set_output_delay {*}$outside -min 0 $shift_out
+
+# SCAN ENABLE
+# The tester holds scan_en steady for the whole shift, so it is timed as a static input: bounded by the
+# tester's lead time of half a shift period, with no hold check. Its lead time and hold at the tester
+# are measured on the routed database by make scan-en-timing.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # RESET
 # rst_n is asynchronous to the scan clock and goes only to the first synchroniser stage. Its path is bounded instead of

@@ -37,7 +37,7 @@ Clock and modes
      - 0
    * - ``shift``
      - ``scan_clk``, 5.0 ns
-     - 1
+     - 1, held by the tester
 
 The clock enters on the south edge within 10 um of the southwest corner,
 from the chip's spine. The clock controller switches ``gclk`` between the
@@ -46,9 +46,12 @@ two clocks, so they never run together.
 Scan enable
 -----------
 
-Both modes hold ``scan_en`` by case analysis, so the block's own timing
-bounds no path from it. The tester must therefore keep ``scan_en`` steady
-for a while on either side of a ``scan_clk`` edge. ``make scan-en-timing``
+Functional mode holds ``scan_en`` at 0 by case analysis. Shift mode leaves
+it free, so that the registers and RAM pins behind the clock gates are
+timed, and bounds it as a static input: at most 2,500 ps from the pin to
+every SE pin, with no hold check. The block's own timing does not check
+the tester's side of these paths, so the tester must keep ``scan_en``
+steady for a while on either side of a ``scan_clk`` edge. ``make scan-en-timing``
 measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
@@ -86,9 +89,9 @@ release 1.1 record run (``make signoff SIGNOFF_FLAGS=--record`` at commit
      - 189.8
 
 The figures cover the 17,416 SE pins of 17,218 scan flops and 198 clock
-gates. The shift SDC's own input delay on ``scan_en`` (0 ps after the
-register mean) would leave 29 ps of hold missing at SS, which is why the
-second figure is a requirement on the tester and not a port budget.
+gates. An input delay on ``scan_en`` of 0 ps after the register mean would
+leave 29 ps of hold missing at SS, which is why the second figure is a
+requirement on the tester and not a port budget.
 
 Port timing
 -----------
@@ -125,7 +128,8 @@ with 10 fF in the block's own timing.
      - 470
      - 470
 
-In shift mode every port has 2.5 ns in and out against ``scan_clk``.
+In shift mode every port but ``scan_en`` has 2.5 ns in and out against
+``scan_clk``.
 
 Clock insertion and port hold
 -----------------------------

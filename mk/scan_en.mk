@@ -1,7 +1,8 @@
 # SCAN ENABLE TIMING
-# Both modes hold scan_en by case analysis, so sign-off times no path from it. Its arrival at every SE
-# pin is measured on the routed database instead, one corner a session, and held to the tester's
-# budgets (SCAN_EN_BUDGET_PS and SCAN_EN_HOLD_BUDGET_PS in the environment override them).
+# Functional mode holds scan_en by case analysis, and shift mode bounds it as a static input with no
+# hold check, so sign-off holds no path from it to the tester's budgets. Its arrival at every SE pin is
+# measured on the routed database instead, one corner a session, and held to those budgets
+# (SCAN_EN_BUDGET_PS and SCAN_EN_HOLD_BUDGET_PS in the environment override them).
 
 .PHONY: scan-en-timing
 

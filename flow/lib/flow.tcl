@@ -129,18 +129,37 @@ proc apply_kit_padding {} {
   set_placement_padding -masters $masters -left $kit_rules(padding_sites) -right $kit_rules(padding_sites)
 }
 
-# In shift mode the flow leaves scan_en free: OpenSTA passes no edge through a clock gate whose SE is
-# held at 1, so the registers behind the gates would go untimed. Sign-off holds it by case analysis.
 proc read_constraints {mode} {
   read_sdc $::constraints($mode)
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
   source $::kit(platform_dir)/setRC.tcl
 }
 
-# Repair leaves a net that case analysis holds constant alone, so scan_en is freed while its 17,000
-# SE pins get their buffer tree, and held at 0 again for functional timing.
+# The endpoints among the named ones that a path reaches with a required time. check_setup lists an
+# endpoint that set_max_delay alone bounds as unconstrained, and this finds such endpoints in one search.
+proc bounded_endpoints {names} {
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 1} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  set bounded {}
+  foreach end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+    lappend bounded [get_full_name [$end pin]]
+  }
+  return [lsort -unique $bounded]
+}
+
+# Repair leaves a net that case analysis holds constant alone, and the functional constraints hold
+# scan_en at 0, so scan_en is freed while its 17,000 SE pins get their buffer tree, and held at 0 again
+# for functional timing.
 proc repair_design_with_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   repair_design

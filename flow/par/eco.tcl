@@ -553,10 +553,7 @@ tee -file $reports/paths.rpt -quiet {report_checks -path_delay max -scenes ss -g
 
 # SHIFT MODE
 # The shift constraints need a session of their own, so hold in shift mode is read by a second
-# run on the saved database, at the fast corner alone. read_constraints frees scan_en there,
-# because with the SDC's case analysis OpenSTA passes no clock edge through the gates and about
-# 27,000 endpoints go untimed. Sign-off holds scan_en at 1, so only its own port paths to the SE
-# pins are left out of the hold check.
+# run on the saved database, at the fast corner alone.
 set check [open $out/shift_hold.tcl w]
 puts $check "source flow/lib/flow.tcl
 source flow/par/setup.tcl
@@ -564,7 +561,6 @@ load_stage eco FF
 set ::clock_tree_built 1
 read_spef $out/par.spef
 read_constraints shift
-set_false_path -hold -from \[get_ports scan_en\]
 read_spef $out/par.spef
 set report \[open $reports/timing.rpt a\]
 puts \$report \"shift mode\"

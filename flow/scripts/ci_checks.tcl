@@ -38,13 +38,12 @@ foreach line [split $sdc_log \n] {
 }
 verdict "constraints read" $problems
 
-# An asynchronous input is bounded by set_max_delay alone, which check_setup does not count, so an
-# endpoint that report_checks still times with a required time is accepted and listed. Spare flops
+# An asynchronous or static input is bounded by set_max_delay alone, which check_setup does not count,
+# so an endpoint that a path still reaches with a required time is accepted and counted. Spare flops
 # are listed as unclocked, because their clock pin is on their cluster's tie net. Those are counted
 # and accepted, and any other unclocked pin fails.
 tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-set problems {}
-set bounded {}
+set listed {}
 set spare_clocks 0
 foreach line [split [string trim $setup_log] \n] {
   set line [string trim $line]
@@ -58,20 +57,21 @@ foreach line [split [string trim $setup_log] \n] {
       continue
     }
   }
-  set pins [get_pins -quiet $line]
-  if {[llength $pins] == 0} {
-    set pins [get_ports -quiet $line]
-  }
-  if {[llength $pins] == 1} {
-    tee -variable path_log -quiet [list report_checks -to $pins -format end]
-    if {[regexp {\(MET\)|\(VIOLATED\)} $path_log]} {
-      lappend bounded $line
-      continue
-    }
-  }
-  lappend problems $line
+  lappend listed $line
 }
-verdict "constrained endpoints" $problems [expr {[llength $bounded] ? "(bounded by set_max_delay alone: [join $bounded {, }])" : ""}]
+array set bound {}
+foreach name [bounded_endpoints $listed] {
+  set bound($name) 1
+}
+set problems {}
+foreach line $listed {
+  if {![info exists bound($line)]} {
+    lappend problems $line
+  }
+}
+set bounded [lsort [array names bound]]
+verdict "constrained endpoints" $problems [expr {[llength $bounded] ? "([llength $bounded] bounded by set_max_delay alone,\
+  such as [join [lrange $bounded 0 2] {, }])" : ""}]
 puts $report [format "%-24s %d, each on its cluster's tie net" "spare flop clock pins" $spare_clocks]
 
 # Macros and supplies are the same in every mode, so they are checked with the functional SDC.

@@ -9,7 +9,7 @@ set report_file $::env(SCAN_EN_REPORT)
 file mkdir [file dirname $report_file]
 
 # SESSION
-# One corner a session, shift constraints with scan_en freed by read_constraints.
+# One corner a session, under the shift constraints, which leave scan_en free.
 read_db $database
 read_kit_libs $corner
 set ::clock_tree_built 1
@@ -51,22 +51,21 @@ foreach kind {flop gate} {
   }
 }
 
-# THE SDC'S OWN INPUT DELAYS
-# Their slack, counted from the registers' mean clock arrival, is recorded beside the tester's figures.
-# The timer frees the paths of one search at the next, so each slack is read at once.
+# THE SDC'S OWN BOUND
+# The shift constraints bound scan_en by set_max_delay and cut its hold check. The bound's slack is
+# recorded beside the tester's figures.
 set port [get_ports scan_en]
-foreach side {max min} check {setup hold} {
-  set end [lindex [find_timing_paths -from $port -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
-  if {$end eq {}} {
-    error "no $check path from scan_en to an SE pin under the SDC's input delays"
-  }
-  set sdc_slack($check) [expr {[$end slack] * 1e12}]
+set end [lindex [find_timing_paths -from $port -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+if {$end eq {}} {
+  error "no path from scan_en to an SE pin under the SDC's bound"
 }
+set sdc_slack [expr {[$end slack] * 1e12}]
 
 # ARRIVALS FROM THE PORT EDGE
-# scan_en now switches on the scan_clk edge at time zero, at the input of the SDC's driving cell,
-# so each arrival counts from that edge and takes in the driving cell's delay. Clock arrivals count
-# from the same edge on gclk.
+# The SDC's exceptions on scan_en are taken off, and scan_en now switches on the scan_clk edge at time
+# zero, at the input of the SDC's driving cell, so each arrival counts from that edge and takes in the
+# driving cell's delay. Clock arrivals count from the same edge on gclk.
+unset_path_exceptions -from $port
 set_input_delay 0 -clock scan_clk $port
 
 proc data_arrival {pin side} {
@@ -185,7 +184,7 @@ puts $report [format "  at %s: arrival %.1f + setup %.1f - clock %.1f" {*}[lrang
 puts $report [format "hold after the edge   %8.1f ps  budget %6.1f  %s" [lindex $hold 0] $budget(hold) $verdict(hold)]
 puts $report [format "  at %s: clock %.1f + hold %.1f - arrival %.1f" [lindex $hold 1] [lindex $hold 4] \
   [lindex $hold 3] [lindex $hold 2]]
-puts $report [format "SDC input delays      setup slack %.1f ps, hold slack %.1f ps" $sdc_slack(setup) $sdc_slack(hold)]
+puts $report [format "SDC bound             slack %.1f ps" $sdc_slack]
 puts $report [format "session               %d s" [expr {[clock seconds] - $start}]]
 set failed [expr {$verdict(lead) eq "FAIL" || $verdict(hold) eq "FAIL"}]
 puts $report "scan enable timing at $corner: [expr {$failed ? "FAIL" : "PASS"}]"
