@@ -13,7 +13,8 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 export PAR_BUILD := $(BUILD)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth kit floorplan pdn gpl place figures images ci-flow ci-checks floorplan-check FORCE
+.PHONY: all synth kit floorplan pdn gpl place figures images ci-flow ci-checks mode-endpoints mode-endpoints-selftest \
+  floorplan-check FORCE
 
 # Everything built so far: the flow ends at placement for now.
 all: place
@@ -96,7 +97,7 @@ $(BUILD)/place/images/layout.png: $(BUILD)/place/par.odb $(BUILD)/images/inputs.
 # CI
 # The flow through global placement, held to its constraints, macros and supplies in both modes. The
 # legalised database follows, since the early sign-off run reads it.
-ci-flow: ci-checks place
+ci-flow: ci-checks place mode-endpoints
 ci-checks: $(BUILD)/gpl/par.odb
 	@for mode in func shift; do \
 	  rm -f $(BUILD)/gpl/reports/ci_checks_$$mode.rpt; \
@@ -105,6 +106,36 @@ ci-checks: $(BUILD)/gpl/par.odb
 	  cat $(BUILD)/gpl/reports/ci_checks_$$mode.rpt 2>/dev/null || tail -20 $(BUILD)/gpl/ci_checks_$$mode.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# Shift mode must time every endpoint that functional mode times, each committed SDC read as it stands.
+# The self-test holds scan_en at 1 in a copy of the shift SDC, which leaves the registers behind the
+# clock gates untimed, and must see the check fail.
+ENDPOINTS_OUT := $(BUILD)/place/endpoints
+
+define mode_endpoints
+	@rm -rf $(1) && mkdir -p $(1)
+	@for mode in func shift; do \
+	  ENDPOINTS_MODE=$$mode ENDPOINTS_DB=$(BUILD)/place/par.odb ENDPOINTS_DIR=$(1) $(2) $(OPENROAD) \
+	    flow/scripts/mode_endpoints.tcl > $(1)/$$mode.log 2>&1; echo $$? > $(1)/status_$$mode; \
+	  grep -hE '^mode (func|shift) ' $(1)/$$mode.log; \
+	  test "$$(cat $(1)/status_$$mode)" -eq 0 || break; \
+	done
+	@cat $(1)/mode_endpoints.rpt 2>/dev/null || tail -n 20 $(1)/func.log $(1)/shift.log
+endef
+
+mode-endpoints: $(BUILD)/place/par.odb
+	$(call mode_endpoints,$(ENDPOINTS_OUT))
+	@test "$$(cat $(ENDPOINTS_OUT)/status_shift)" -eq 0 && grep -q '^mode endpoints: PASS$$' $(ENDPOINTS_OUT)/mode_endpoints.rpt
+
+mode-endpoints-selftest: $(BUILD)/place/par.odb
+	@mkdir -p $(ENDPOINTS_OUT)_selftest
+	{ cat $(firstword $(filter %shift.sdc,$(SDC))); echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(ENDPOINTS_OUT)_selftest.sdc
+	$(call mode_endpoints,$(ENDPOINTS_OUT)_selftest,PAR_SHIFT_SDC=$(CURDIR)/$(ENDPOINTS_OUT)_selftest.sdc)
+	@test "$$(cat $(ENDPOINTS_OUT)_selftest/status_shift)" -ne 0 \
+	  && grep -qE '^timed in func, not in shift [1-9][0-9]* \(registers [1-9]' $(ENDPOINTS_OUT)_selftest/mode_endpoints.rpt \
+	  || { echo "mode-endpoints-selftest: the untimed registers were not caught"; exit 1; }
+	@echo "mode-endpoints-selftest: scan_en held at 1 failed the check, as it must"
 
 floorplan-check: $(BUILD)/place/par.odb
 	$(OPENROAD) flow/scripts/floorplan_check.tcl > $(BUILD)/place/floorplan_check.log 2>&1 \

@@ -37,6 +37,7 @@ check-early:
 check-floorplan:
 	$(MAKE) floorplan-check
 	$(MAKE) spare-check spare-check-selftest SPARE_STAGE=place
+	$(MAKE) --no-print-directory mode-endpoints-selftest
 	$(MAKE) --no-print-directory grade-floorplan-check
 	$(MAKE) --no-print-directory grade-spare-check grade-spare-check-selftest SPARE_STAGE=place
 
