@@ -57,3 +57,6 @@ CI .ci/run on a clean clone of b2f3900 (after the release 1.3 record run): 523 s
 release run of release 1.3: make signoff --release at c8c8ee4 (SIGNOFF PASS for par and par_1150 and par_viewport_clamp with nothing open; databases equal to the record run's),final,17.3,0,6.9,0,0,11628,release_1.3.rst
 par_1150 DRC draws beside the release 1.3 run: seeds 10 to 29 each with its own --out; 0 violations; 296 of 378 windows drawn with the run's own,final,,,,,0,,release_1.3.rst
 CI .ci/run on a clean clone of 19c6fbb (after the release 1.3 release run): 634 s,place,,,,,,,release_1.3.rst
+place with padding on pins of LEF USE SIGNAL only (794f861's kit rules): 4043 padded cells; 7268 padding violations by the figure that counts every pin but supplies,place,26.7,0,-8.9,,,16846,place_padding_scan_en.rst
+place with padding on every pin but supplies: 21261 padded cells; start utilisation 49.5%; 0 padding violations; endpoints untimed in shift mode 0 (27412 with the old shift SDC),place,26.8,0,-8.9,,,16846,place_padding_scan_en.rst
+clock stage after the padding and shift SDC change (flow's own report; shift-mode hold at FF -5.2 ps in a one-corner session as functional),cts,3.9,0,-0.1,,,17913,place_padding_scan_en.rst

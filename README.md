@@ -278,7 +278,8 @@ ECO and the 1.15 GHz grade.
 The test command is `make check` (CI runs it through `.ci/run`). It runs the
 sign-off checks lock, design, bench, coverage and mutants, the reference model's
 directed cases, the flow through global placement with its constraint,
-macro and supply checks, `signoff run --early` on the placed database, the
+macro and supply checks, the endpoint check of both modes on the placed
+database and its self-test, `signoff run --early` on that database, the
 floorplan check, and on the changed copy of release 1.2 (the patches in
 `eco/viewport_clamp/` applied by `make clamp-source`) its model tests and the
 sign-off checks design and bench, and the DRC window listing's self-test.
@@ -295,6 +296,7 @@ second make job, followed by its early check and floorplan check.
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
 | `make route-clock-report`, `make route-figures`, `make scan-en-timing`, `make route-images` | the clock report, trunk and track figures, `scan_en` timing and the pictures of the routed database |
 | `make spare-check`, `make spare-check-selftest` | the spare cells of the final database held to the list that global placement wrote (master, site, orientation, fixed, tie inputs, open outputs); the self-test moves one spare by a site in a copy and must see the check fail |
+| `make mode-endpoints`, `make mode-endpoints-selftest` | each mode's committed SDC read as it stands on the placed database, and every endpoint that functional mode times (registers, clock gates, RAM pins, outputs) held to be timed in shift mode too, by a clock or by `set_max_delay`; the self-test holds `scan_en` at 1 in a copy of the shift SDC and must see the check fail |
 | `make pins-check`, `make pins-check-selftest` | the pin sections and outline of the LEF abstract and the pin order held to release 1.0's (commit 8faea6d); the self-test moves one pin and must see the check fail |
 | `make eco-trial`, `make eco-trial-signoff`, `make eco-trial-faults` | the metal-only ECO stage on a trial change (`runs/eco_trial.rst`): the change mapped onto spare cells of a final database, routed, GDS and views; its frozen, equiv, routing, drc and slack checks; and a moved cell and a wrong connection, each of which must fail |
 | `make model-check` | the SS and FF timing models against flat timing of the final netlist, by interface |
@@ -323,6 +325,15 @@ content of its inputs changes.
 - `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells), with `views/viewport_clamp/` and `views/par_1150/`.
 
 ## Known weaknesses
+
+- The padding rule now counts every pin but the supplies, so the 17,218
+  scan flops are padded (21,261 padded cells, start utilisation 49.5% of
+  the frozen core), and the shift SDC leaves `scan_en` free so that the
+  registers behind the clock gates are timed in shift mode
+  (`runs/place_padding_scan_en.rst`). The targets above, the committed
+  views and the release records come from layouts built before both
+  changes. The views' shift SDC must be rebuilt by the next record run,
+  and `make clamp-base-check` no longer finds release 1.1's base.
 
 - The 1.15 GHz grade's margins are thin. Its clock skew keeps 4.1 ps
   under the limit at SS (75.9 against 80 ps), and its hold at FF 1.9 ps
