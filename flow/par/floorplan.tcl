@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 suppress_message PPL 70
 
 # STARTING AREA
-# The outline is sized for the netlist as it will stand after the scan swap, with padding in force.
+# Taken for the netlist as it will stand after the scan swap, with padding in force.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $kit(site)]
   if {$site ne "NULL"} {
@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     set area(scan) [expr {$area(scan) + $extra}]
     set cell [expr {$cell + $extra}]
     incr count(scan)
+    set master $twin
   }
   if {[$master getName] in $kit_rules(padded_masters)} {
     set pad [expr {2 * $kit_rules(padding_sites) * $site_width * $row_height}]
