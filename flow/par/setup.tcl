@@ -40,9 +40,6 @@ set floorplan(die_height) 172.530              ;# 623 rows and the two margins
 set floorplan(utilisation) 0.48
 set floorplan(utilisation_tolerance) 0.02
 set floorplan(aspect) 1.2
-# The outline is frozen with the RTL, so it is set by coordinates and not sized from the cells.
-set floorplan(die_width) 206.226               ;# 3,739 sites and the two margins
-set floorplan(die_height) 172.530              ;# 623 rows and the two margins
 set floorplan(margin) 2.16                     ;# die edge to core, a multiple of the row and the M4 pitch
 set floorplan(halo) 2.0
 set floorplan(rob_x) 40.0                      ;# west edge of the reorder-buffer column
