@@ -40,7 +40,8 @@ module par_xbar (
   logic [3:0][3:0] flit_credit_ok_next;
   logic [3:0][3:0] bound_credit_nonzero;  // by source, then output, after this cycle
   logic [3:0]      bound_credit_ok;       // by source: a boundary credit at every output
-  logic [3:0]      bound_credit_ok_next;
+  logic [3:0][3:0] bound_credit_spare;   // by source, then output: two or more after this cycle
+  logic [3:0]      bound_spare;           // by source: two boundary credits at every output
   logic [3:0]      strobe;                // by source
   logic [3:0][3:0] request;               // by output, then source, for the next cycle
   logic [3:0][3:0] grant;                 // by output, then source
@@ -55,13 +56,14 @@ module par_xbar (
   assign bound_ok = bound_credit_ok;
 
   for (genvar s = 0; s < 4; s++) begin : g_bound
-    assign bound_credit_ok_next[s] = &bound_credit_nonzero[s];
-
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         bound_credit_ok[s] <= 1'b1;
-      else
-        bound_credit_ok[s] <= bound_credit_ok_next[s];
+        bound_spare[s] <= 1'b1;
+      end else begin
+        bound_credit_ok[s] <= &bound_credit_nonzero[s];
+        bound_spare[s] <= &bound_credit_spare[s];
+      end
     end
   end
 
@@ -70,21 +72,30 @@ module par_xbar (
     for (genvar o = 0; o < 4; o++) begin : g_credit_output
       logic [5:0] flit_credit;          // 0..32
       logic [5:0] flit_sum;
+      logic [3:0] flit_at_least;        // flit_credit at least 1, 2, 3 and 4
       logic [3:0] bound_credit;         // 0..8
       logic [3:0] bound_next;
 
       assign flit_sum = flit_credit + {5'd0, flit_return[o][s]};
       assign bound_next = bound_credit + {3'd0, bound_return[o][s]} - {3'd0, strobe[s]};
       assign bound_credit_nonzero[s][o] = (bound_next != 4'd0);
-      assign flit_credit_ok_next[s][o] = grant[o][s] ? (flit_sum >= 6'd4) : (flit_sum >= 6'd2);
+      assign bound_credit_spare[s][o] = (bound_next >= 4'd2);
+
+      // Thresholds kept as flops, so that the next cycle's credit check is a few gates.
+      assign flit_credit_ok_next[s][o] = grant[o][s] ? (flit_at_least[3] || (flit_at_least[2] && flit_return[o][s]))
+                                                     : (flit_at_least[1] || (flit_at_least[0] && flit_return[o][s]));
 
       always_ff @(posedge clk) begin
         if (rst) begin
           flit_credit <= 6'd32;
           flit_credit_ok[s][o] <= 1'b1;
+          flit_at_least <= 4'b1111;
         end else begin
           flit_credit <= grant[o][s] ? flit_sum - 6'd2 : flit_sum;
           flit_credit_ok[s][o] <= flit_credit_ok_next[s][o];
+          for (int k = 0; k < 4; k++) begin
+            flit_at_least[k] <= (grant[o][s] ? flit_sum - 6'd2 : flit_sum) >= 6'(k + 1);
+          end
         end
       end
 
@@ -101,11 +112,12 @@ module par_xbar (
   // Requests are for the next cycle. An output granted now sends its attribute
   // flit then, so it takes no request. A record that ends a batch waits for a
   // boundary credit at all four outputs before its first copy, so its strobe
-  // never has to wait once the copies have gone.
+  // never has to wait once the copies have gone. The check is made a cycle
+  // ahead from flops, before this cycle's strobe is known, so it asks for two.
   for (genvar o = 0; o < 4; o++) begin : g_request
     for (genvar s = 0; s < 4; s++) begin : g_source
       assign request[o][s] = offer_valid[s][o] && !(|grant[o]) && flit_credit_ok_next[s][o]
-                             && (!offer_eob[s][o] || bound_credit_ok_next[s]);
+                             && (!offer_eob[s][o] || bound_spare[s]);
     end
   end
 
