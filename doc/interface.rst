@@ -329,7 +329,8 @@ Each input unit keeps up to ``QUEUE_DEPTH`` entries (8 in the delivered
 block) in link order, each a record or a batch end with no record. For each
 raster, the crossbar takes from every source the oldest record that names
 that raster and has not yet been copied to it, and serves the four sources
-in round robin. No entry behind one that ends a batch is taken until that
+in round robin. A source is granted at most one raster in a cycle, and
+the grant is made in the cycle before the header leaves. No entry behind one that ends a batch is taken until that
 entry has left the queue. A source's copies can therefore leave out of link
 order across the rasters, while each raster receives that source's records
 in link order. A record that does not end a batch leaves the queue once its
@@ -360,17 +361,19 @@ any of these holds:
 - a raster that it names has no room for it in that source's part of the
   reorder buffer (32 flits, two for each record),
 - one of its copies waits for a raster whose output another source's PRIM
-  holds or is granted in that cycle,
+  holds or is granted in that cycle, or the source is granted another
+  raster in that cycle,
 - one of its copies waits behind an older record of the same source for
   the same raster,
 - it stands behind an entry of the same source that ends a batch and has
   not left,
 - it ends a batch and an older entry of the same source has not left, or
-  some raster has no room for one more of that source's batch ends (8).
+  some raster has no room for that source's batch end (8 per source).
 
 A PRIM that ends its batch waits until both hold, room for its copies at
-the rasters it names and batch-end room at every raster, before any copy
-moves. A raster that stops taking descriptors therefore stalls, after that
+the rasters it names and room for two more of that source's batch ends at
+every raster, before any copy moves. Two are asked for because the check is
+made a cycle ahead, before a batch end leaving in that cycle is known. A raster that stops taking descriptors therefore stalls, after that
 slack and the input queue are used, every source whose records or batch
 ends it must take. A raster waits for the batch whose turn it is, whatever
 the other rasters do.

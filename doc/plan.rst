@@ -67,11 +67,17 @@ A record passes these stages:
    entries' link order, and a new packet takes the lowest free entry.
 #. Crossbar. For each output, every input offers its oldest entry that
    names the output and still awaits a copy there, within the ordering
-   rules below. Request, grant and the update of the granted entry happen
-   in one cycle, so a port can send back to back. Each output is a
-   round-robin arbiter over the four inputs and stays locked to one input
-   for both flits of a PRIM. Copies to different outputs go independently,
-   so a multicast record can reach one output before another.
+   rules below. The offers are flops, and the allocator works one cycle
+   ahead: in one cycle it matches the offers to the outputs that will be
+   free in the next, and the grant, the header read and the update of the
+   granted entry happen in that next cycle. An output is then locked for
+   the attribute flit, and is offered again in the cycle after, so a port
+   can send back to back. The outputs take sources in turn, from a first
+   output that moves on every cycle, each with round robin over the
+   sources, and a source goes to one output at most. Each input therefore
+   reads one header and one attribute flit a cycle, on two 64-bit buses.
+   Copies to different outputs go independently, so a multicast record can
+   reach one output before another.
 #. Reorder buffer. Every flit is written into its source's 32-flit region.
    A strobe writes the region's write pointer into that source's boundary
    queue after the cycle's write. The sequencer reads the source whose
@@ -181,14 +187,15 @@ have none.
      - total
    * - input unit x4
      - port register 73, ready 1, skid buffer 148, link state 16, header
-       register 69, record stage 135, input queue 1,209
-     - 1,651
-     - 6,604
+       register 69, record stage 135, input queue 1,205
+     - 1,647
+     - 6,588
    * - crossbar
-     - flit credits 96, boundary credits 64, locks 12, arbiter pointers 8,
-       output registers 284
-     - 464
-     - 464
+     - flit credits 96, credit thresholds 80, boundary credits 64,
+       boundary flags 8, grants 16, locks 16, arbiter pointers 18, output
+       registers 284
+     - 582
+     - 582
    * - reorder buffer x4
      - pointers 48, boundary queues 220, sequencer and read stage 10, header
        register 65, return pulses 8
@@ -211,13 +218,14 @@ have none.
    * - total
      -
      -
-     - 21,872
+     - 21,974
 
 An input queue entry has 135 bits (record 128, copies outstanding 4, end,
 ``eob``, valid). The age matrix takes 56 more, the offers to the four
-outputs 40 and the attribute-flit selects 32. Each ``JOIN_DEPTH`` step adds
-1,024 flops and each ``QUEUE_DEPTH`` step about 560. The synthesized
-netlist has 20,960 flops, since the join units have no skid buffer.
+outputs 40, the free-entry select 8 and the grant and the two entry
+selects 20. Each ``JOIN_DEPTH`` step adds 1,024 flops and each
+``QUEUE_DEPTH`` step about 560. The synthesized netlist has 21,008 flops,
+since the join units have no skid buffer.
 
 Memories
 --------
@@ -287,8 +295,8 @@ at 0 and ``gclk`` runs at 943 ps. In ``shift`` mode ``scan_en`` is held at
 1 and ``scan_clk`` (5.0 ns) is created on the same port.
 
 - Every flop except the two synchronizer stages is on one of 32 chains.
-  With the 20,958 scan flops of the synthesized netlist each chain holds
-  654 or 655, well within the 5% balance.
+  With the 21,006 scan flops of the synthesized netlist each chain holds
+  656 or 657, well within the 5% balance.
 - Chains are stitched by location and end on flops near the ``scan_out``
   pins in the west half of the south edge.
 - Every clock gate's test enable is ``scan_en``. The RAMs are not on
@@ -328,9 +336,10 @@ decisions that the RTL follows are:
   grant.
 - A PRIM is granted only as a whole record already in the input queue. A
   PRIM whose attribute flit carries ``eob`` is not started at any output
-  until all four boundary credits of its source are present, so an output
-  is never locked by a record that waits (Compiegne-PAR design review,
-  case S1).
+  until its source holds two boundary credits at all four outputs, so an
+  output is never locked by a record that waits (Compiegne-PAR design
+  review, case S1). Two are asked for because the allocator decides a
+  cycle ahead, before a strobe in that cycle is known.
 - STATE acts on its own link only, and a STATE carrying ``eob`` is applied
   and then ends the batch as a marker (cases S2 and S3).
 
@@ -1111,9 +1120,9 @@ corner, and room for about five hold buffers is left on each of them.
 
 The hardest internal paths are:
 
-- selection of each source's oldest entry for an output, through the
-  crossbar grant, to the update of that entry's copies outstanding, across
-  the 165 um height of the input units,
+- the input queue's offer flops through the allocator to each input's
+  header select, across the 165 um height of the input units, and the
+  update of a granted entry's copies outstanding to the next offer,
 - join queue head through the one-hot multiplexer to the bank write
   register,
 - bank data register to the south-edge response register,
