@@ -6,17 +6,41 @@ set report [open $out/reports/floorplan_check.rpt w]
 set failures {}
 set unchecked {}
 
+# PENDING MISSES
+# A miss listed in signoff/pending under floorplan-NAME (NAME with dashes for spaces) is reported as
+# open and does not fail the check. A listed item that passes fails it, since its row must go.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(floorplan-\S+)} $line - key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
 proc verdict {name problems {detail ""}} {
-  global report failures
+  global report failures pending
+  set key floorplan-[string map {" " -} $name]
   if {[llength $problems] == 0} {
+    if {$key in $pending} {
+      puts $report [format "%-22s FAIL %s (passes, but signoff/pending lists %s)" $name $detail $key]
+      lappend failures $name
+      return
+    }
     puts $report [format "%-22s pass %s" $name $detail]
     return
   }
-  puts $report [format "%-22s FAIL %s" $name $detail]
+  if {$key in $pending} {
+    puts $report [format "%-22s OPEN %s (listed in signoff/pending as %s)" $name $detail $key]
+  } else {
+    puts $report [format "%-22s FAIL %s" $name $detail]
+    lappend failures $name
+  }
   foreach problem [lrange $problems 0 19] {
     puts $report "  $problem"
   }
-  lappend failures $name
 }
 
 proc box_um {box} {
