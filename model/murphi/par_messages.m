@@ -11,9 +11,14 @@ const
   BATCHES: 1;              -- batches each source sends
   PACKETS: 2;              -- records a batch holds at most
   BATCH_COUNT: SOURCES * BATCHES;
+  UNICAST: 0;              -- 1 unicast PRIMs only, one in each batch of
+                           -- source 0, and no batch without one
+  REACH: 0;                -- 1 the cases under COVERAGE must be reached
 
   -- 0 the plan; 1 a batch end without record takes no boundary credit;
-  -- 2 the bank writer counts a free while every slot is free
+  -- 2 the bank writer counts a free while every slot is free; 3 the
+  -- youngest entry for an output taken first; 4 entries behind a batch end
+  -- offered
   VARIANT: 0;
 
 type
@@ -24,6 +29,7 @@ type
   position_t: 0..PACKETS-1;
   fill_t: 0..REGION;
   slot_t: 0..RING-1;
+  index_t: 0..QUEUE-1;
   mask_t: array[output_t] of boolean;
   record_dest_t: 1..3;     -- dest mask of a PRIM that is not dropped
 
@@ -41,6 +47,7 @@ type
     marker: boolean;
     eob: boolean;
     dest: mask_t;
+    copied: mask_t;        -- outputs copied so far
     tag: tag_t;
   end;
 
@@ -58,10 +65,9 @@ var
   batches_sent: array[source_t] of 0..BATCHES;
   batch_packets: array[source_t] of 0..PACKETS;
   queue_count: array[source_t] of 0..QUEUE;
-  queue: array[source_t] of array[0..QUEUE-1] of entry_t;
+  queue: array[source_t] of array[index_t] of entry_t;
 
   -- CROSSBAR
-  copied: array[source_t] of mask_t;
   flit_credit: array[source_t] of array[output_t] of fill_t;
   bound_credit: array[source_t] of array[output_t] of 0..BOUNDS;
   -- credits on their way back, taken by the crossbar at any later time
@@ -104,13 +110,40 @@ begin
   return true;
 end;
 
-function can_grant(s: source_t; o: output_t): boolean;
+-- The oldest entry that names the output and has no copy there yet.
+-- Entries behind a batch end are not offered. QUEUE means no entry.
+function offered(s: source_t; o: output_t): 0..QUEUE;
+var
+  found: 0..QUEUE;
 begin
-  if queue_count[s] = 0 then return false; end;
-  alias head: queue[s][0] do
-    if head.marker then return false; end;
-    if !head.dest[o] | copied[s][o] | flit_credit[s][o] < 2 then return false; end;
-    if head.eob & !boundary_credit_everywhere(s) then return false; end;
+  found := QUEUE;
+  for i: index_t do
+    if i < queue_count[s] & (found = QUEUE | VARIANT = 3) then
+      alias e: queue[s][i] do
+        if !e.marker & e.dest[o] & !e.copied[o] then found := i; end;
+        if e.eob & VARIANT != 4 then return found; end;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function can_grant(s: source_t; o: output_t): boolean;
+var
+  i: 0..QUEUE;
+begin
+  i := offered(s, o);
+  if i = QUEUE then return false; end;
+  if flit_credit[s][o] < 2 then return false; end;
+  if queue[s][i].eob & !boundary_credit_everywhere(s) then return false; end;
+  return true;
+end;
+
+function record_complete(e: entry_t): boolean;
+begin
+  if e.marker then return false; end;
+  for o: output_t do
+    if e.dest[o] & !e.copied[o] then return false; end;
   end;
   return true;
 end;
@@ -166,14 +199,14 @@ begin
   return true;
 end;
 
-procedure write_record(o: output_t; s: source_t);
+procedure write_record(o: output_t; s: source_t; t: tag_t);
 begin
   alias r: region[o][s] do
     if r.fill > REGION - 2 then error "region slot overwritten before it is read"; end;
     r.flit[r.fill].attribute := false;
-    r.flit[r.fill].tag := queue[s][0].tag;
+    r.flit[r.fill].tag := t;
     r.flit[r.fill + 1].attribute := true;
-    r.flit[r.fill + 1].tag := queue[s][0].tag;
+    r.flit[r.fill + 1].tag := t;
     r.fill := r.fill + 2;
   end;
 end;
@@ -195,14 +228,21 @@ begin
       end;
     end;
   end;
-  for o: output_t do
-    copied[s][o] := false;
-  end;
   for i: 0..QUEUE-2 do
     queue[s][i] := queue[s][i + 1];
   end;
   undefine queue[s][QUEUE - 1];
   queue_count[s] := queue_count[s] - 1;
+end;
+
+-- Records leave in order at the head, each once every copy is made, so a
+-- record that finished early leaves in the step that the last older one
+-- leaves.
+procedure leave_complete(s: source_t);
+begin
+  while queue_count[s] > 0 & record_complete(queue[s][0]) do
+    pop(s, queue[s][0].eob, true);
+  end;
 end;
 
 procedure push_record(s: source_t; d: record_dest_t; eob: boolean);
@@ -215,6 +255,7 @@ begin
     e.eob := eob;
     for o: output_t do
       e.dest[o] := (d / (o + 1)) % 2 = 1;
+      e.copied[o] := false;
       if e.dest[o] then expected[b][o] := expected[b][o] + 1; end;
     end;
     e.tag.batch := b;
@@ -272,7 +313,6 @@ begin
     queue_count[s] := 0;
     undefine queue[s];
     for o: output_t do
-      copied[s][o] := false;
       flit_credit[s][o] := REGION;
       bound_credit[s][o] := BOUNDS;
     end;
@@ -317,6 +357,7 @@ end;
 ruleset s: source_t; d: record_dest_t; eob: boolean do
   rule "PRIM"
     batches_sent[s] < BATCHES & batch_packets[s] < PACKETS & queue_count[s] < QUEUE
+    & (UNICAST = 0 | d != 3 & (eob | batch_packets[s] + 1 < PACKETS) & (s = 1 | eob))
   ==>
   begin
     open_batch(s);
@@ -331,7 +372,7 @@ end;
 -- eob the last three leave nothing in the input queue.
 ruleset s: source_t do
   rule "batch end without record"
-    batches_sent[s] < BATCHES & queue_count[s] < QUEUE
+    batches_sent[s] < BATCHES & queue_count[s] < QUEUE & UNICAST = 0
   ==>
   begin
     open_batch(s);
@@ -350,16 +391,31 @@ ruleset s: source_t; o: output_t do
     can_grant(s, o)
   ==>
   var
-    done: boolean;
+    i: index_t;
+    passes_credit_wait: boolean;
   begin
-    flit_credit[s][o] := flit_credit[s][o] - 2;
-    copied[s][o] := true;
-    write_record(o, s);
-    done := true;
-    for o2: output_t do
-      if queue[s][0].dest[o2] & !copied[s][o2] then done := false; end;
+    i := offered(s, o);
+
+    -- COVERAGE
+    passes_credit_wait := false;
+    for j: index_t do
+      if j < i then
+        for o2: output_t do
+          if !queue[s][j].marker & queue[s][j].dest[o2] & !queue[s][j].copied[o2]
+             & flit_credit[s][o2] < 2 then
+            passes_credit_wait := true;
+          end;
+        end;
+      end;
     end;
-    if done then pop(s, queue[s][0].eob, true); end;
+    cover REACH = 0 | passes_credit_wait "an entry passes an older one that waits for flit credits";
+
+    flit_credit[s][o] := flit_credit[s][o] - 2;
+    queue[s][i].copied[o] := true;
+    write_record(o, s, queue[s][i].tag);
+    cover REACH = 0 | i > 0 & queue[s][i].eob & record_complete(queue[s][i])
+      "a batch end with its copies made waits for an older entry";
+    leave_complete(s);
   end;
 end;
 
@@ -370,6 +426,7 @@ ruleset s: source_t do
   ==>
   begin
     pop(s, true, VARIANT != 1);
+    leave_complete(s);
   end;
 end;
 

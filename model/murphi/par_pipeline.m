@@ -11,13 +11,21 @@ const
 
   -- 0 the plan; 1 no boundary-credit check at request; 2 strobe with the
   -- last copy's header; 3 registered space flags instead of credits;
-  -- 4 copy progress loaded in the cycle after a new head appears
+  -- 4 an entry's copy mask loaded in the cycle after the entry; 5 entries
+  -- behind a batch end offered; 6 the youngest entry for an output taken
+  -- first; 7 a batch end leaves ahead of older entries; 8 entries behind a
+  -- batch end offered in the cycle it leaves
   VARIANT: 0;
 
   -- 0 any packets; 1 source 1 sends EMPTY, EMPTY, then a PRIM with eob to
   -- output 0, and source 0 a PRIM with eob to output 0 in every batch;
-  -- 2 unicast PRIMs to output 0 only
+  -- 2 unicast PRIMs to output 0 only; 3 unicast PRIMs to either output,
+  -- no EMPTY; 4 as 3, with one PRIM in each batch of source 0
   WORKLOAD: 0;
+
+  -- cases under COVERAGE that the run must reach: 0 none; 1 all but an
+  -- entry that passes two, which a queue of two cannot hold; 2 all
+  REACH: 0;
 
 type
   source_t: 0..SOURCES-1;
@@ -25,7 +33,9 @@ type
   batch_t: 0..BATCH_COUNT-1;
   progress_t: 0..BATCH_COUNT;
   position_t: 0..RECORDS-1;
+  count_t: 0..RECORDS;
   fill_t: 0..REGION;
+  index_t: 0..QUEUE-1;
   mask_t: array[output_t] of boolean;
 
   -- 0 idle, 1 batch end with no record, 2 to 7 a record: dest 1, 2, 3
@@ -42,6 +52,7 @@ type
     marker: boolean;
     eob: boolean;
     dest: mask_t;
+    copied: mask_t;                      -- outputs granted so far
     batch: batch_t;
     position: position_t;
   end;
@@ -58,17 +69,18 @@ type
 
 var
   -- SOURCES AND INPUT QUEUES
+  -- The queue is kept oldest first, so that a circular queue's rotations
+  -- give one state.
   batches_sent: array[source_t] of 0..BATCHES;
   batch_records: array[source_t] of 0..RECORDS;
   queue_count: array[source_t] of 0..QUEUE;
-  queue: array[source_t] of array[0..QUEUE-1] of entry_t;
-  pushed: array[source_t] of boolean;
-  fresh: array[source_t] of boolean;   -- head seen for the first cycle
+  queue: array[source_t] of array[index_t] of entry_t;
+  pushed: array[source_t] of boolean;  -- newest entry in its first cycle
 
   -- CROSSBAR
-  copied: array[source_t] of mask_t;
   locked: array[output_t] of boolean;
   lock_source: array[output_t] of source_t;
+  lock_entry: array[output_t] of index_t;
   priority: array[output_t] of source_t;
   flit_credit: array[source_t] of array[output_t] of fill_t;
   bound_credit: array[source_t] of array[output_t] of 0..BOUNDS;
@@ -89,6 +101,7 @@ var
 
   -- CHECKER
   expected: array[batch_t] of array[output_t] of 0..RECORDS;
+  sent: array[source_t] of array[output_t] of count_t;  -- records of the open batch
   batch: array[output_t] of progress_t;
   received: array[output_t] of 0..RECORDS;
   last_position: array[output_t] of position_t;
@@ -117,17 +130,67 @@ begin
   end;
 end;
 
-function requests(s: source_t; o: output_t): boolean;
+-- With VARIANT 4 the newest entry's copy mask still holds the last value
+-- of its slot in the entry's first cycle, which reads as every copy made.
+function copy_done(s: source_t; i: index_t; o: output_t): boolean;
 begin
-  if queue_count[s] = 0 then return false; end;
-  alias head: queue[s][0] do
-    if head.marker then return false; end;
-    if VARIANT = 4 & fresh[s] then return false; end;
-    if !head.dest[o] | copied[s][o] then return false; end;
-    if !region_room(s, o) then return false; end;
-    if head.eob & VARIANT != 1 & !boundary_space_everywhere(s) then return false; end;
+  if VARIANT = 4 & pushed[s] & i = queue_count[s] - 1 then return true; end;
+  return !queue[s][i].dest[o] | queue[s][i].copied[o];
+end;
+
+-- Every copy granted, and no attribute flit still waiting at a locked
+-- output.
+function record_complete(s: source_t; i: index_t; send_attribute: mask_t): boolean;
+begin
+  for o: output_t do
+    if !copy_done(s, i, o) then return false; end;
+    if locked[o] & lock_source[o] = s & lock_entry[o] = i & !send_attribute[o] then
+      return false;
+    end;
   end;
   return true;
+end;
+
+-- The oldest entry that names the output and has no copy there yet.
+-- Entries behind a batch end are not offered. QUEUE means no entry.
+function offered(s: source_t; o: output_t; leaving: boolean): 0..QUEUE;
+var
+  found: 0..QUEUE;
+begin
+  found := QUEUE;
+  for i: index_t do
+    if i < queue_count[s] & (found = QUEUE | VARIANT = 6) then
+      alias e: queue[s][i] do
+        if !e.marker & !copy_done(s, i, o) then found := i; end;
+        if e.eob & VARIANT != 5 & !(VARIANT = 8 & i = 0 & leaving) then
+          return found;
+        end;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function requests(s: source_t; o: output_t; i: 0..QUEUE): boolean;
+begin
+  if i = QUEUE then return false; end;
+  if !region_room(s, o) then return false; end;
+  if queue[s][i].eob & VARIANT != 1 & !boundary_space_everywhere(s) then return false; end;
+  return true;
+end;
+
+-- batch of the source that no strobe has ended yet
+function open_batch(s: source_t): 0..BATCH_COUNT+SOURCES;
+var
+  ends: 0..QUEUE;
+begin
+  ends := 0;
+  for i: index_t do
+    if i < queue_count[s] then
+      if queue[s][i].eob then ends := ends + 1; end;
+    end;
+  end;
+  return (batches_sent[s] - ends) * SOURCES + s;
 end;
 
 function offer_allowed(s: source_t; offer: offer_t): boolean;
@@ -141,6 +204,12 @@ begin
   end;
   if WORKLOAD = 2 then
     return offer = 5 | offer = 2 & batch_records[s] + 1 < RECORDS;
+  end;
+  if WORKLOAD = 3 | WORKLOAD = 4 & s = 1 then
+    return offer = 5 | offer = 6 | (offer = 2 | offer = 3) & batch_records[s] + 1 < RECORDS;
+  end;
+  if WORKLOAD = 4 then
+    return offer = 5 | offer = 6;
   end;
   return true;
 end;
@@ -168,17 +237,17 @@ begin
     batch_records[s] := 0;
     queue_count[s] := 0;
     pushed[s] := false;
-    if VARIANT = 4 then fresh[s] := false; else undefine fresh[s]; end;
     undefine queue[s];
     for o: output_t do
-      copied[s][o] := false;
       flit_credit[s][o] := REGION;
       bound_credit[s][o] := BOUNDS;
+      sent[s][o] := 0;
     end;
   end;
   for o: output_t do
     locked[o] := false;
     undefine lock_source[o];
+    undefine lock_entry[o];
     priority[o] := 0;
     out_valid[o] := false;
     undefine out_source[o];
@@ -237,20 +306,20 @@ ruleset s: source_t; offer: offer_t do
       end;
     end;
     undefine e;
+    e.batch := b;
     if offer = 1 then
       e.marker := true;
       e.eob := true;
     else
       e.marker := false;
       e.eob := offer >= 5;
-      e.batch := b;
       e.position := batch_records[s];
       for o: output_t do
         e.dest[o] := ((offer - 2) % 3 + 1) / (o + 1) % 2 = 1;
+        e.copied[o] := false;
         if e.dest[o] then expected[b][o] := expected[b][o] + 1; end;
       end;
     end;
-    if VARIANT = 4 & queue_count[s] = 0 then fresh[s] := true; end;
     queue[s][queue_count[s]] := e;
     queue_count[s] := queue_count[s] + 1;
     pushed[s] := true;
@@ -284,12 +353,13 @@ rule "cycle"
   !quiet()
 ==>
 var
-  send_attribute: array[output_t] of boolean;
+  send_attribute: mask_t;
   grant: array[output_t] of boolean;
   grant_source: array[output_t] of source_t;
-  pop: array[source_t] of boolean;
+  grant_entry: array[output_t] of index_t;
+  leave: array[source_t] of 0..QUEUE;     -- entry that leaves, QUEUE for none
   strobe: array[source_t] of boolean;
-  complete: boolean;
+  strobe_batch: array[source_t] of batch_t;
   completed: boolean;
   read: array[output_t] of boolean;
   retire: array[output_t] of boolean;
@@ -297,61 +367,190 @@ var
   e: entry_t;
   s: source_t;
   c: source_t;
+  i: 0..QUEUE;
   taken: 0..2;
+  passes_credit_wait: boolean;
+  passes_output_wait: boolean;
+  passes_two: boolean;
+  end_waits: boolean;
+  behind_end_waits: boolean;
+  full_without_credit: boolean;
 begin
-  -- ARBITRATION
-  -- A locked output sends the attribute flit of the packet it granted
-  -- last cycle. Without the credit check at request, an attribute flit
-  -- carrying eob waits there for a boundary credit at every output.
+  -- LOCKED OUTPUTS
+  -- A locked output sends the attribute flit of the entry it granted last
+  -- cycle. Without the credit check at request, an attribute flit carrying
+  -- eob waits there for a boundary credit at every output.
   for o: output_t do
     send_attribute[o] := false;
-    grant[o] := false;
-    undefine grant_source[o];
     if locked[o] then
       s := lock_source[o];
-      if VARIANT = 1 & queue[s][0].eob & !boundary_space_everywhere(s) then
-        send_attribute[o] := false;
+      send_attribute[o] := !(VARIANT = 1 & queue[s][lock_entry[o]].eob & !boundary_space_everywhere(s));
+    end;
+  end;
+
+  -- LEAVING ENTRIES
+  -- Only the head leaves: a record once its last attribute flit leaves, a
+  -- marker with a boundary credit at every output. The variant 7 queue lets
+  -- the window's batch end go first when it is ready.
+  for s2: source_t do
+    leave[s2] := QUEUE;
+    if queue_count[s2] > 0 then
+      if queue[s2][0].marker then
+        if boundary_space_everywhere(s2) then leave[s2] := 0; end;
       else
-        send_attribute[o] := true;
+        if record_complete(s2, 0, send_attribute) then leave[s2] := 0; end;
       end;
-    else
-      for k: source_t do
-        s := (priority[o] + k) % SOURCES;
-        if !grant[o] & requests(s, o) then
-          grant[o] := true;
-          grant_source[o] := s;
+      if VARIANT = 7 then
+        for k: index_t do
+          if k < queue_count[s2] & leave[s2] = QUEUE then
+            if queue[s2][k].eob then
+              if queue[s2][k].marker & boundary_space_everywhere(s2)
+                 | !queue[s2][k].marker & record_complete(s2, k, send_attribute) then
+                leave[s2] := k;
+              end;
+            end;
+          end;
         end;
       end;
     end;
   end;
 
-  -- POP AND STROBE
+  -- ARBITRATION
+  for o: output_t do
+    grant[o] := false;
+    undefine grant_source[o];
+    undefine grant_entry[o];
+    if !locked[o] then
+      for k: source_t do
+        s := (priority[o] + k) % SOURCES;
+        i := offered(s, o, leave[s] = 0);
+        if !grant[o] & requests(s, o, i) then
+          grant[o] := true;
+          grant_source[o] := s;
+          grant_entry[o] := i;
+        end;
+      end;
+    end;
+  end;
+
+  -- COVERAGE
+  passes_credit_wait := false;
+  passes_output_wait := false;
+  passes_two := false;
+  for o: output_t do
+    if grant[o] then
+      s := grant_source[o];
+      if grant_entry[o] >= 2 then passes_two := true; end;
+      for j: index_t do
+        if j < grant_entry[o] then
+          for o2: output_t do
+            if !queue[s][j].marker & !copy_done(s, j, o2) then
+              if flit_credit[s][o2] < 2 then
+                passes_credit_wait := true;
+              elsif locked[o2] & lock_source[o2] != s | grant[o2] & grant_source[o2] != s then
+                passes_output_wait := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  end_waits := false;
+  behind_end_waits := false;
+  full_without_credit := false;
   for s2: source_t do
-    pop[s2] := false;
+    i := QUEUE;
+    for k: index_t do
+      if k < queue_count[s2] then
+        alias entry: queue[s2][k] do
+          if i != QUEUE & !entry.marker then
+            for o: output_t do
+              if entry.dest[o] & !locked[o] & !grant[o] & region_room(s2, o) then
+                behind_end_waits := true;
+              end;
+            end;
+          end;
+          if entry.eob & i = QUEUE then
+            i := k;
+            if k > 0 & !entry.marker & record_complete(s2, k, send_attribute) then end_waits := true; end;
+          end;
+        end;
+      end;
+    end;
+    if queue_count[s2] = QUEUE & leave[s2] = QUEUE & !queue[s2][0].marker then
+      for o: output_t do
+        if !copy_done(s2, 0, o) & flit_credit[s2][o] = 0 then full_without_credit := true; end;
+      end;
+    end;
+  end;
+  cover REACH = 0 | passes_credit_wait "an entry passes an older one that waits for flit credits";
+  cover REACH = 0 | passes_output_wait "an entry passes an older one that waits for a busy output";
+  cover REACH != 2 | passes_two "an entry passes two older ones";
+  cover REACH = 0 | end_waits "a batch end with its copies made waits for an older entry";
+  cover REACH = 0 | behind_end_waits "an entry behind a batch end waits with its output idle";
+  cover REACH = 0 | full_without_credit "the queue is full and its head has no flit credit";
+
+  -- STROBES
+  -- With VARIANT 2 a batch-ending record at the head strobes with its last
+  -- copy's header, and not again when it leaves.
+  for s2: source_t do
     strobe[s2] := false;
-    if queue_count[s2] > 0 then
+    undefine strobe_batch[s2];
+    if leave[s2] != QUEUE then
+      e := queue[s2][leave[s2]];
+      strobe[s2] := e.eob;
+      if VARIANT = 2 & !e.marker then
+        for o: output_t do
+          if locked[o] & lock_source[o] = s2 & lock_entry[o] = leave[s2] then
+            strobe[s2] := false;
+          end;
+        end;
+      end;
+      if strobe[s2] then strobe_batch[s2] := e.batch; end;
+    end;
+    if VARIANT = 2 & queue_count[s2] > 0 then
       e := queue[s2][0];
-      if e.marker then
-        pop[s2] := boundary_space_everywhere(s2);
-        strobe[s2] := pop[s2];
-      else
-        complete := true;
+      if !e.marker & e.eob & !record_complete(s2, 0, send_attribute) then
         completed := true;
         for o: output_t do
-          if e.dest[o] & !copied[s2][o] then
-            complete := false;
-            if !(grant[o] & grant_source[o] = s2) then completed := false; end;
-          end;
-          if locked[o] & lock_source[o] = s2 & !send_attribute[o] then
-            complete := false;
+          if !copy_done(s2, 0, o) & !(grant[o] & grant_source[o] = s2 & grant_entry[o] = 0) then
+            completed := false;
           end;
         end;
-        pop[s2] := complete | (VARIANT = 4 & fresh[s2]);
-        if VARIANT = 2 then
-          strobe[s2] := e.eob & !complete & completed;
-        else
-          strobe[s2] := e.eob & pop[s2];
+        if completed then
+          strobe[s2] := true;
+          strobe_batch[s2] := e.batch;
         end;
+      end;
+    end;
+  end;
+
+  -- CROSSBAR CHECKS
+  -- A flit that leaves in a strobe's cycle is written ahead of the
+  -- boundary, so every flit must belong to its source's open batch.
+  for o: output_t do
+    if send_attribute[o] | grant[o] then
+      if send_attribute[o] then
+        s := lock_source[o];
+        e := queue[s][lock_entry[o]];
+      else
+        s := grant_source[o];
+        e := queue[s][grant_entry[o]];
+      end;
+      if e.batch != open_batch(s) then
+        error "record of a later batch sent before its batch end";
+      end;
+      if send_attribute[o] then sent[s][o] := sent[s][o] + 1; end;
+    end;
+  end;
+  for s2: source_t do
+    if strobe[s2] then
+      for o: output_t do
+        if sent[s2][o] != expected[strobe_batch[s2]][o] then
+          error "batch end strobed before its records left";
+        end;
+        sent[s2][o] := 0;
       end;
     end;
   end;
@@ -417,14 +616,14 @@ begin
           received[o] := received[o] + 1;
           join_held[o] := join_held[o] + 1;
         end;
-        for i: 0..REGION-2 do
-          r.flit[i] := r.flit[i + 1];
+        for k: 0..REGION-2 do
+          r.flit[k] := r.flit[k + 1];
         end;
         undefine r.flit[REGION - 1];
         r.fill := r.fill - 1;
         r.odd := !r.odd;
-        for i: 0..BOUNDS-1 do
-          if i < r.bounds then r.bound[i] := r.bound[i] - 1; end;
+        for k: 0..BOUNDS-1 do
+          if k < r.bounds then r.bound[k] := r.bound[k] - 1; end;
         end;
       end;
 
@@ -440,11 +639,11 @@ begin
           batch[o] := batch[o] + 1;
           received[o] := 0;
           undefine last_position[o];
-          for i: 0..BOUNDS-2 do
-            if i + 1 < r.bounds then
-              r.bound[i] := r.bound[i + 1];
+          for k: 0..BOUNDS-2 do
+            if k + 1 < r.bounds then
+              r.bound[k] := r.bound[k + 1];
             else
-              undefine r.bound[i];
+              undefine r.bound[k];
             end;
           end;
           undefine r.bound[BOUNDS - 1];
@@ -493,20 +692,22 @@ begin
       s := lock_source[o];
       out_source[o] := s;
       out_flit[o].attribute := true;
-      out_flit[o].batch := queue[s][0].batch;
-      out_flit[o].position := queue[s][0].position;
+      out_flit[o].batch := queue[s][lock_entry[o]].batch;
+      out_flit[o].position := queue[s][lock_entry[o]].position;
       locked[o] := false;
       undefine lock_source[o];
+      undefine lock_entry[o];
     end;
     if grant[o] then
       s := grant_source[o];
       out_source[o] := s;
       out_flit[o].attribute := false;
-      out_flit[o].batch := queue[s][0].batch;
-      out_flit[o].position := queue[s][0].position;
+      out_flit[o].batch := queue[s][grant_entry[o]].batch;
+      out_flit[o].position := queue[s][grant_entry[o]].position;
       locked[o] := true;
       lock_source[o] := s;
-      copied[s][o] := true;
+      lock_entry[o] := grant_entry[o];
+      queue[s][grant_entry[o]].copied[o] := true;
       priority[o] := (s + 1) % SOURCES;
     end;
     for s2: source_t do
@@ -516,19 +717,22 @@ begin
 
   -- INPUT QUEUES
   for s2: source_t do
-    if VARIANT = 4 then
-      fresh[s2] := pop[s2] & queue_count[s2] > 1;
-    end;
     pushed[s2] := false;
-    if pop[s2] then
-      for o: output_t do
-        copied[s2][o] := false;
-      end;
-      for i: 0..QUEUE-2 do
-        queue[s2][i] := queue[s2][i + 1];
+    i := leave[s2];
+    if i != QUEUE then
+      for k: index_t do
+        if k >= i & k < QUEUE - 1 then
+          queue[s2][k] := queue[s2][k + 1];
+        end;
       end;
       undefine queue[s2][QUEUE - 1];
       queue_count[s2] := queue_count[s2] - 1;
+      for o: output_t do
+        if locked[o] & lock_source[o] = s2 then
+          if lock_entry[o] = i then error "entry leaves while a copy is locked to it"; end;
+          if lock_entry[o] > i then lock_entry[o] := lock_entry[o] - 1; end;
+        end;
+      end;
     end;
   end;
 end;

@@ -54,6 +54,8 @@ fi
 explored=$(sed -n 's/^\s*\([0-9]*\) states, \([0-9]*\) rules fired in .*/\1 states, \2 rules/p' "$log")
 [ -n "$explored" ] || fail "no state count in $log (exit $status)"
 found=$(grep -A2 '^The following is the error trace for the error:' "$log" | sed -n '3s/^\s*//p')
+missed=$(sed -n 's/^\s*cover "\(.*\)" not hit$/\1/p' "$log" | head -1)
+[ -z "$missed" ] || found=${found:-"case never reached: $missed"}
 
 if [ "$expect" = pass ]; then
   [ "$status" -eq 0 ] && grep -q '^\s*No error found\.' "$log" || fail "error: ${found:-exit $status} (see $log)"
