@@ -7,7 +7,8 @@ the area, clock, power and timing budgets. Every fault below was shown with
 a failing case, and every fix is now part of Compiegne-PAR design and
 Compiegne-PAR interface. Cases R1 to R10 came from the first pass. S1 to S3
 came from a second pass over the corrected design, aimed at the ordering
-rules.
+rules. Q1 came from the workload run with destinations in a random order,
+and its fix changes the input queue and the crossbar.
 
 Bench runs are named by their plusargs (``+test=credits``). The ordering
 models are the Murphi models described in Compiegne-PAR ordering model.
@@ -175,6 +176,27 @@ models are the Murphi models described in Compiegne-PAR ordering model.
      - - ``+test=batch_end``
        - ``+test=state``
        - ordering model, message level
+   * - Q1
+     - high
+     - Each input unit kept an in-order queue of two whole packets, and the
+       crossbar requested and popped for its head alone. A head that waits
+       for an output held by another source's PRIM holds back every packet
+       behind it, even one for an idle output whose region has room.
+       Unicast batches whose 32 destinations come in a random order (eight
+       for each raster) move 1.29 primitives per cycle, and batches that
+       send each raster's eight in one block 0.56, where at least 1.9 is
+       required.
+     - The input queue holds ``QUEUE_DEPTH`` (8) packets. For each output
+       the crossbar offers from each source the oldest entry that names it
+       and has no copy there yet, looking no further than the first entry
+       that ends a batch. Entries leave in order at the head, and an entry
+       that ends a batch strobes as it leaves. The credit rules are
+       unchanged.
+     - - ``+test=workload`` with each batch's destinations in a random
+         order (``FIGURE prims_per_cycle`` at least 1.9)
+       - ordering models, message and pipeline level (``messages_unicast``,
+         ``pipeline_queue``, ``pipeline_queue_deep``, and the runs of CE7
+         to CE10)
 
 Two further points were raised that are not faults. The workload leaves a
 reorder buffer no slack, so its switch from one source to the next must
