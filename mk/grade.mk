@@ -9,7 +9,7 @@ GRADE_ABS := $(CURDIR)/$(GRADE_DIR)
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_CONFIG := signoff/par_1150.toml
 GRADE_PERIOD_NS := 0.869
-GRADE_LINKS := Makefile mk tests sim tb model eco signoff views
+GRADE_LINKS := Makefile mk rtl tests sim tb model eco signoff views
 
 .PHONY: grade-tree grade-early grade-signoff-run
 
