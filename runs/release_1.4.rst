@@ -1,0 +1,160 @@
+Release 1.4: unicast throughput, padding count and shift-mode timing
+====================================================================
+
+Release 1.4 changes the RTL of the input units and the crossbar, the
+padding rule and the shift-mode constraints, so both configurations, the
+1.06 GHz block and the 1.15 GHz grade, are laid out again. The viewport
+clamp of release 1.2 is now part of the RTL and the reference model, and
+the metal-only ECO that carried it is no longer built.
+
+Throughput with destinations in random order
+--------------------------------------------
+
+The testbench's workload sends each batch's 32 unicast primitives to the
+four rasters in a random order, eight to each. Release 1.3's RTL fails it
+(Verilator, the locked bench on the RTL of 794f861)::
+
+    FIGURE prims_per_cycle 1.294
+    BENCH FAIL cycle 3232: 1.294 primitives per cycle in the steady state, below 1.9
+
+The input unit kept an in-order queue of two packets, and the crossbar
+offered only the head. A head that waited for an output held by another
+source's PRIM held back every packet behind it, even one for an idle
+output with room in its region. Destinations dealt in turn hid this,
+because the four heads then fell into a rotation in which no two wanted the
+same output.
+
+We replaced the queue with ``QUEUE_DEPTH`` entries in which each output
+takes the oldest record that it is still owed. A first version let entries
+leave in link order only. It moved 1.849 primitives per cycle at depth 8,
+because records that had gone to every raster still held their entries
+behind a waiting head. Records that do not end a batch now leave as soon
+as their last copy has gone, and only a batch end waits to leave as the
+oldest entry, since its strobe marks the boundary at all four outputs.
+
+.. list-table:: Workload, seed 1, ``JOIN_DEPTH`` 8 (primitives per cycle)
+   :header-rows: 1
+
+   * - queue
+     - depth 4
+     - depth 6
+     - depth 8
+     - depth 16
+   * - two packets, head only (release 1.3)
+     -
+     -
+     -
+     - 1.294 (two entries)
+   * - entries leave in link order
+     - 1.664
+     -
+     - 1.849
+     - 1.981
+   * - records leave once sent, one bus per output
+     - 1.854
+     - 1.943
+     - 1.979
+     -
+   * - records leave once sent, allocator a cycle ahead (release 1.4)
+     -
+     -
+     - 1.952
+     -
+
+The version with one 64-bit bus from every source to every output grew the
+block to 70,718 logic cells and 11,222 um2 of cells, and its global route
+did not converge: 39 extra iterations of the overflow loop ran before we
+stopped it. Each source sends one primitive every two cycles on average, so
+it does not need four outputs at once. The crossbar now matches sources to
+outputs one cycle ahead, from the registered offers, with at most one
+output for each source, and each source reads one header and one attribute
+flit a cycle on two buses. That gives up 0.03 primitives per cycle and
+saves 9,500 cells.
+
+.. list-table:: Synthesis at ``JOIN_DEPTH`` 8
+   :header-rows: 1
+
+   * - RTL
+     - logic cells
+     - flops
+     - cell area (um2)
+     - workload
+   * - release 1.3
+     - 49,895
+     - 17,220
+     - 8,194
+     - 1.294
+   * - one bus per output, depth 6
+     - 67,059
+     - 19,712
+     - 10,464
+     - 1.943
+   * - one bus per output, depth 8
+     - 70,718
+     - 20,960
+     - 11,222
+     - 1.979
+   * - allocator a cycle ahead, depth 8 (release 1.4)
+     - 61,442
+     - 21,008
+     - 10,168
+     - 1.952 to 1.960
+
+The workload gives 1.952 at ``JOIN_DEPTH`` 4, 6, 8 and 12, and 1.960 and
+1.967 with seeds 3 and 11. Every other bench run passes on each version.
+On the release 1.4 RTL the sign-off checks lock, design, bench, coverage
+and mutants pass, with coverage and mutants at 100% by the design's own
+bench (``signoff run signoff/par.toml --only
+lock,design,bench,coverage,mutants``).
+
+Timing of the new queue at placement
+------------------------------------
+
+Two paths failed at placement on the way, both loops through the
+crossbar's boundary credits (ideal clocks, SS):
+
+- -10.4 ps, ``u_input2.entry_valid[2]_reg`` to ``offer_eob``, through the
+  crossbar's pop of the head and the choice of the entry to write. Batch
+  ends now leave on the input unit's own flops and the boundary-credit
+  flag, and a freed entry takes a packet from the next cycle, so the write
+  no longer waits for the pop. The workload lost 0.007.
+- -179.9 ps, ``u_input2.entry_valid[6]_reg`` to ``header_select``,
+  through the strobe, the boundary-credit adder and the allocator. A
+  record that ends a batch now asks for two boundary credits at every
+  output, a flag kept in flops, because the allocator decides before the
+  strobe of its cycle is known. The flit credit check uses threshold
+  flops in place of the adder.
+
+.. list-table:: Flow figures before routing, base at 943 ps
+   :header-rows: 1
+
+   * - RTL
+     - start utilization
+     - placement WNS
+     - global route
+   * - one bus per output
+     - 58.4% (scan flops not padded)
+     - +18.9 ps
+     - overflow loop not converged after 39 iterations
+   * - allocator a cycle ahead
+     - 56.6%
+     - +19.5 ps
+     - overflow 0 after 12 iterations, setup -8.5 ps (``ras1_ready``), hold +8.2 ps
+
+Padding and shift-mode timing
+-----------------------------
+
+These changes, and their failing and passing checks, are recorded in
+``runs/place_padding_scan_en.rst``. Every pin but the supplies now counts
+for the padding rule, so the 21,006 scan flops are padded, and the shift
+SDC leaves ``scan_en`` free, bounded as a static input, so that every
+register and RAM pin behind a clock gate is timed in shift mode.
+
+Outline and start utilization
+-----------------------------
+
+The outline is frozen at release 1.0's 206.226 x 172.530 um, which the
+specification's die limit (35,600 um2) and the grade's pin plan hold. The
+block now has 1,974 um2 more cells and 676 um2 more padding, so the
+floorplan starts at 56.6%, against the plan's 48% +- 2. The miss is listed
+in ``signoff/pending`` as ``floorplan-utilisation``.
