@@ -14,7 +14,7 @@ MODEL_RUNS := \
   pipeline_queue pipeline_queue_deep \
   pipeline_no_credit_check pipeline_strobe_at_header pipeline_space_flags \
   pipeline_space_flags_unicast pipeline_stale_pending pipeline_offer_behind_end \
-  pipeline_youngest_first pipeline_end_overtakes pipeline_offer_as_end_leaves \
+  pipeline_youngest_first pipeline_end_overtakes pipeline_join_credit_every_read \
   pipeline_unreached_cases
 
 .PHONY: model model-tools model-clean-summary $(addprefix model-,$(MODEL_RUNS))
@@ -38,7 +38,7 @@ model-messages_records:
 model-messages_batches:
 	$(MODEL_RUN) $(MODEL_OUT) messages_batches $(MODEL_MESSAGES) pass BATCHES=2 PACKETS=1 BANKS=0
 model-messages_unicast:
-	$(MODEL_RUN) $(MODEL_OUT) messages_unicast $(MODEL_MESSAGES) pass BATCHES=2 PACKETS=2 BANKS=0 UNICAST=1 REACH=1
+	$(MODEL_RUN) $(MODEL_OUT) messages_unicast $(MODEL_MESSAGES) pass BATCHES=2 PACKETS=3 BANKS=0 UNICAST=1 REACH=1
 model-messages_marker_without_credit:
 	$(MODEL_RUN) $(MODEL_OUT) messages_marker_without_credit $(MODEL_MESSAGES) \
 	  "boundary credit above its maximum" VARIANT=1
@@ -69,7 +69,7 @@ model-pipeline_queue_deep:
 # expected failures: the plan without each of its rules
 model-pipeline_no_credit_check:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_no_credit_check $(MODEL_PIPELINE) \
-	  deadlock BATCHES=3 RECORDS=1 WORKLOAD=1 VARIANT=1
+	  "boundary credit below zero" BATCHES=3 RECORDS=1 WORKLOAD=1 VARIANT=1
 model-pipeline_strobe_at_header:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_strobe_at_header $(MODEL_PIPELINE) \
 	  "batch end strobed before its records left" BATCHES=1 RECORDS=1 VARIANT=2
@@ -91,9 +91,9 @@ model-pipeline_youngest_first:
 model-pipeline_end_overtakes:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_end_overtakes $(MODEL_PIPELINE) \
 	  "batch end strobed before its records left" BATCHES=1 RECORDS=2 VARIANT=7
-model-pipeline_offer_as_end_leaves:
-	$(MODEL_RUN) $(MODEL_OUT) pipeline_offer_as_end_leaves $(MODEL_PIPELINE) \
-	  "record of a later batch sent before its batch end" BATCHES=2 RECORDS=1 VARIANT=8
+model-pipeline_join_credit_every_read:
+	$(MODEL_RUN) $(MODEL_OUT) pipeline_join_credit_every_read $(MODEL_PIPELINE) \
+	  deadlock BATCHES=1 RECORDS=1 VARIANT=10
 
 # a case that the traffic cannot reach must fail the run
 model-pipeline_unreached_cases:

@@ -102,10 +102,10 @@ var
 
 -- FUNCTIONS
 
-function boundary_credit_everywhere(s: source_t): boolean;
+function boundary_credits(s: source_t; n: 1..BOUNDS): boolean;
 begin
   for o: output_t do
-    if bound_credit[s][o] = 0 then return false; end;
+    if bound_credit[s][o] < n then return false; end;
   end;
   return true;
 end;
@@ -135,7 +135,7 @@ begin
   i := offered(s, o);
   if i = QUEUE then return false; end;
   if flit_credit[s][o] < 2 then return false; end;
-  if queue[s][i].eob & !boundary_credit_everywhere(s) then return false; end;
+  if queue[s][i].eob & !boundary_credits(s, 2) then return false; end;
   return true;
 end;
 
@@ -211,9 +211,9 @@ begin
   end;
 end;
 
--- Pop the head and, at a batch end, put the boundary into every output's
--- queue after the flits already written.
-procedure pop(s: source_t; batch_end: boolean; credit: boolean);
+-- Take an entry out of the queue and, at a batch end, put the boundary
+-- into every output's queue after the flits already written.
+procedure pop(s: source_t; i: index_t; batch_end: boolean; credit: boolean);
 begin
   if batch_end then
     for o: output_t do
@@ -228,20 +228,32 @@ begin
       end;
     end;
   end;
-  for i: 0..QUEUE-2 do
-    queue[s][i] := queue[s][i + 1];
+  for k: index_t do
+    if k >= i & k < QUEUE - 1 then
+      queue[s][k] := queue[s][k + 1];
+    end;
   end;
   undefine queue[s][QUEUE - 1];
   queue_count[s] := queue_count[s] - 1;
 end;
 
--- Records leave in order at the head, each once every copy is made, so a
--- record that finished early leaves in the step that the last older one
--- leaves.
+-- A record that does not end its batch leaves once every copy is made,
+-- wherever it stands. A record that ends its batch leaves only as the
+-- head, so it may leave in the step in which the last older entry leaves.
 procedure leave_complete(s: source_t);
+var
+  i: 0..QUEUE;
 begin
+  i := 0;
+  while i < queue_count[s] do
+    if record_complete(queue[s][i]) & !queue[s][i].eob then
+      pop(s, i, false, true);
+    else
+      i := i + 1;
+    end;
+  end;
   while queue_count[s] > 0 & record_complete(queue[s][0]) do
-    pop(s, queue[s][0].eob, true);
+    pop(s, 0, queue[s][0].eob, true);
   end;
 end;
 
@@ -392,7 +404,9 @@ ruleset s: source_t; o: output_t do
   ==>
   var
     i: index_t;
+    k: 0..QUEUE;
     passes_credit_wait: boolean;
+    one_bound_credit: boolean;
   begin
     i := offered(s, o);
 
@@ -409,23 +423,38 @@ ruleset s: source_t; o: output_t do
       end;
     end;
     cover REACH = 0 | passes_credit_wait "an entry passes an older one that waits for flit credits";
+    one_bound_credit := false;
+    for s2: source_t do
+      for o2: output_t do
+        k := offered(s2, o2);
+        if k != QUEUE then
+          if queue[s2][k].eob & flit_credit[s2][o2] >= 2
+             & boundary_credits(s2, 1) & !boundary_credits(s2, 2) then
+            one_bound_credit := true;
+          end;
+        end;
+      end;
+    end;
+    cover REACH = 0 | one_bound_credit "a batch-ending PRIM waits with one boundary credit";
 
     flit_credit[s][o] := flit_credit[s][o] - 2;
     queue[s][i].copied[o] := true;
     write_record(o, s, queue[s][i].tag);
     cover REACH = 0 | i > 0 & queue[s][i].eob & record_complete(queue[s][i])
       "a batch end with its copies made waits for an older entry";
+    cover REACH = 0 | i > 0 & !queue[s][i].eob & record_complete(queue[s][i])
+      "a record leaves ahead of an older entry";
     leave_complete(s);
   end;
 end;
 
 ruleset s: source_t do
   rule "batch-end marker"
-    queue_count[s] > 0 & (VARIANT = 1 | boundary_credit_everywhere(s))
+    queue_count[s] > 0 & (VARIANT = 1 | boundary_credits(s, 1))
     & queue[s][0].marker
   ==>
   begin
-    pop(s, true, VARIANT != 1);
+    pop(s, 0, true, VARIANT != 1);
     leave_complete(s);
   end;
 end;

@@ -14,7 +14,8 @@ const
   -- 4 an entry's copy mask loaded in the cycle after the entry; 5 entries
   -- behind a batch end offered; 6 the youngest entry for an output taken
   -- first; 7 a batch end leaves ahead of older entries; 8 entries behind a
-  -- batch end offered in the cycle it leaves
+  -- batch end offered from the cycle it leaves; 9 one boundary credit at
+  -- request instead of two; 10 the join credit checked for every read
   VARIANT: 0;
 
   -- 0 any packets; 1 source 1 sends EMPTY, EMPTY, then a PRIM with eob to
@@ -23,8 +24,8 @@ const
   -- no EMPTY; 4 as 3, with one PRIM in each batch of source 0
   WORKLOAD: 0;
 
-  -- cases under COVERAGE that the run must reach: 0 none; 1 all but an
-  -- entry that passes two, which a queue of two cannot hold; 2 all
+  -- cases under COVERAGE that the run must reach: 0 none; 1 all but those
+  -- that need three records in a batch; 2 all
   REACH: 0;
 
 type
@@ -36,6 +37,8 @@ type
   count_t: 0..RECORDS;
   fill_t: 0..REGION;
   index_t: 0..QUEUE-1;
+  slot_t: 0..QUEUE;        -- an entry, or QUEUE for none
+  port_t: 0..OUTPUTS;      -- an output, or OUTPUTS for none
   mask_t: array[output_t] of boolean;
 
   -- 0 idle, 1 batch end with no record, 2 to 7 a record: dest 1, 2, 3
@@ -51,8 +54,7 @@ type
   entry_t: record
     marker: boolean;
     eob: boolean;
-    dest: mask_t;
-    copied: mask_t;                      -- outputs granted so far
+    owed: mask_t;                        -- outputs not granted yet
     batch: batch_t;
     position: position_t;
   end;
@@ -69,19 +71,24 @@ type
 
 var
   -- SOURCES AND INPUT QUEUES
-  -- The queue is kept oldest first, so that a circular queue's rotations
-  -- give one state.
+  -- The queue is kept oldest first. Every choice in the RTL goes by age,
+  -- so the physical entries and the age matrix would only add states.
   batches_sent: array[source_t] of 0..BATCHES;
   batch_records: array[source_t] of 0..RECORDS;
   queue_count: array[source_t] of 0..QUEUE;
   queue: array[source_t] of array[index_t] of entry_t;
+  room: array[source_t] of boolean;    -- a free entry at the start of the last cycle
   pushed: array[source_t] of boolean;  -- newest entry in its first cycle
 
   -- CROSSBAR
-  locked: array[output_t] of boolean;
-  lock_source: array[output_t] of source_t;
-  lock_entry: array[output_t] of index_t;
+  -- The offers are registers computed from the queue's next state, so
+  -- they equal a function of the queue at the start of the cycle.
+  header_output: array[source_t] of port_t;      -- granted in this cycle
+  header_entry: array[source_t] of index_t;
+  attribute_output: array[source_t] of port_t;   -- granted a cycle ago
+  attribute_entry: array[source_t] of index_t;
   priority: array[output_t] of source_t;
+  first_output: output_t;
   flit_credit: array[source_t] of array[output_t] of fill_t;
   bound_credit: array[source_t] of array[output_t] of 0..BOUNDS;
   out_valid: array[output_t] of boolean;
@@ -109,74 +116,81 @@ var
 
 -- FUNCTIONS
 
-function boundary_space_everywhere(s: source_t): boolean;
+-- With VARIANT 4 the newest entry's copy mask still holds the last value
+-- of its slot in the entry's first cycle, which reads as every copy made.
+function owes(s: source_t; i: index_t; o: output_t): boolean;
+begin
+  if VARIANT = 4 & pushed[s] & i = queue_count[s] - 1 then return false; end;
+  return queue[s][i].owed[o];
+end;
+
+-- a record with every copy granted
+function complete(s: source_t; i: index_t): boolean;
+begin
+  if queue[s][i].marker then return false; end;
+  for o: output_t do
+    if owes(s, i, o) then return false; end;
+  end;
+  return true;
+end;
+
+function boundary_credits(s: source_t; n: 1..BOUNDS): boolean;
 begin
   for o: output_t do
     if VARIANT = 3 then
       if !bound_space[o][s][1] then return false; end;
     else
-      if bound_credit[s][o] = 0 then return false; end;
+      if bound_credit[s][o] < n then return false; end;
     end;
   end;
   return true;
 end;
 
+-- flit credits as they will stand in the next cycle
 function region_room(s: source_t; o: output_t): boolean;
 begin
   if VARIANT = 3 then
     return region_space[o][s][1];
   else
-    return flit_credit[s][o] >= 2;
+    return flit_credit[s][o] + (flit_return[o][s] ? 1 : 0) - (header_output[s] = o ? 2 : 0) >= 2;
   end;
 end;
 
--- With VARIANT 4 the newest entry's copy mask still holds the last value
--- of its slot in the entry's first cycle, which reads as every copy made.
-function copy_done(s: source_t; i: index_t; o: output_t): boolean;
-begin
-  if VARIANT = 4 & pushed[s] & i = queue_count[s] - 1 then return true; end;
-  return !queue[s][i].dest[o] | queue[s][i].copied[o];
-end;
-
--- Every copy granted, and no attribute flit still waiting at a locked
--- output.
-function record_complete(s: source_t; i: index_t; send_attribute: mask_t): boolean;
-begin
-  for o: output_t do
-    if !copy_done(s, i, o) then return false; end;
-    if locked[o] & lock_source[o] = s & lock_entry[o] = i & !send_attribute[o] then
-      return false;
-    end;
-  end;
-  return true;
-end;
-
--- The oldest entry that names the output and has no copy there yet.
--- Entries behind a batch end are not offered. QUEUE means no entry.
-function offered(s: source_t; o: output_t; leaving: boolean): 0..QUEUE;
+-- The oldest entry that still owes the output a copy. Entries behind a
+-- batch end are not offered. With VARIANT 8 the batch end at the head is
+-- passed if it leaves in this cycle.
+function offered(s: source_t; o: output_t; head_leaves: boolean): slot_t;
 var
-  found: 0..QUEUE;
+  found: slot_t;
 begin
   found := QUEUE;
   for i: index_t do
     if i < queue_count[s] & (found = QUEUE | VARIANT = 6) then
-      alias e: queue[s][i] do
-        if !e.marker & !copy_done(s, i, o) then found := i; end;
-        if e.eob & VARIANT != 5 & !(VARIANT = 8 & i = 0 & leaving) then
-          return found;
-        end;
+      if owes(s, i, o) then found := i; end;
+      if queue[s][i].eob & VARIANT != 5 & !(VARIANT = 8 & i = 0 & head_leaves) then
+        return found;
       end;
     end;
   end;
   return found;
 end;
 
-function requests(s: source_t; o: output_t; i: 0..QUEUE): boolean;
+function requests(s: source_t; o: output_t; i: slot_t): boolean;
 begin
   if i = QUEUE then return false; end;
   if !region_room(s, o) then return false; end;
-  if queue[s][i].eob & VARIANT != 1 & !boundary_space_everywhere(s) then return false; end;
+  if queue[s][i].eob & VARIANT != 1 then
+    if !boundary_credits(s, VARIANT = 9 ? 1 : 2) then return false; end;
+  end;
   return true;
+end;
+
+function granted_now(o: output_t): boolean;
+begin
+  for s: source_t do
+    if header_output[s] = o then return true; end;
+  end;
+  return false;
 end;
 
 -- batch of the source that no strobe has ended yet
@@ -195,8 +209,7 @@ end;
 
 function offer_allowed(s: source_t; offer: offer_t): boolean;
 begin
-  if offer = 0 then return true; end;
-  if queue_count[s] = QUEUE | batches_sent[s] = BATCHES then return false; end;
+  if !room[s] | batches_sent[s] = BATCHES then return false; end;
   if offer >= 2 & batch_records[s] = RECORDS then return false; end;
   if WORKLOAD = 1 then
     if s = 1 & batches_sent[s] < 2 then return offer = 1; end;
@@ -217,13 +230,15 @@ end;
 function quiet(): boolean;
 begin
   for o: output_t do
-    if batch[o] != BATCH_COUNT | out_valid[o] | locked[o] | join_held[o] != 0 then return false; end;
+    if batch[o] != BATCH_COUNT | out_valid[o] | join_held[o] != 0 then return false; end;
     for s: source_t do
       if flit_return[o][s] | bound_return[o][s] | out_strobe[o][s] then return false; end;
     end;
   end;
   for s: source_t do
-    if queue_count[s] != 0 then return false; end;
+    if queue_count[s] != 0 | header_output[s] != OUTPUTS | attribute_output[s] != OUTPUTS then
+      return false;
+    end;
   end;
   return true;
 end;
@@ -236,18 +251,21 @@ begin
     batches_sent[s] := 0;
     batch_records[s] := 0;
     queue_count[s] := 0;
+    room[s] := true;
     pushed[s] := false;
     undefine queue[s];
+    header_output[s] := OUTPUTS;
+    undefine header_entry[s];
+    attribute_output[s] := OUTPUTS;
+    undefine attribute_entry[s];
     for o: output_t do
       flit_credit[s][o] := REGION;
       bound_credit[s][o] := BOUNDS;
       sent[s][o] := 0;
     end;
   end;
+  first_output := 0;
   for o: output_t do
-    locked[o] := false;
-    undefine lock_source[o];
-    undefine lock_entry[o];
     priority[o] := 0;
     out_valid[o] := false;
     undefine out_source[o];
@@ -288,12 +306,14 @@ begin
 end;
 
 -- SOURCES
--- A source puts at most one packet a cycle into its input queue, and the
--- crossbar sees it from the next cycle on.
+-- A source puts at most one packet a cycle into its input queue, and only
+-- if the queue had a free entry at the start of that cycle. An entry that
+-- leaves in a cycle takes a packet from the next cycle on. The crossbar
+-- sees the packet from the next cycle on.
 
-ruleset s: source_t; offer: offer_t do
-  rule "source offers"
-    offer != 0 & !pushed[s] & offer_allowed(s, offer)
+ruleset s: source_t; packet: offer_t do
+  rule "source sends"
+    packet != 0 & offer_allowed(s, packet)
   ==>
   var
     e: entry_t;
@@ -307,22 +327,25 @@ ruleset s: source_t; offer: offer_t do
     end;
     undefine e;
     e.batch := b;
-    if offer = 1 then
+    if packet = 1 then
       e.marker := true;
       e.eob := true;
+      for o: output_t do
+        e.owed[o] := false;
+      end;
     else
       e.marker := false;
-      e.eob := offer >= 5;
+      e.eob := packet >= 5;
       e.position := batch_records[s];
       for o: output_t do
-        e.dest[o] := ((offer - 2) % 3 + 1) / (o + 1) % 2 = 1;
-        e.copied[o] := false;
-        if e.dest[o] then expected[b][o] := expected[b][o] + 1; end;
+        e.owed[o] := ((packet - 2) % 3 + 1) / (o + 1) % 2 = 1;
+        if e.owed[o] then expected[b][o] := expected[b][o] + 1; end;
       end;
     end;
     queue[s][queue_count[s]] := e;
     queue_count[s] := queue_count[s] + 1;
-    pushed[s] := true;
+    room[s] := false;
+    pushed[s] := VARIANT = 4;
     if e.eob then
       batches_sent[s] := batches_sent[s] + 1;
       batch_records[s] := 0;
@@ -353,81 +376,133 @@ rule "cycle"
   !quiet()
 ==>
 var
-  send_attribute: mask_t;
-  grant: array[output_t] of boolean;
-  grant_source: array[output_t] of source_t;
-  grant_entry: array[output_t] of index_t;
-  leave: array[source_t] of 0..QUEUE;     -- entry that leaves, QUEUE for none
+  offer: array[source_t] of array[output_t] of slot_t;
+  leave: array[source_t] of array[index_t] of boolean;
+  head_done: array[source_t] of boolean;
+  early_strobe: array[source_t] of boolean;
   strobe: array[source_t] of boolean;
   strobe_batch: array[source_t] of batch_t;
-  completed: boolean;
+  allocated: array[output_t] of boolean;
+  allocated_source: array[output_t] of source_t;
+  next_output: array[source_t] of port_t;
+  next_entry: array[source_t] of index_t;
+  busy: array[output_t] of boolean;
   read: array[output_t] of boolean;
   retire: array[output_t] of boolean;
   f: flit_t;
   e: entry_t;
+  o: output_t;
   s: source_t;
   c: source_t;
-  i: 0..QUEUE;
+  i: slot_t;
+  kept: 0..QUEUE;
   taken: 0..2;
+  leaving: 0..QUEUE;
+  wants: 0..OUTPUTS;
+  open: 0..BATCH_COUNT+SOURCES;
   passes_credit_wait: boolean;
   passes_output_wait: boolean;
   passes_two: boolean;
   end_waits: boolean;
   behind_end_waits: boolean;
   full_without_credit: boolean;
+  leaves_early: boolean;
+  one_bound_credit: boolean;
+  output_left_idle: boolean;
+  moved: boolean;
 begin
-  -- LOCKED OUTPUTS
-  -- A locked output sends the attribute flit of the entry it granted last
-  -- cycle. Without the credit check at request, an attribute flit carrying
-  -- eob waits there for a boundary credit at every output.
-  for o: output_t do
-    send_attribute[o] := false;
-    if locked[o] then
-      s := lock_source[o];
-      send_attribute[o] := !(VARIANT = 1 & queue[s][lock_entry[o]].eob & !boundary_space_everywhere(s));
+  -- LEAVING ENTRIES
+  -- A record that does not end a batch leaves once every copy is granted,
+  -- and its last attribute flit goes in this cycle at the latest. An entry
+  -- that ends a batch leaves only as the head: a record once complete, a
+  -- marker with a boundary credit at every output. The variant 7 queue lets
+  -- the first batch end go when it is ready.
+  for s2: source_t do
+    head_done[s2] := false;
+    if queue_count[s2] > 0 then
+      if queue[s2][0].marker then
+        head_done[s2] := boundary_credits(s2, 1);
+      else
+        head_done[s2] := complete(s2, 0);
+      end;
+    end;
+    for k: index_t do
+      leave[s2][k] := false;
+      if k < queue_count[s2] then
+        leave[s2][k] := complete(s2, k) & !queue[s2][k].eob | k = 0 & head_done[s2];
+      end;
+    end;
+    strobe[s2] := head_done[s2] & queue[s2][0].eob;
+    undefine strobe_batch[s2];
+    if strobe[s2] then strobe_batch[s2] := queue[s2][0].batch; end;
+    if VARIANT = 7 & !head_done[s2] then
+      i := QUEUE;
+      for k: index_t do
+        if k < queue_count[s2] & i = QUEUE then
+          if queue[s2][k].eob then i := k; end;
+        end;
+      end;
+      if i != QUEUE then
+        if queue[s2][i].marker & boundary_credits(s2, 1) | complete(s2, i) then
+          leave[s2][i] := true;
+          strobe[s2] := true;
+          strobe_batch[s2] := queue[s2][i].batch;
+        end;
+      end;
     end;
   end;
 
-  -- LEAVING ENTRIES
-  -- Only the head leaves: a record once its last attribute flit leaves, a
-  -- marker with a boundary credit at every output. The variant 7 queue lets
-  -- the window's batch end go first when it is ready.
+  -- With VARIANT 2 a batch-ending record at the head strobes with its last
+  -- copy's header, and not again when it leaves in the next cycle.
   for s2: source_t do
-    leave[s2] := QUEUE;
-    if queue_count[s2] > 0 then
-      if queue[s2][0].marker then
-        if boundary_space_everywhere(s2) then leave[s2] := 0; end;
-      else
-        if record_complete(s2, 0, send_attribute) then leave[s2] := 0; end;
+    early_strobe[s2] := false;
+    if VARIANT = 2 & queue_count[s2] > 0 then
+      if strobe[s2] & attribute_output[s2] != OUTPUTS then
+        if attribute_entry[s2] = 0 then strobe[s2] := false; end;
       end;
-      if VARIANT = 7 then
-        for k: index_t do
-          if k < queue_count[s2] & leave[s2] = QUEUE then
-            if queue[s2][k].eob then
-              if queue[s2][k].marker & boundary_space_everywhere(s2)
-                 | !queue[s2][k].marker & record_complete(s2, k, send_attribute) then
-                leave[s2] := k;
-              end;
-            end;
+      e := queue[s2][0];
+      if !e.marker & e.eob & !complete(s2, 0) & header_output[s2] != OUTPUTS then
+        if header_entry[s2] = 0 then
+          early_strobe[s2] := true;
+          for o2: output_t do
+            if o2 != header_output[s2] & e.owed[o2] then early_strobe[s2] := false; end;
+          end;
+          if early_strobe[s2] then
+            strobe[s2] := true;
+            strobe_batch[s2] := e.batch;
           end;
         end;
       end;
     end;
   end;
 
-  -- ARBITRATION
-  for o: output_t do
-    grant[o] := false;
-    undefine grant_source[o];
-    undefine grant_entry[o];
-    if !locked[o] then
-      for k: source_t do
-        s := (priority[o] + k) % SOURCES;
-        i := offered(s, o, leave[s] = 0);
-        if !grant[o] & requests(s, o, i) then
-          grant[o] := true;
-          grant_source[o] := s;
-          grant_entry[o] := i;
+  -- ALLOCATION
+  -- Matches the offers to the outputs that no grant of this cycle locks
+  -- for the next, outputs in turn from first_output, each by round robin,
+  -- and one output at most for a source. The grant follows in the next
+  -- cycle.
+  for s2: source_t do
+    next_output[s2] := OUTPUTS;
+    undefine next_entry[s2];
+    for o2: output_t do
+      offer[s2][o2] := offered(s2, o2, leave[s2][0]);
+    end;
+  end;
+  for o2: output_t do
+    busy[o2] := granted_now(o2);
+    allocated[o2] := false;
+    undefine allocated_source[o2];
+  end;
+  for k: output_t do
+    o := (first_output + k) % OUTPUTS;
+    if !busy[o] then
+      for j: source_t do
+        s := (priority[o] + j) % SOURCES;
+        if !allocated[o] & next_output[s] = OUTPUTS & requests(s, o, offer[s][o]) then
+          allocated[o] := true;
+          allocated_source[o] := s;
+          next_output[s] := o;
+          next_entry[s] := offer[s][o];
         end;
       end;
     end;
@@ -437,17 +512,19 @@ begin
   passes_credit_wait := false;
   passes_output_wait := false;
   passes_two := false;
-  for o: output_t do
-    if grant[o] then
-      s := grant_source[o];
-      if grant_entry[o] >= 2 then passes_two := true; end;
+  output_left_idle := false;
+  one_bound_credit := false;
+  for s2: source_t do
+    if next_output[s2] != OUTPUTS then
+      if next_entry[s2] >= 2 then passes_two := true; end;
       for j: index_t do
-        if j < grant_entry[o] then
+        if j < next_entry[s2] then
           for o2: output_t do
-            if !queue[s][j].marker & !copy_done(s, j, o2) then
-              if flit_credit[s][o2] < 2 then
+            if owes(s2, j, o2) then
+              if !region_room(s2, o2) then
                 passes_credit_wait := true;
-              elsif locked[o2] & lock_source[o2] != s | grant[o2] & grant_source[o2] != s then
+              elsif busy[o2] & header_output[s2] != o2
+                    | allocated[o2] & allocated_source[o2] != s2 then
                 passes_output_wait := true;
               end;
             end;
@@ -455,166 +532,182 @@ begin
         end;
       end;
     end;
+    wants := 0;
+    for o2: output_t do
+      if !busy[o2] & requests(s2, o2, offer[s2][o2]) then wants := wants + 1; end;
+      if offer[s2][o2] != QUEUE & VARIANT = 0 then
+        if queue[s2][offer[s2][o2]].eob & region_room(s2, o2)
+           & boundary_credits(s2, 1) & !boundary_credits(s2, 2) then
+          one_bound_credit := true;
+        end;
+      end;
+    end;
+    if wants >= 2 then
+      for o2: output_t do
+        if !busy[o2] & !allocated[o2] then output_left_idle := true; end;
+      end;
+    end;
   end;
   end_waits := false;
   behind_end_waits := false;
   full_without_credit := false;
+  leaves_early := false;
   for s2: source_t do
     i := QUEUE;
+    leaving := 0;
     for k: index_t do
       if k < queue_count[s2] then
+        if leave[s2][k] then leaving := leaving + 1; end;
+        if k > 0 & leave[s2][k] & !leave[s2][0] then leaves_early := true; end;
         alias entry: queue[s2][k] do
-          if i != QUEUE & !entry.marker then
-            for o: output_t do
-              if entry.dest[o] & !locked[o] & !grant[o] & region_room(s2, o) then
+          if i != QUEUE then
+            for o2: output_t do
+              if entry.owed[o2] & !busy[o2] & !allocated[o2] & region_room(s2, o2) then
                 behind_end_waits := true;
               end;
             end;
           end;
           if entry.eob & i = QUEUE then
             i := k;
-            if k > 0 & !entry.marker & record_complete(s2, k, send_attribute) then end_waits := true; end;
+            if k > 0 & complete(s2, k) then end_waits := true; end;
           end;
         end;
       end;
     end;
-    if queue_count[s2] = QUEUE & leave[s2] = QUEUE & !queue[s2][0].marker then
-      for o: output_t do
-        if !copy_done(s2, 0, o) & flit_credit[s2][o] = 0 then full_without_credit := true; end;
+
+    -- One header a source a cycle completes one record at most, and
+    -- nothing behind a batch end can be copied, so the queue's logic for
+    -- several entries leaving together is never used.
+    if leaving >= 2 & VARIANT = 0 then error "two entries of one source leave in one cycle"; end;
+    if queue_count[s2] = QUEUE & leaving = 0 & !queue[s2][0].marker then
+      for o2: output_t do
+        if owes(s2, 0, o2) & flit_credit[s2][o2] = 0 then full_without_credit := true; end;
       end;
     end;
   end;
-  cover REACH = 0 | passes_credit_wait "an entry passes an older one that waits for flit credits";
+  cover REACH != 2 | passes_credit_wait "an entry passes an older one that waits for flit credits";
   cover REACH = 0 | passes_output_wait "an entry passes an older one that waits for a busy output";
   cover REACH != 2 | passes_two "an entry passes two older ones";
   cover REACH = 0 | end_waits "a batch end with its copies made waits for an older entry";
   cover REACH = 0 | behind_end_waits "an entry behind a batch end waits with its output idle";
   cover REACH = 0 | full_without_credit "the queue is full and its head has no flit credit";
-
-  -- STROBES
-  -- With VARIANT 2 a batch-ending record at the head strobes with its last
-  -- copy's header, and not again when it leaves.
-  for s2: source_t do
-    strobe[s2] := false;
-    undefine strobe_batch[s2];
-    if leave[s2] != QUEUE then
-      e := queue[s2][leave[s2]];
-      strobe[s2] := e.eob;
-      if VARIANT = 2 & !e.marker then
-        for o: output_t do
-          if locked[o] & lock_source[o] = s2 & lock_entry[o] = leave[s2] then
-            strobe[s2] := false;
-          end;
-        end;
-      end;
-      if strobe[s2] then strobe_batch[s2] := e.batch; end;
-    end;
-    if VARIANT = 2 & queue_count[s2] > 0 then
-      e := queue[s2][0];
-      if !e.marker & e.eob & !record_complete(s2, 0, send_attribute) then
-        completed := true;
-        for o: output_t do
-          if !copy_done(s2, 0, o) & !(grant[o] & grant_source[o] = s2 & grant_entry[o] = 0) then
-            completed := false;
-          end;
-        end;
-        if completed then
-          strobe[s2] := true;
-          strobe_batch[s2] := e.batch;
-        end;
-      end;
-    end;
-  end;
+  cover REACH != 2 | leaves_early "a record leaves ahead of an older entry";
+  cover REACH = 0 | one_bound_credit "a batch-ending PRIM waits with one boundary credit";
+  cover REACH = 0 | output_left_idle "an output stays idle while its source takes another";
 
   -- CROSSBAR CHECKS
   -- A flit that leaves in a strobe's cycle is written ahead of the
   -- boundary, so every flit must belong to its source's open batch.
-  for o: output_t do
-    if send_attribute[o] | grant[o] then
-      if send_attribute[o] then
-        s := lock_source[o];
-        e := queue[s][lock_entry[o]];
-      else
-        s := grant_source[o];
-        e := queue[s][grant_entry[o]];
-      end;
-      if e.batch != open_batch(s) then
-        error "record of a later batch sent before its batch end";
-      end;
-      if send_attribute[o] then sent[s][o] := sent[s][o] + 1; end;
+  for o2: output_t do
+    busy[o2] := false;
+  end;
+  for s2: source_t do
+    open := open_batch(s2);
+    if header_output[s2] != OUTPUTS then
+      o := header_output[s2];
+      e := queue[s2][header_entry[s2]];
+      if !e.owed[o] then error "copy granted twice"; end;
+      if e.batch != open then error "record of a later batch sent before its batch end"; end;
+      busy[o] := true;
+    end;
+    if attribute_output[s2] != OUTPUTS then
+      o := attribute_output[s2];
+      e := queue[s2][attribute_entry[s2]];
+      if e.batch != open then error "record of a later batch sent before its batch end"; end;
+      if busy[o] then error "two flits for one output in one cycle"; end;
+      busy[o] := true;
+      sent[s2][o] := sent[s2][o] + 1;
     end;
   end;
   for s2: source_t do
     if strobe[s2] then
-      for o: output_t do
-        if sent[s2][o] != expected[strobe_batch[s2]][o] then
+      for o2: output_t do
+        if sent[s2][o2] != expected[strobe_batch[s2]][o2] then
           error "batch end strobed before its records left";
         end;
-        sent[s2][o] := 0;
+        sent[s2][o2] := 0;
       end;
     end;
   end;
 
   -- CREDITS
   for s2: source_t do
-    for o: output_t do
+    for o2: output_t do
       taken := 0;
-      if grant[o] & grant_source[o] = s2 then taken := 2; end;
+      if header_output[s2] = o2 then taken := 2; end;
       if VARIANT != 3 then
-        if flit_credit[s2][o] + (flit_return[o][s2] ? 1 : 0) < taken then
+        if flit_credit[s2][o2] + (flit_return[o2][s2] ? 1 : 0) < taken then
           error "flit credit below zero";
         end;
-        if flit_credit[s2][o] + (flit_return[o][s2] ? 1 : 0) - taken > REGION then
+        if flit_credit[s2][o2] + (flit_return[o2][s2] ? 1 : 0) - taken > REGION then
           error "flit credit above its maximum";
         end;
-        flit_credit[s2][o] := flit_credit[s2][o] + (flit_return[o][s2] ? 1 : 0) - taken;
-        if strobe[s2] & bound_credit[s2][o] + (bound_return[o][s2] ? 1 : 0) = 0 then
+        flit_credit[s2][o2] := flit_credit[s2][o2] + (flit_return[o2][s2] ? 1 : 0) - taken;
+        if strobe[s2] & bound_credit[s2][o2] + (bound_return[o2][s2] ? 1 : 0) = 0 then
           error "boundary credit below zero";
         end;
-        if bound_credit[s2][o] + (bound_return[o][s2] ? 1 : 0) - (strobe[s2] ? 1 : 0) > BOUNDS then
+        if bound_credit[s2][o2] + (bound_return[o2][s2] ? 1 : 0) - (strobe[s2] ? 1 : 0) > BOUNDS then
           error "boundary credit above its maximum";
         end;
-        bound_credit[s2][o] := bound_credit[s2][o] + (bound_return[o][s2] ? 1 : 0) - (strobe[s2] ? 1 : 0);
+        bound_credit[s2][o2] := bound_credit[s2][o2] + (bound_return[o2][s2] ? 1 : 0) - (strobe[s2] ? 1 : 0);
       end;
     end;
   end;
 
+  moved := false;
+  for s2: source_t do
+    if strobe[s2] | next_output[s2] != OUTPUTS | header_output[s2] != OUTPUTS
+       | attribute_output[s2] != OUTPUTS then
+      moved := true;
+    end;
+    for k: index_t do
+      if leave[s2][k] then moved := true; end;
+    end;
+  end;
+  for o2: output_t do
+    if out_valid[o2] then moved := true; end;
+    for s2: source_t do
+      if out_strobe[o2][s2] | flit_return[o2][s2] | bound_return[o2][s2] then moved := true; end;
+    end;
+  end;
+
   -- REORDER BUFFERS
-  for o: output_t do
+  for o2: output_t do
     -- A write into a full region hits the slot that is unread, or that
     -- is being read in this same cycle.
-    if out_valid[o] then
-      if region[o][out_source[o]].fill = REGION then
+    if out_valid[o2] then
+      if region[o2][out_source[o2]].fill = REGION then
         error "region slot overwritten before it is read";
       end;
     end;
 
-    c := current[o];
-    read[o] := false;
-    retire[o] := false;
-    alias r: region[o][c] do
-      if r.fill > 0 & (r.bounds = 0 | r.bound[0] > 0) & (r.odd | join_credit[o] > 0) then
-        read[o] := true;
+    c := current[o2];
+    read[o2] := false;
+    retire[o2] := false;
+    alias r: region[o2][c] do
+      if r.fill > 0 & (r.bounds = 0 | r.bound[0] > 0)
+         & (r.odd & VARIANT != 10 | join_credit[o2] > 0) then
+        read[o2] := true;
         f := r.flit[0];
         if f.attribute != r.odd then
           error "flit read out of record framing";
         end;
         if !f.attribute then
-          if f.batch != batch[o] then error "record read outside its batch's turn"; end;
-          if !isundefined(last_position[o]) then
-            if f.position <= last_position[o] then error "records of a batch out of link order"; end;
+          if f.batch != batch[o2] then error "record read outside its batch's turn"; end;
+          if !isundefined(last_position[o2]) then
+            if f.position <= last_position[o2] then error "records of a batch out of link order"; end;
           end;
-          header[o] := f;
-          join_credit[o] := join_credit[o] - 1;
+          header[o2] := f;
+          join_credit[o2] := join_credit[o2] - 1;
         else
-          if isundefined(header[o].batch) then error "attribute flit without its header"; end;
-          if f.batch != header[o].batch | f.position != header[o].position then
+          if isundefined(header[o2].batch) then error "attribute flit without its header"; end;
+          if f.batch != header[o2].batch | f.position != header[o2].position then
             error "attribute flit of another record";
           end;
-          undefine header[o];
-          last_position[o] := f.position;
-          received[o] := received[o] + 1;
-          join_held[o] := join_held[o] + 1;
+          undefine header[o2];
+          last_position[o2] := f.position;
+          received[o2] := received[o2] + 1;
+          join_held[o2] := join_held[o2] + 1;
         end;
         for k: 0..REGION-2 do
           r.flit[k] := r.flit[k + 1];
@@ -629,16 +722,16 @@ begin
 
       if r.bounds > 0 then
         if r.bound[0] = 0 then
-          retire[o] := true;
+          retire[o2] := true;
           if r.odd then error "batch ends inside a record"; end;
-          if received[o] != expected[batch[o]][o] then
+          if received[o2] != expected[batch[o2]][o2] then
             error "batch delivered with missing or extra records";
           end;
-          if batch[o] % SOURCES != c then error "sequencer out of rotation"; end;
-          undefine expected[batch[o]][o];
-          batch[o] := batch[o] + 1;
-          received[o] := 0;
-          undefine last_position[o];
+          if batch[o2] % SOURCES != c then error "sequencer out of rotation"; end;
+          undefine expected[batch[o2]][o2];
+          batch[o2] := batch[o2] + 1;
+          received[o2] := 0;
+          undefine last_position[o2];
           for k: 0..BOUNDS-2 do
             if k + 1 < r.bounds then
               r.bound[k] := r.bound[k + 1];
@@ -648,21 +741,21 @@ begin
           end;
           undefine r.bound[BOUNDS - 1];
           r.bounds := r.bounds - 1;
-          current[o] := (c + 1) % SOURCES;
+          current[o2] := (c + 1) % SOURCES;
         end;
       end;
     end;
 
     -- write, then the boundary after that write
-    if out_valid[o] then
-      alias r: region[o][out_source[o]] do
-        r.flit[r.fill] := out_flit[o];
+    if out_valid[o2] then
+      alias r: region[o2][out_source[o2]] do
+        r.flit[r.fill] := out_flit[o2];
         r.fill := r.fill + 1;
       end;
     end;
     for s2: source_t do
-      if out_strobe[o][s2] then
-        alias r: region[o][s2] do
+      if out_strobe[o2][s2] then
+        alias r: region[o2][s2] do
           if r.bounds = BOUNDS then error "boundary queue overflow"; end;
           r.bound[r.bounds] := r.fill;
           r.bounds := r.bounds + 1;
@@ -670,70 +763,105 @@ begin
       end;
     end;
 
+    if read[o2] | retire[o2] then moved := true; end;
     for s2: source_t do
-      flit_return[o][s2] := read[o] & c = s2;
-      bound_return[o][s2] := retire[o] & c = s2;
+      flit_return[o2][s2] := read[o2] & c = s2;
+      bound_return[o2][s2] := retire[o2] & c = s2;
       if VARIANT = 3 then
         -- a register in the reorder buffer, then one in the crossbar
-        region_space[o][s2][1] := region_space[o][s2][0];
-        bound_space[o][s2][1] := bound_space[o][s2][0];
-        region_space[o][s2][0] := REGION - region[o][s2].fill >= 2;
-        bound_space[o][s2][0] := region[o][s2].bounds < BOUNDS;
+        region_space[o2][s2][1] := region_space[o2][s2][0];
+        bound_space[o2][s2][1] := bound_space[o2][s2][0];
+        region_space[o2][s2][0] := REGION - region[o2][s2].fill >= 2;
+        bound_space[o2][s2][0] := region[o2][s2].bounds < BOUNDS;
       end;
     end;
   end;
 
   -- CROSSBAR OUTPUT REGISTERS
-  for o: output_t do
-    out_valid[o] := send_attribute[o] | grant[o];
-    undefine out_source[o];
-    undefine out_flit[o];
-    if send_attribute[o] then
-      s := lock_source[o];
-      out_source[o] := s;
-      out_flit[o].attribute := true;
-      out_flit[o].batch := queue[s][lock_entry[o]].batch;
-      out_flit[o].position := queue[s][lock_entry[o]].position;
-      locked[o] := false;
-      undefine lock_source[o];
-      undefine lock_entry[o];
-    end;
-    if grant[o] then
-      s := grant_source[o];
-      out_source[o] := s;
-      out_flit[o].attribute := false;
-      out_flit[o].batch := queue[s][grant_entry[o]].batch;
-      out_flit[o].position := queue[s][grant_entry[o]].position;
-      locked[o] := true;
-      lock_source[o] := s;
-      lock_entry[o] := grant_entry[o];
-      queue[s][grant_entry[o]].copied[o] := true;
-      priority[o] := (s + 1) % SOURCES;
-    end;
+  for o2: output_t do
+    out_valid[o2] := false;
+    undefine out_source[o2];
+    undefine out_flit[o2];
     for s2: source_t do
-      out_strobe[o][s2] := strobe[s2];
+      out_strobe[o2][s2] := strobe[s2];
+    end;
+  end;
+  for s2: source_t do
+    if attribute_output[s2] != OUTPUTS then
+      o := attribute_output[s2];
+      out_valid[o] := true;
+      out_source[o] := s2;
+      out_flit[o].attribute := true;
+      out_flit[o].batch := queue[s2][attribute_entry[s2]].batch;
+      out_flit[o].position := queue[s2][attribute_entry[s2]].position;
+    end;
+    if header_output[s2] != OUTPUTS then
+      o := header_output[s2];
+      out_valid[o] := true;
+      out_source[o] := s2;
+      out_flit[o].attribute := false;
+      out_flit[o].batch := queue[s2][header_entry[s2]].batch;
+      out_flit[o].position := queue[s2][header_entry[s2]].position;
+      queue[s2][header_entry[s2]].owed[o] := false;
     end;
   end;
 
-  -- INPUT QUEUES
+  -- GRANT REGISTERS
   for s2: source_t do
+    attribute_output[s2] := header_output[s2];
+    undefine attribute_entry[s2];
+    if header_output[s2] != OUTPUTS then attribute_entry[s2] := header_entry[s2]; end;
+    header_output[s2] := next_output[s2];
+    undefine header_entry[s2];
+    if next_output[s2] != OUTPUTS then
+      header_entry[s2] := next_entry[s2];
+      priority[next_output[s2]] := (s2 + 1) % SOURCES;
+    end;
+  end;
+  first_output := (first_output + 1) % OUTPUTS;
+
+  -- INPUT QUEUES
+  -- Leaving entries close up, oldest first.
+  for s2: source_t do
+    room[s2] := queue_count[s2] < QUEUE;
     pushed[s2] := false;
-    i := leave[s2];
-    if i != QUEUE then
-      for k: index_t do
-        if k >= i & k < QUEUE - 1 then
-          queue[s2][k] := queue[s2][k + 1];
-        end;
-      end;
-      undefine queue[s2][QUEUE - 1];
-      queue_count[s2] := queue_count[s2] - 1;
-      for o: output_t do
-        if locked[o] & lock_source[o] = s2 then
-          if lock_entry[o] = i then error "entry leaves while a copy is locked to it"; end;
-          if lock_entry[o] > i then lock_entry[o] := lock_entry[o] - 1; end;
+    kept := 0;
+    for k: index_t do
+      if k < queue_count[s2] then
+        if leave[s2][k] then
+          if header_output[s2] != OUTPUTS & header_entry[s2] = k
+             | attribute_output[s2] != OUTPUTS & attribute_entry[s2] = k then
+            error "entry leaves while a copy is granted to it";
+          end;
+        else
+          if header_output[s2] != OUTPUTS & header_entry[s2] = k then header_entry[s2] := kept; end;
+          if attribute_output[s2] != OUTPUTS & attribute_entry[s2] = k then attribute_entry[s2] := kept; end;
+          queue[s2][kept] := queue[s2][k];
+          kept := kept + 1;
         end;
       end;
     end;
+    for k: index_t do
+      if k >= kept then undefine queue[s2][k]; end;
+    end;
+    queue_count[s2] := kept;
+  end;
+
+  -- DEADLOCK
+  -- Whether the allocator grants at all does not depend on the first
+  -- output, so a cycle in which nothing moves repeats for ever unless a
+  -- source or the join acts. Each run sends a bounded number of packets,
+  -- so this check finds every state from which the end cannot be reached.
+  if !moved then
+    for s2: source_t do
+      for p: offer_t do
+        if p != 0 & offer_allowed(s2, p) then moved := true; end;
+      end;
+    end;
+    for o2: output_t do
+      if join_held[o2] > 0 then moved := true; end;
+    end;
+    if !moved then error "deadlock"; end;
   end;
 end;
 
@@ -764,10 +892,7 @@ invariant "credits match space held"
   forall s: source_t do forall o: output_t do
     flit_credit[s][o] + region[o][s].fill + (flit_return[o][s] ? 1 : 0)
       + (out_valid[o] & out_source[o] = s ? 1 : 0)
-      + (locked[o] & lock_source[o] = s ? 1 : 0) = REGION
+      + (attribute_output[s] = o ? 1 : 0) = REGION
     & bound_credit[s][o] + region[o][s].bounds + (bound_return[o][s] ? 1 : 0)
       + (out_strobe[o][s] ? 1 : 0) = BOUNDS
   end end;
-
-liveness "every batch is delivered"
-  quiet();
