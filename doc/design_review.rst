@@ -187,16 +187,19 @@ models are the Murphi models described in Compiegne-PAR ordering model.
        send each raster's eight in one block 0.56, where at least 1.9 is
        required.
      - The input queue holds ``QUEUE_DEPTH`` (8) packets. For each output
-       the crossbar offers from each source the oldest entry that names it
-       and has no copy there yet, looking no further than the first entry
-       that ends a batch. Entries leave in order at the head, and an entry
-       that ends a batch strobes as it leaves. The credit rules are
-       unchanged.
+       each source offers its oldest entry that still owes that output a
+       copy, looking no further than the first entry that ends a batch.
+       The crossbar allocates these registered offers a cycle ahead, one
+       output at most a source. A record that does not end a batch leaves
+       once its last copy has gone, wherever it stands. An entry that ends
+       a batch leaves only as the oldest entry and strobes as it leaves,
+       and a PRIM that ends a batch is offered only with two boundary
+       credits at every output.
      - - ``+test=workload`` with each batch's destinations in a random
          order (``FIGURE prims_per_cycle`` at least 1.9)
        - ordering models, message and pipeline level (``messages_unicast``,
          ``pipeline_queue``, ``pipeline_queue_deep``, and the runs of CE7
-         to CE10)
+         to CE9)
 
 Two further points were raised that are not faults. The workload leaves a
 reorder buffer no slack, so its switch from one source to the next must

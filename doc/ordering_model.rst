@@ -6,30 +6,38 @@ send them at their own pace. The order is kept by a small protocol between
 the input units, the crossbar and the reorder buffers.
 
 A source's input queue holds up to ``QUEUE_DEPTH`` whole packets (records
-and batch-end markers) in link order, and each entry keeps the outputs that
-still wait for its copy. For each output the crossbar takes from each
-source the oldest entry that names the output and has no copy there yet.
-It looks no further than the first entry that ends a batch (a marker, or a
-PRIM whose attribute flit carries ``eob``), so nothing behind a batch end
-is offered until that entry has left. A copy needs the output free and two
-flit credits for that source and output. Copies of one source can
-therefore leave out of order across outputs, while each output receives
-that source's records in link order.
+and batch-end markers). An age matrix keeps their link order, and a new
+packet takes the lowest entry that was free at the start of the cycle.
+Each entry keeps the outputs that are still owed its copy. In every cycle
+the input unit registers, for each output, its oldest entry that still
+owes that output a copy, looking no further than the first entry that ends
+a batch (a marker, or a PRIM whose attribute flit carries ``eob``).
 
-Entries leave in order at the head: a record once its last copy's
-attribute flit has left, a marker once its source holds a boundary credit
-at every output. An entry that ends a batch raises a strobe at every
-output as it leaves, which the reorder buffer turns into a boundary in
-that source's boundary queue. Each reorder buffer reads the source whose
-batch it is up to that source's oldest boundary, retires it and moves to
-the next source. Reads and retired boundaries return the credits by
-registered pulses. Behind the reorder buffer the bank writer keeps a ring
-of slots, released by the raster's free pulses.
+The crossbar allocates one cycle ahead. In cycle ``t`` it matches the
+registered offers to the outputs that were not granted in ``t``. It takes
+the outputs in turn from a first output that moves on every cycle, gives
+each of them a source by round robin, and gives a source one output at
+most. A request needs two flit credits as they will stand in ``t + 1``. A
+PRIM that ends its batch also needs two boundary credits at every output,
+read from a registered flag. The grant, the header read and the clearing
+of that output's owed bit happen in ``t + 1``, and the attribute flit
+follows in ``t + 2`` while the output is locked.
 
-We checked this protocol with two Murphi models. They were first written
-alongside the RTL. The input queue above was then modelled from its rules
-alone, and what the runs showed for it is under Rules that follow. Both
-models run under Rumur and are built by ``make model``.
+A record that does not end its batch leaves the queue in the cycle its
+last copy's attribute flit leaves, wherever it stands. An entry that ends
+a batch leaves only as the oldest entry: a PRIM once all its copies have
+gone, a marker once its source holds a boundary credit at all four outputs.
+It raises the strobe at every output as it leaves, and the reorder buffer
+turns the strobe into a boundary in that source's boundary queue after
+that cycle's write. Each reorder buffer reads the source whose batch it is
+up to that source's oldest boundary, retires it and moves to the next
+source. Reads and retired boundaries return the credits by registered
+pulses. Behind the reorder buffer the bank writer keeps a ring of slots,
+released by the raster's free pulses.
+
+We checked this protocol with two Murphi models, which run under Rumur and
+are built by ``make model``. They were written alongside the RTL and
+follow ``par_input`` and ``par_xbar`` as built.
 
 Models
 ------
@@ -42,25 +50,25 @@ a descriptor taken by the raster, and a free. A copy takes, for its
 output, the entry that the crossbar would offer. Credit returns are
 counters of messages in flight that the crossbar takes at any later time,
 so the model covers every return latency. A copy carries both flits of a
-record, and the reorder buffer writes every crossbar beat without
-backpressure, so a copy lands in its region in the step that grants it. A
-record leaves the queue in the step of its last copy, or in the step in
-which the last older entry leaves, and strobes then if it ends its batch.
+record and lands in its region in the step that grants it. A record that
+does not end its batch leaves in the step of its last copy. A record that
+ends it leaves in that step if it is the oldest entry, or else in the step
+in which the last older entry leaves, and strobes then.
 
 The pipeline model (``model/murphi/par_pipeline.m``) fires one rule per
-``gclk`` cycle, and computes every register from its value at the start of
-the cycle. It holds the input queue with each entry's copy mask, the
-crossbar's request from each source's oldest entry for each output, the
-round-robin grant, the two-cycle output lock with the entry that it was
-granted for, the head's leave and its strobe, the credit counters, the
-output registers with the strobe lane beside the flit lane, the credit
-return pulses (one cycle of latency, no bypass), the reorder buffer's
-region write, the boundary recorded after that cycle's write, the
-sequencer that retires a boundary in the cycle it reads the batch's last
-flit, and the join credit. The environment acts between cycles: a source
-puts at most one packet a cycle into its input queue while the queue has
-room after that cycle's leave, and the join frees a record slot at any
-time.
+``gclk`` cycle and computes every register from its value at the start of
+the cycle. It holds the input queue with each entry's owed outputs, the
+offers (a function of the queue at the start of the cycle, as the offer
+registers are loaded from its next state), the allocator with its first
+output and round-robin pointers, each source's granted entry and the entry
+whose attribute flit follows, the leaving rules and the strobe, the credit
+counters, the output registers with the strobe lane beside the flit lane,
+the credit return pulses, the reorder buffer's region write, the boundary
+recorded after that cycle's write, the sequencer that retires a boundary in
+the cycle it reads the batch's last flit, and the join credit. Between
+cycles a source puts at most one packet into its queue, if the queue had
+a free entry at the start of the cycle, and the join frees a record slot
+at any time.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -92,9 +100,9 @@ time.
 
 At this size a source's region fills with two PRIMs and its boundary queue
 with two batch ends, both sources can want the same output in the same
-cycle, and an entry can pass an older one that waits for an output or for
-credits. Each record carries its batch and its position in the batch as a
-tag that only the checks read.
+cycle, and a record can pass and leave ahead of an older one that waits
+for an output or for credits. Each record carries its batch and its
+position in the batch as a tag that only the checks read.
 
 Checks
 ------
@@ -107,7 +115,9 @@ in its state stops the run with an error.
   No credit count goes below 0 or above its reset value, and every count
   equals its reset value minus the space held downstream (an invariant).
   No bank slot is written while it holds a record that the raster has not
-  freed, and the free-slot count matches the ring.
+  freed, and the free-slot count matches the ring. In the pipeline model
+  no output gets two flits in one cycle, no copy is granted twice, and no
+  entry leaves while a copy is granted to it.
 - Data. Each read must be the header or attribute flit that the region's
   read offset calls for, of the same record. When a batch retires at an
   output, the number of records read must equal the number of records of
@@ -124,26 +134,37 @@ in its state stops the run with an error.
   yet. This includes a flit that leaves in a strobe's cycle, because it is
   written ahead of that boundary. At every strobe, each record of the
   ending batch must have sent its attribute flit to every output it names.
-- Deadlock. Every state other than the end has a rule that changes it
-  (Rumur's stuttering check). A liveness property requires that the end,
-  with every batch delivered at every output, is reachable from every
-  state. At the end every credit and bank slot must be back, and the model
-  restarts from reset.
+- Deadlock. In the message model every state other than the end has a
+  rule that changes it (Rumur's stuttering check), and a liveness property
+  requires that the end is reachable from every state. In the pipeline
+  model the first output changes in every cycle, so neither check applies.
+  Whether the allocator grants at all does not depend on the first output,
+  so a cycle in which nothing moves, while no source can send and the join
+  holds nothing, repeats for ever. Such a cycle is an error ("deadlock").
+  Each run sends a bounded number of packets, so every state from which
+  the end cannot be reached leads to one. At the end every credit and bank
+  slot must be back, and the model restarts from reset.
 - Reach. A run of the queue fails unless its traffic reaches each case
   below (Rumur's ``cover``, reported as "case never reached"):
 
-  - an entry is copied while an older one waits for flit credits,
-  - an entry is copied while an older one waits for an output that
-    another source holds or wins (pipeline model),
-  - an entry is copied past two older ones (``pipeline_queue_deep``),
+  - an entry is copied while an older one waits for an output that another
+    source holds or wins (pipeline model),
   - a batch end whose copies are made waits for an older entry,
   - an entry behind a batch end waits while its output is idle (pipeline
     model),
   - the queue is full and its head has no flit credit for an output it
-    still needs (pipeline model).
+    still needs (pipeline model),
+  - a PRIM that ends its batch waits with one boundary credit left at an
+    output,
+  - an output stays idle because its only requester was given another
+    output (pipeline model),
+  - an entry is copied while an older one waits for flit credits, and a
+    record leaves ahead of an older entry (``messages_unicast``,
+    ``pipeline_queue_deep``),
+  - an entry is copied past two older ones (``pipeline_queue_deep``).
 
-  The last case, with the liveness property, shows that the block drains
-  from a full queue with credits exhausted.
+  The full queue without credits and the wait with one boundary credit,
+  with the deadlock check, show that the block drains from both.
 
 Runs
 ----
@@ -153,10 +174,10 @@ Runs
 run that must fail runs on one thread, so that it stops on the same short
 counterexample every time. The target fails if a run that must pass finds
 an error or does not finish, and if a run that must fail does not stop on
-its expected error. Logs with the full traces are in ``build/model``.
-Compiling each verifier takes about 20 s, which the times below leave
-out. The whole target took 14.6 minutes on the 15-core build machine while
-other builds shared it, and run times vary by about 15% with its load.
+its expected error. Logs with the full traces are in ``build/model``. The
+whole target took 10.1 minutes on the 15-core build machine while other
+builds shared it, including about 20 s to compile each verifier, which the
+times below leave out.
 
 .. list-table:: Runs that must pass
    :header-rows: 1
@@ -168,95 +189,88 @@ other builds shared it, and run times vary by about 15% with its load.
      - time (s)
    * - ``messages_records``
      - 1 batch a source, up to 2 records, bank ring at output 0
-     - 1,376,197
-     - 7,818,851
-     - 47
+     - 1,411,778
+     - 8,031,741
+     - 55
    * - ``messages_batches``
      - 2 batches a source, up to 1 record, no bank ring
-     - 2,428,605
-     - 16,179,743
-     - 96
+     - 2,159,017
+     - 13,992,273
+     - 88
    * - ``messages_unicast``
-     - 2 batches a source, up to 2 unicast PRIMs (1 from source 0), no
+     - 2 batches a source, up to 3 unicast PRIMs (1 from source 0), no
        bank ring
-     - 782,267
-     - 4,597,771
-     - 27
+     - 1,486,787
+     - 8,530,143
+     - 64
    * - ``pipeline_batches``
      - 2 batches a source, up to 1 record
-     - 1,125,240
-     - 3,024,454
-     - 70
+     - 2,266,900
+     - 6,348,652
+     - 27
    * - ``pipeline_records``
      - 1 batch a source, up to 2 records
-     - 547,876
-     - 1,347,853
-     - 33
+     - 1,382,082
+     - 3,465,058
+     - 16
    * - ``pipeline_unicast``
      - 3 batches a source, up to 2 unicast PRIMs for output 0
-     - 164,194
-     - 373,160
-     - 11
+     - 169,766
+     - 418,832
+     - 2
    * - ``pipeline_deadlock_case``
      - the traffic of CE1 (3 batches a source) at any timing
-     - 1,972
-     - 3,983
+     - 2,878
+     - 6,218
      - 0
    * - ``pipeline_queue``
      - 2 batches a source, up to 2 unicast PRIMs for either output
-     - 2,828,065
-     - 7,070,769
-     - 195
+     - 3,762,122
+     - 10,443,692
+     - 47
    * - ``pipeline_queue_deep``
      - queue of 3, 2 batches a source, up to 3 unicast PRIMs for either
        output (1 from source 0)
-     - 1,904,367
-     - 4,597,723
-     - 117
+     - 3,488,380
+     - 8,822,632
+     - 43
 
 The runs of each model share one source file. A run sets its constants
-(``QUEUE``, ``BATCHES``, ``RECORDS`` or ``PACKETS``, ``BANKS``,
-``UNICAST``, ``WORKLOAD``, ``REACH``, ``VARIANT``), and every other size
-is as in the table above. ``pipeline_unreached_cases`` must fail with
-"case never reached": its PRIMs all go to output 0, so no entry can pass
-another.
+(``QUEUE``, ``BOUNDS``, ``BATCHES``, ``RECORDS`` or ``PACKETS``,
+``BANKS``, ``UNICAST``, ``WORKLOAD``, ``REACH``, ``VARIANT``), and every
+other size is as in the table above. ``pipeline_unreached_cases`` must
+fail with "case never reached": its PRIMs all go to output 0, so no entry
+can pass another.
 
 What the models leave out
 -------------------------
 
 - Records per batch and batches per source are traded against each
   other. With two batches a source and up to two records of any mask in a
-  batch, neither model finishes: in five minutes the pipeline model passed
-  43 million states and the message model 29 million. Two records in a
-  batch and the rotation's second turn are therefore combined only for
-  unicast PRIMs (``pipeline_unicast``,
-  ``pipeline_queue``, ``pipeline_queue_deep``, ``messages_unicast``), and
-  multicast PRIMs pass each other in the queue only within one batch
-  (``pipeline_records``, ``messages_records``). Three batches a source with
-  one record each passed 40 million states in 10 minutes, so it is run
-  only with the traffic of CE1. With one record a batch no entry can pass
-  another, so the queue adds nothing to that run.
-- In ``messages_unicast`` and ``pipeline_queue_deep`` source 0 sends one
-  PRIM a batch. With up to two PRIMs a batch from both sources,
-  ``messages_unicast`` passed with 5,578,456 states in 229 s, and a queue
-  of three with the traffic of ``pipeline_queue`` passed with 2,986,209
-  states in 210 s. Both runs are left out of ``make model`` so that every
-  run stays well inside five minutes when other builds share the machine.
+  batch, the pipeline model passed 63.7 million states in 10 minutes
+  without finishing or finding an error. Two records in a batch and the
+  rotation's second turn are therefore combined only for unicast PRIMs,
+  and multicast PRIMs pass each other in the queue only within one batch
+  (``pipeline_records``, ``messages_records``). With one record a batch no
+  entry can pass another, so the queue adds nothing to those runs.
+- Two boundary credits are all that the models have, so a PRIM that ends
+  its batch starts only when every boundary of its source has retired at
+  every output. It then never passes a record that waits for flit credits
+  in a two-record batch, because those credits are held by the source's
+  previous batch, whose boundary has not retired. With three boundary
+  credits the traffic of ``pipeline_queue`` reaches that case and finds no
+  error (6,053,088 states, 74 s). The records that pass a waiting one in
+  ``pipeline_queue_deep`` are records that do not end the batch.
 - The queue depth. The models hold 2 or 3 entries, against 8 in the
   block. Depth only decides when the link may push, so every trace at
   depth 2 is also a trace at depth 3, but none of the runs fills a window
   of more than three entries.
-- The queue is kept oldest first, so the pointers of the circular queue
-  and their wrap are not modelled. Nor are the queue's read ports: the
-  crossbar reads any entry that it offers or has locked.
-- At most one entry leaves a source's queue a cycle in the pipeline model.
-  A queue that lets several finished entries leave in one cycle is not
-  covered. In the message model finished records leave together.
-- The message model has the bank ring at one output only. With the ring
-  at both outputs ``messages_records`` passed with 10,432,285 states in
-  404 s, and the second ring adds only interleavings of two identical
-  outputs. ``messages_batches`` and
-  ``messages_unicast`` have no ring at all.
+- The queue is kept oldest first. Every choice in the RTL goes by age, so
+  the physical entries, the age matrix and the lowest-free-entry select
+  are not modelled, and neither are the queue's read ports.
+- The message model has the bank ring at one output only, and
+  ``messages_batches`` and ``messages_unicast`` have none. A second ring
+  adds only interleavings of two identical outputs.
 - The join unit and the vertex descriptors. The message model sends a read
   record straight to its bank writer, and the read waits for a free slot
   and descriptor space. The pipeline model keeps the join credit and lets
@@ -266,6 +280,8 @@ What the models leave out
   read pointer, and a boundary is the number of unread flits ahead of it.
   Wrap-around of the 6-bit pointers is not checked here. The bench's
   ``+test=batch_end`` ends batches on the pointer wrap.
+- The credit thresholds. The crossbar keeps ``flit_at_least`` flops beside
+  each flit count. The models check the count itself.
 - The input unit's port register, skid buffer, STATE registers and record
   build. A source pushes in any cycle in which the queue has room, so the
   link's stall latency is not modelled. STATE, reserved flits and
@@ -274,7 +290,7 @@ What the models leave out
   ``eob`` put the same batch-end marker into the queue, which the models
   send.
 - The message model carries both flits of a copy in one step, so the
-  output lock, the S1 deadlock and the timing of the queue's window exist
+  allocation a cycle ahead, the output lock and the queue's timing exist
   only in the pipeline model.
 - Reset, the attribute read port, the five-cycle read pipeline and read
   priority at the bank, and a free for a slot that the raster does not hold
@@ -283,44 +299,32 @@ What the models leave out
 Rules that follow
 -----------------
 
-The models pass with these rules, and the RTL follows them. Where a
-counterexample is named, the plan with that rule taken out fails. The
-rules of the queue leave some points open, and the first five items say
-how the models settle them.
+The models pass with the rules below, and the RTL follows them. Where a
+counterexample is named, the rules with that one taken out fail.
 
-- Each entry keeps a copy mask of the outputs granted so far, written with
-  the entry, so that a new entry reads as not copied from its first cycle
-  in the queue. A mask loaded in the cycle after its entry reads as every
-  copy made, and a PRIM that enters an empty queue then leaves unsent
-  (CE5).
-- For each output a source requests with its oldest entry that names the
-  output and has no copy there, looking no further than the first entry
-  that ends a batch, and with no other entry. If that entry cannot go (no
-  flit credits, or a batch end without boundary credits), the source does
-  not request the output. Taking a younger entry first reorders that
-  output (CE8), and offering an entry behind a batch end puts a record of
-  the next batch ahead of the boundary (CE7).
-- The window is taken from the queue at the start of the cycle, so an
-  entry behind a batch end is offered from the cycle after the batch end
-  leaves. Offered in the cycle it leaves, the next batch's header is
-  written in the same cycle as the strobe and falls ahead of the boundary
-  (CE10).
-- A locked output keeps the entry that its grant was for and sends that
-  entry's attribute flit, wherever the entry is in the queue. An entry
-  never leaves while a copy is locked to it.
-- Entries leave at the head only, at most one a cycle. A record leaves in
-  the cycle its last attribute flit leaves, or in its first cycle at the
-  head if its copies were made earlier. An entry that ends a batch raises
-  the strobe at every output as it leaves, so the strobe can come many
-  cycles after its own last flit, and never before an older entry's last
-  flit. A batch end that leaves ahead of older entries strobes before
-  their records (CE9).
-- An entry that ends a batch requests no output until its source holds a
-  boundary credit at all four outputs. Its attribute flit then never waits,
-  so every output is locked for exactly the two cycles of one copy.
-  Without this the block deadlocks (CE1). The credits cannot fall between
-  its first copy and its strobe, because no other strobe of its source can
-  come before its own.
+- Each entry's owed outputs are written with the entry, so that a new
+  entry reads as owing its copies from its first cycle in the queue. A
+  mask loaded in the cycle after its entry reads as every copy made, and a
+  PRIM that enters an empty queue then leaves unsent (CE5).
+- For each output a source offers its oldest entry that still owes the
+  output a copy, looking no further than the first entry that ends a
+  batch, and no other entry. If that entry cannot go, the source does not
+  request the output. Taking a younger entry first reorders that output
+  (CE8), and offering an entry behind a batch end puts a record of the
+  next batch ahead of the boundary (CE7).
+- The granted entry's header leaves in the cycle after the allocation and
+  its attribute flit in the cycle after that. The owed bit is cleared at
+  the header, and the output is not allocated for its attribute cycle, so
+  the two flits of a copy are never split.
+- Only an entry that ends a batch waits to be the oldest. A batch end that
+  leaves ahead of an older entry strobes before that entry's record has
+  gone (CE9). Its strobe therefore comes in the cycle of its own last
+  attribute flit at the earliest, and never before an older record's last
+  attribute flit.
+- A PRIM that ends its batch is not offered to the allocator until its
+  source holds two boundary credits at every output, so its strobe never
+  lacks a credit and no attribute flit ever waits. Without the check the
+  strobe takes a boundary credit that the source does not have (CE1).
 - A batch-end marker leaves, and strobes at all four outputs, only in a
   cycle in which its source holds a boundary credit at each of them, and
   takes one at each. Without the credit, runs of EMPTY overflow the
@@ -332,36 +336,56 @@ how the models settle them.
 - Space in the reorder buffer is known to the crossbar only by its
   credits: two flit credits taken at the grant, one boundary credit per
   output at the strobe, each returned by a registered pulse for every flit
-  read and every boundary retired. A returned credit is used from the cycle
-  after its pulse. A slot read in cycle ``t`` can then be written in cycle
-  ``t + 3`` at the earliest, so the RAM never reads and writes one address
-  in one cycle. Space flags that pass one register in the reorder buffer
-  and one in the crossbar overflow both the region and the boundary queue
-  (CE3, CE4). With one register the boundary queue already overflows.
+  read and every boundary retired. The allocation counts a returned flit
+  credit in the cycle of its pulse, for a grant in the next cycle. A slot
+  read in cycle ``t`` can then be written in cycle ``t + 3`` at the
+  earliest, so the RAM never reads and writes one address in one cycle.
+  Space flags that pass one register in the reorder buffer and one in the
+  crossbar overflow both the region and the boundary queue (CE3, CE4).
 - The sequencer sees a flit and a boundary from the cycle after their
   write. It retires the oldest boundary of the current source in the cycle
   that reads the batch's last flit, or in its first cycle at the batch if
   the batch left nothing at this output, and moves to the next source in
   that cycle. It retires at most one boundary a cycle.
 - The join credit is needed only to read a header, at an even read offset.
-  The attribute flit of a record already started is read without one.
-  With one join slot, a credit check on every read deadlocks at once,
-  because the header has taken the only slot.
+  The attribute flit of a record already started is read without one. With
+  one join slot, a credit check on every read deadlocks at once, because
+  the header has taken the only slot. This run is also the deadlock
+  check's own failing case.
 - The bank writer drops a free that arrives while every slot is free.
   Counted, it lets a later record overwrite a held slot (CE6).
 
-With these rules the checker found no error in the queue at the sizes
-above, in either model, and every run reached the cases that it must
-reach. No rule of the queue had to change. The one point that needed a
-decision was the first cycle in which entries behind a batch end may be
-offered, which CE10 settles.
+The checker found no error in the RTL's rules at the sizes above, in
+either model, and every run reached the cases that it must reach. The runs
+also showed three things about the rules:
+
+- One boundary credit at the request would do. The flag is loaded from
+  the count after the strobe of its cycle, and while the PRIM is offered
+  no older entry ends a batch, so no strobe of its source can come between
+  the request and its own. With one credit asked for (``VARIANT`` 9) the
+  pipeline model passes at the sizes of ``pipeline_batches``,
+  ``pipeline_records``, ``pipeline_unicast``, ``pipeline_deadlock_case``,
+  ``pipeline_queue`` and ``pipeline_queue_deep`` (up to 6,053,088 states).
+  We could not make the second credit matter, so no failing run covers
+  it. It costs a wait only while a source has seven boundaries pending at
+  some output.
+- At most one entry of a source leaves in a cycle, although the queue lets
+  several leave together. One header a source a cycle completes one record
+  at most, and nothing behind a batch end can be copied. Every pipeline
+  run that must pass checks this.
+- The offers have a cycle of margin behind a batch end. An entry behind
+  it could be offered in the very cycle the batch end leaves, because its
+  header would leave a cycle after that strobe and the boundary would come
+  first. With such offers (``VARIANT`` 8) the pipeline model passes at the
+  sizes of ``pipeline_batches``, ``pipeline_queue`` and
+  ``pipeline_queue_deep``.
 
 Counterexamples
 ---------------
 
-Each run below is the plan with one rule taken out, and must fail on the
-error named. The traces of CE1 to CE6 are replayed as bench cases, scaled
-to four sources, 32-flit regions and 8 boundary credits.
+Each run below is the rules with one taken out, and must fail on the error
+named. The traces of CE1 to CE6 are replayed as bench cases, scaled to
+four sources, 32-flit regions and 8 boundary credits.
 
 .. list-table::
    :header-rows: 1
@@ -374,18 +398,18 @@ to four sources, 32-flit regions and 8 boundary credits.
      - shortest trace
    * - CE1
      - ``pipeline_no_credit_check`` (1)
-     - boundary credits before a PRIM with ``eob`` starts
-     - deadlock
-     - 758
+     - boundary credits before a PRIM with ``eob`` is offered
+     - boundary credit below zero
+     - 250
      - source 0 is late with batch 0. Source 1 sends two EMPTY batches,
-       then a PRIM for output 0 that ends batch 5. Its header locks output
-       0 and its attribute flit waits for a boundary credit, while source
-       0's batch 0 PRIM waits for output 0.
+       which take both its boundary credits, then a PRIM for output 0 that
+       ends batch 5. The PRIM is granted and strobes with its attribute
+       flit, with no credit left.
    * - CE2
      - ``pipeline_strobe_at_header`` (2)
      - strobe no earlier than the last attribute flit
      - batch end strobed before its records left
-     - 54
+     - 170
      - batch 0 is one unicast PRIM with ``eob``. Its strobe comes with the
        header, a cycle before the attribute flit, so the boundary would
        fall inside the record.
@@ -393,47 +417,48 @@ to four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_space_flags`` (3)
      - credits (flags two registers late instead)
      - boundary queue overflow
-     - 141,820
+     - 65,803
      - source 0 is late. Source 1 sends three EMPTY batches on
        consecutive cycles, and the third passes on a stale flag.
    * - CE3
      - ``messages_marker_without_credit`` (1)
      - boundary credit for a batch end without record
      - boundary credit above its maximum
-     - 2,284
+     - 2,288
      - source 0's EMPTY for batch 0 leaves without a credit, and the
        credit that its retired boundary returns overflows the count.
    * - CE4
      - ``pipeline_space_flags_unicast`` (3)
      - credits (flags two registers late instead)
      - region slot overwritten before it is read
-     - 2,413
-     - source 0 is late. Source 1 sends three unicast PRIMs for output 0
-       back to back, and the third header is granted on a stale flag into
-       a full region.
+     - 5,545
+     - source 0 is late. Source 1 sends three unicast PRIMs for output 0,
+       and the third header is granted on a stale flag into a full
+       region.
    * - CE5
      - ``pipeline_stale_pending`` (4)
-     - copy mask written with its entry
+     - owed outputs written with their entry
      - batch end strobed before its records left
-     - 54
+     - 55
      - source 0's first PRIM, unicast with ``eob``, reads as copied in its
        first cycle and leaves with its strobe before any copy is granted.
    * - CE6
      - ``messages_spurious_free`` (2)
      - free dropped while every slot is free
      - free slot count above its maximum
-     - 11,118
+     - 11,226
      - raster 0 frees with nothing held, then takes and frees one record,
        and the count passes the ring's size.
    * - CE7
      - ``pipeline_offer_behind_end`` (5)
      - nothing offered behind a batch end
      - record of a later batch sent before its batch end
-     - 773
+     - 3,222
      - source 0 queues a PRIM for output 0 that ends batch 0, then a PRIM
-       of batch 2 for output 1. The second is granted in the cycle in
-       which the first one's attribute flit leaves, so its header is
-       written ahead of batch 0's boundary.
+       of batch 2 for output 1. The second is allocated in the cycle of
+       the first one's header, and its header leaves with the first one's
+       attribute flit, in the cycle of batch 0's strobe, so it is written
+       ahead of the boundary.
    * - CE7
      - ``messages_offer_behind_end`` (4)
      - nothing offered behind a batch end
@@ -445,33 +470,33 @@ to four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_youngest_first`` (6)
      - oldest entry first at each output
      - records of a batch out of link order
-     - 197,232
-     - source 1's PRIM holds output 0 while source 0 queues two PRIMs of
-       batch 0 for output 0. Once output 0 is free the second is granted
-       first, and output 0 reads position 1 before position 0.
+     - 139,602
+     - source 0 queues a PRIM for both outputs and then one for output 1,
+       both of batch 0. Output 1 takes the younger first and reads
+       position 1 before position 0.
    * - CE8
      - ``messages_youngest_first`` (3)
      - oldest entry first at each output
      - records of a batch out of link order
-     - 8,206
+     - 8,371
      - source 0 queues two PRIMs of batch 0 for output 0, and the second
        is copied first.
    * - CE9
      - ``pipeline_end_overtakes`` (7)
-     - entries leave at the head only
+     - only the oldest entry leaves if it ends a batch
      - batch end strobed before its records left
-     - 1,353
-     - both sources queue a PRIM for output 0, and output 0 takes source
-       0's. Source 1 then queues an EMPTY, which leaves and strobes ahead
-       of its waiting PRIM.
-   * - CE10
-     - ``pipeline_offer_as_end_leaves`` (8)
-     - window taken at the start of the cycle
-     - record of a later batch sent before its batch end
-     - 773
-     - the traffic of CE7. The batch 2 PRIM is offered in the cycle in
-       which batch 0's PRIM leaves, and its header is written in the cycle
-       of the strobe, ahead of the boundary.
+     - 486
+     - source 0 queues a PRIM for output 0 and then an EMPTY. The EMPTY
+       leaves and strobes in the cycle of the PRIM's header, before its
+       attribute flit.
+   * - deadlock check
+     - ``pipeline_join_credit_every_read`` (10)
+     - join credit for headers only
+     - deadlock
+     - 5,370
+     - source 1's PRIM for output 0 is read up to its header, which takes
+       the only join slot, and its attribute flit then waits for a credit
+       that only its own record can return.
 
 The bench cases check the outcomes that the specification gives:
 
@@ -494,7 +519,7 @@ The bench cases check the outcomes that the specification gives:
   takes every descriptor and frees none. Raster 0 receives exactly 256
   descriptors, and the 257th follows the first free and names slot 0.
 
-CE7 to CE10 have no directed bench case yet. Their traffic, a batch end
+CE7 to CE9 have no directed bench case yet. Their traffic, a batch end
 followed at once by a record for another raster and records that wait
 behind a busy or full output, runs in ``+test=workload`` with each batch's
 destinations in a random order and in ``+test=random``, where the bench
