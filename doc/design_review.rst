@@ -150,9 +150,9 @@ models are the Murphi models described in Compiegne-PAR ordering model.
        0 with ``eob`` on its attribute flit. The header leaves and locks
        output 0, the attribute flit cannot leave, and source 0's batch 0
        PRIM for raster 0 can never use output 0.
-     - A PRIM is granted only as a whole packet already in the input queue.
-       A PRIM whose attribute flit carries ``eob`` is granted only when all
-       four boundary credits of its source are present.
+     - A PRIM is granted only as a whole record already in the input queue.
+       A PRIM whose attribute flit carries ``eob`` is granted only when its
+       source holds two boundary credits at all four outputs.
      - - ordering model, pipeline level
        - ``+test=credits``, which replays the case
    * - S2

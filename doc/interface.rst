@@ -372,8 +372,7 @@ any of these holds:
 
 A PRIM that ends its batch waits until both hold, room for its copies at
 the rasters it names and room for two more of that source's batch ends at
-every raster, before any copy moves. Two are asked for because the check is
-made a cycle ahead, before a batch end leaving in that cycle is known. A raster that stops taking descriptors therefore stalls, after that
+every raster, before any copy moves. A raster that stops taking descriptors therefore stalls, after that
 slack and the input queue are used, every source whose records or batch
 ends it must take. A raster waits for the batch whose turn it is, whatever
 the other rasters do.

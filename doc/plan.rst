@@ -338,8 +338,9 @@ decisions that the RTL follows are:
   PRIM whose attribute flit carries ``eob`` is not started at any output
   until its source holds two boundary credits at all four outputs, so an
   output is never locked by a record that waits (Compiegne-PAR design
-  review, case S1). Two are asked for because the allocator decides a
-  cycle ahead, before a strobe in that cycle is known.
+  review, case S1). One would be enough: while such a PRIM is offered, no
+  older batch end of its source can leave, so no strobe of that source
+  falls between the check and the grant (Compiegne-PAR ordering model).
 - STATE acts on its own link only, and a STATE carrying ``eob`` is applied
   and then ends the batch as a marker (cases S2 and S3).
 
