@@ -158,3 +158,74 @@ specification's die limit (35,600 um2) and the grade's pin plan hold. The
 block now has 1,974 um2 more cells and 676 um2 more padding, so the
 floorplan starts at 56.6%, against the plan's 48% +- 2. The miss is listed
 in ``signoff/pending`` as ``floorplan-utilisation``.
+
+Layout of the 1.06 GHz block
+----------------------------
+
+The base was built to GDS in a development build (``make layouts``, the
+base on eight routing threads beside the grade on seven), then its views,
+``signoff run signoff/par.toml`` and the project's steps were run on the
+final database. Detailed routing ended with 0 violations in 1,354 s. The
+timing ECO ran in rounds on the routed database, from setup -14.5 ps
+(``u_bank3.ras_desc[115]_reg``, the ``ras{r}_ready`` port class) and hold
+-5.1 ps to no failing path in the flow's session.
+
+Sign-off read::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        35 of 36 items passed
+            fail setup/shift/SS: -0.20258 ns (at least 0), scan_en to u_join3.port_desc[125]_reg/SE; 497 of 64328 endpoints miss
+    SIGNOFF FAIL par (not signed off): 26 passed; failed: slack, electrical, rebuilt, record
+
+``rebuilt`` failed on the views committed from release 1.3 and passes
+(8 of 8) with the views of this build. ``record`` compares with release
+1.3's rows of ``runs/signoff.csv`` and waits for a record run.
+
+The two timing misses have one cause. Shift mode now leaves ``scan_en``
+free, bounded at 2,500 ps, where release 1.3 held it at 1 and the check
+never saw it. Placement's repair gave its 21,000 SE pins a chain of 45
+buffers, which reaches the last pin 2,646 ps after the port at SS, and
+leaves 17 SE pins on the port itself. The fix is a buffer tree for
+``scan_en`` at placement, with a port buffer, and a new layout.
+
+.. list-table:: Base figures, release 1.3 against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (record run)
+     - release 1.4 (development build)
+   * - setup at SS, functional / shift
+     - +33.3 ps / shift timed with ``scan_en`` held at 1
+     - +3.3 / -202.6 ps
+   * - hold at FF
+     - +6.3 ps
+     - +6.5 ps
+   * - clock insertion, skew with OCV at SS
+     - 322.7, 68.5 ps
+     - 338.0, 86.9 ps
+   * - logic cells, cell area with fill aside
+     - 49,930, 11,551 um2
+     - 61,442, 14,168 um2
+   * - power at the workload, IR drop
+     - 107.0 mW, 1.97%
+     - 109.3 mW, 1.95%
+   * - padded cells, padding violations
+     - 4,043, 0 (narrow count)
+     - 27,299, 0
+
+What failed or went unchecked
+-----------------------------
+
+- Shift-mode setup at SS and the ``scan_en`` port buffer, as above.
+- Skew with OCV at SS, 86.9 ps against 80 ps (``make
+  route-clock-report``). The base's clock stage lacks the grade's removal
+  of overshooting delay cells and its leaf balance.
+- Start utilization, 56.6% against 48% +- 2.
+- ``make xcheck-rtl``: Icarus 13 does not elaborate the input queue's
+  loops over packed two-dimensional arrays (``par_input.sv``). The run on
+  the final netlist passes 16 of 16.
+- The layouts come from a development build whose stages were redone as
+  their inputs changed, not from ``make signoff`` on a clean clone.
+- DRC drew 76 of the die's 378 windows.
+- The ordering models were updated alongside the RTL, not before it.

@@ -60,3 +60,6 @@ CI .ci/run on a clean clone of 19c6fbb (after the release 1.3 release run): 634 
 place with padding on pins of LEF USE SIGNAL only (794f861's kit rules): 4043 padded cells; 7268 padding violations by the figure that counts every pin but supplies,place,26.7,0,-8.9,,,16846,place_padding_scan_en.rst
 place with padding on every pin but supplies: 21261 padded cells; start utilisation 49.5%; 0 padding violations; endpoints untimed in shift mode 0 (27412 with the old shift SDC),place,26.8,0,-8.9,,,16846,place_padding_scan_en.rst
 clock stage after the padding and shift SDC change (flow's own report; shift-mode hold at FF -5.2 ps in a one-corner session as functional),cts,3.9,0,-0.1,,,17913,place_padding_scan_en.rst
+release 1.4 RTL with one 64-bit bus per source and output: global route stopped after 39 extra overflow iterations,grt,18.9,0,,not converged,,,release_1.4.rst
+release 1.4 RTL (allocator a cycle ahead) through global route: start utilisation 56.6%,grt,-8.5,-120.4,8.2,0,,,release_1.4.rst
+release 1.4 base layout at 943 ps (development build; sign-off: shift setup at SS and the scan_en port buffer fail; skew with OCV 86.9 ps at SS),final,-202.6,,6.5,0,0,35580,release_1.4.rst

@@ -13,15 +13,61 @@ offers the raster a 160-bit descriptor. The block is one flat level on ASAP7
 at 1.06 GHz (943 ps), with eight SRAMs, and a second grade, `par_1150`, is
 the same RTL at 1.15 GHz (869 ps) in the same outline.
 
-@@PICTURE@@
+![routed floorplan](runs/route_floorplan.png)
 
 ## Status
 
-@@STATUS@@
+Release 1.4 is not signed off. Both layouts were built from this RTL in a
+development build, not yet by a record or release run of `make signoff`
+from a clean clone. `signoff run signoff/par.toml` on the base reads
+`SIGNOFF FAIL par: 26 passed; failed: slack, electrical, rebuilt, record`
+(`rebuilt` passes with the views now committed, `record` waits for a record
+run). Every miss stands in `signoff/pending` with its figure:
+
+- Shift-mode setup at SS misses by 202.6 ps, and `scan_en` meets logic
+  without a port buffer. Both come from the `scan_en` tree, a chain of 45
+  repair buffers that reaches its last SE pin 2,646 ps after the pin. Shift
+  mode now times `scan_en` against a 2,500 ps bound, where release 1.3 held
+  it constant.
+- Clock skew with OCV is 86.9 ps at SS against 80 ps. The base's clock
+  stage does not yet take the grade's overshoot removal and leaf balance.
+- Start utilization is 56.6% of the frozen core against 48%.
+- The four-state reset run covers the final netlist (16 of 16) but not the
+  RTL, which Icarus 13 does not elaborate.
+
+The layout picture will follow the record run; the one above is release
+1.1's, from its record run at commit 9814b39.
 
 ## Targets and measured results
 
-@@TARGETS@@
+Figures of the 1.06 GHz block from the development build of this RTL
+(`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
+own steps on its final database. Figures that rest on the RAMs are
+estimates, since the kit gives them only a typical Liberty view and the
+specification gives their power. The grade's figures are in
+`runs/release_1.4.rst`.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup at SS, functional mode | 943 ps | +3.3 ps | `signoff run`, slack |
+| setup at SS, shift mode | 5,000 ps | -202.6 ps, `scan_en` to an SE pin (miss) | `signoff run`, slack |
+| hold at FF, both modes, kept for the chip | 5 ps | +6.5 ps | `signoff run`, slack |
+| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 338.0 ps, 86.9 ps (miss); TT 275.0 / 74.1, FF 244.3 / 68.4 | `make route-clock-report` |
+| port registers from the mean | 47.2 ps | 30.0 ps | `signoff run`, clocks |
+| throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.952 | `signoff run`, bench and goals |
+| coverage, mutants | 90%; 85% / 70% | 100% lines and branches; 100% and 100% control, by the design's own bench | `signoff run`, coverage and mutants |
+| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,442 (release 1.3: 49,895) | `signoff run`, size |
+| die | 35,600 um2, outline of release 1.0 | 35,580 um2, 206.226 x 172.530 um | `signoff run`, goals |
+| utilization at start | 48% | 56.6% (miss) | `make start-utilisation` |
+| SLVT share | at most 35% | 19.3% | `make vt-share` |
+| scan chains | 32, within 5% | 32 chains, all shift | `make scan-sim` |
+| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 2,443.6 ps, 295.0 ps | `make scan-en-timing` |
+| no control output unknown after reset | | 16 of 16 on the final netlist; the RTL run does not elaborate | `make xcheck-netlist` |
+| power at the workload (estimate) | | 109.3 mW | `signoff run`, power |
+| static IR drop per rail (estimate) | 3% | 1.95% | `signoff run`, ir |
+| DRC | no class beyond a stock block's | 0 violations in the run's 76 of 378 windows | `signoff run`, drc |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,255.4 um, 0, 0 (27,299 padded cells) | `make route-figures` |
+| pins and outline as release 1.0 | equal | equal | `make pins-check` |
 
 ## Release 1.4
 
@@ -110,89 +156,43 @@ content of its inputs changes.
 - `doc/ordering_model.rst`: the model-checked ordering protocol.
 - `doc/integration.rst`: what the chip must provide, and the hand-off views.
 - `runs/`: run table and records.
-- `views/`: the hand-off text views of the release database (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells), with `views/viewport_clamp/` and `views/par_1150/`.
+- `views/`: the hand-off text views (LEF, pin order, Liberty at SS, TT and FF, SDC by mode, spare cells) of the release 1.4 development build, with the grade's in `views/par_1150/`.
 
 ## Known weaknesses
 
-- The padding rule now counts every pin but the supplies, so the 17,218
-  scan flops are padded (21,261 padded cells, start utilisation 49.5% of
-  the frozen core), and the shift SDC leaves `scan_en` free so that the
-  registers behind the clock gates are timed in shift mode
-  (`runs/place_padding_scan_en.rst`). The targets above, the committed
-  views and the release records come from layouts built before both
-  changes. The views' shift SDC must be rebuilt by the next record run,
-  and `make clamp-base-check` no longer finds release 1.1's base.
-
-- The 1.15 GHz grade's margins are thin. Its clock skew keeps 4.1 ps
-  under the limit at SS (75.9 against 80 ps), and its hold at FF 1.9 ps
-  over the 5 ps kept for the chip. The grade's flow
-  estimate of port slack at global route was 17 ps under what sign-off
-  read once routed in its first build (-7.7 against +9.4 ps), so global
-  route is a coarse gauge of the `ras{r}_ready` class.
-- The grade's record run read SIGNOFF FAIL on its `record` check alone,
-  because the pending row for the missing record row was left in for the
-  run that wrote it (`runs/release_1.3.rst`). The release run, after the
-  row was removed, read SIGNOFF PASS.
-- `make grade-drc-windows` lists the DRC windows of the grade's die that
-  no named sign-off run drew. Like `make clamp-drc-windows`, it places each
-  drawn window by the extent of its vias, and its self-test runs on small
-  layouts of its own.
-- The viewport clamp of release 1.2 was written by hand against the 1.1
-  netlist. The equiv check proves it against the changed RTL's synthesis,
-  and gatesim runs the bench on the final netlist, but the ECO stage's
-  slack before and after uses the flow's extraction. The changed block
-  keeps +6.32 ps of hold at FF, 0.43 ps less than 1.1, because its port
-  reference register and one clock leaf moved by fractions of a
-  picosecond (`runs/release_1.2.rst`).
-- `make clamp-drc-windows`, which lists the DRC windows that hold a
-  changed shape, places each drawn window by the extent of its vias. It is
-  a listing for the run records, not a check. Its self-test in `make
-  check` runs it on small layouts of its own, not on a drawn window of the
-  block.
-- Hold at FF is +6.75 ps, 1.75 ps above the 5 ps that the block keeps for
-  flat timing at the chip. It took three ECO rounds and 726 hold buffers,
-  681 of them in the first round, where 544 of the 664 endpoints under
-  7 ps were reached from input ports (`runs/release_1.1.rst`).
-- The flow's own final timing report reads setup +14.7 ps, 18 ps under
-  sign-off's +32.8 ps, because that session takes the port budgets'
-  reference register at FF, where the ECO needs it, and applies it at SS
-  too. It errs on the safe side; sign-off alone is judged.
-- The worst setup path is the `ras3_ready` port path to the bank 3
-  descriptor register, whose budget counts from the register mean of the
-  tree. The worst signal slew is 281.8 ps of 320 ps, in bank writer 2.
-- The Liberty hold arcs of the inputs rose by 6 to 16 ps from release 1.0
-  (`doc/integration.rst` gives the 1.1 figures), so the chip must hold its
-  inputs to the 1.1 views, not to 1.0's.
-- `scan_en` reaches its last SE pin 2.2 ns after the pin at SS, through a
-  long chain of repeaters. It meets the tester's budget of 2,500 ps with
-  about 500 ps to spare, but the tree is slow for its 17,416 pins.
+- Release 1.4 is not signed off (Status above). Its layouts come from a
+  development build; a record and a release run of `make signoff` have not
+  been made.
+- The `scan_en` tree is a chain of repair buffers, 2,646 ps long at SS,
+  with 17 SE pins on the port itself. Shift-mode setup and the port-buffer
+  check fail on it.
+- The crossbar asks for two boundary credits before a record that ends a
+  batch, where the ordering model shows one to be enough, and the comment
+  in `rtl/par_xbar.sv` gives a reason that does not hold. The crossbar
+  also keeps a flit-credit flag per source and output that nothing reads.
+  Both wait for the next RTL change, since any change of the RTL asks for
+  a new layout.
+- The cell count, 61,442, is 23% over the plan's 50,000, and start
+  utilization is 56.6% of the frozen core, because of the eight-record
+  input queues.
+- The ordering models were updated alongside the RTL, not before it.
+  Counterexamples CE7 to CE9 have no directed bench case
+  (`doc/ordering_model.rst`).
+- Timing margins are thin: functional setup +3.3 ps at SS on the base,
+  and hold +6.5 ps at FF, 1.5 ps above the 5 ps kept for the chip.
+- The flow's own final timing report takes the port budgets' reference
+  register at FF, where the ECO needs it, and applies it at SS too, so it
+  reads setup lower than sign-off. Sign-off alone is judged.
 - The timing models equal flat timing with the derates at the block's own
-  port load (10 fF), where the derate offsets and the output shift are
-  read. Away from that load the output tables keep the slope that
-  `write_timing_model` gave them, which no check of ours compares with
-  flat timing (`doc/integration.rst`, `make model-check`).
-- Mutant 109 (a crossbar clock-gate enable stuck at 1) changes no port. The
-  second bench, which checks every crossbar and reorder-buffer clock gate,
-  catches it. That bench reads inside the design, so it does not count at
-  a release, where the design's own bench catches 19 of 20 control mutants
-  (`runs/bench_mutants.rst`).
-- The ordering models were written alongside the RTL, not before it, and
-  stop at two batches a source (`doc/ordering_model.rst`).
+  port load (10 fF). Away from that load the output tables keep the slope
+  that `write_timing_model` gave them, which no check of ours compares
+  with flat timing (`make model-check`).
 - Every timing figure rests on the RAMs' typical-only Liberty with a 10%
-  derate, so it is an estimate. IR drop uses the specification's RAM power
-  (`doc/integration.rst`).
-- The flow's global-route estimate reads clock insertion and skew 30 to 40
-  ps too high, so the tree is judged on extracted parasitics only.
-- DRC has seen 284 of the die's 378 windows on the release 1.1 database,
-  in 20 draws (`runs/release_1.1.rst`); 70 of the other 94 lie at least
-  partly over a RAM. On the release 1.2 database it has seen 292, every
-  window with a changed shape among them (`runs/release_1.2.rst`). On the
-  grade's layout it has seen 296, in the release run's draw and 20
-  further draws; the 82 others, 59 of them at least partly over a RAM,
-  are listed in `runs/release_1.3.rst`. The rest have not been checked.
+  derate, so it is an estimate. IR drop uses the specification's RAM power.
+- DRC drew 76 of the die's 378 windows in the run's own draw; no further
+  draws have been made on the release 1.4 layouts. The kit has no LVS deck
+  and no antenna rules.
 - The place and clock stages run on one thread, since on four threads they
-  did not give the same database twice; the other stages gave the same
-  results from the same inputs in the runs that we compared, which is no
-  proof that they always will.
+  did not give the same database twice.
 - STATE affects only its own link. The mesh-shader units must send each
   draw's STATE on every link (`doc/integration.rst`).
