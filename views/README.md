@@ -8,7 +8,7 @@ block's derates added), the SDC of each mode, and the list of spare cells
 SPEF are built by `make views` and not committed.
 
 The files here come from the release 1.4 development build of the RTL at
-commit 2e1e987 and later (`runs/release_1.4.rst`), which is not signed
+commit 3895525 (`runs/release_1.4.rst`), which is not signed
 off. The LEF, pin order and spare list equal release 1.1's. `views/par_1150/`
 holds the same views of the 1.15 GHz grade, written by `make grade-views`.
 
