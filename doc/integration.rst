@@ -56,8 +56,7 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-release 1.1 record run (``make signoff SIGNOFF_FLAGS=--record`` at commit
-9814b39, ``runs/release_1.1.rst``).
+final database of the release 1.4 development build.
 
 .. list-table::
    :header-rows: 1
@@ -68,30 +67,39 @@ release 1.1 record run (``make signoff SIGNOFF_FLAGS=--record`` at commit
      - FF (ps)
    * - latest arrival at an SE pin (``u_join3.port_desc[125]_reg``)
      -
-     - 2,198.7
-     - 1,518.7
-   * - earliest arrival at an SE pin (``u_input3.port_flit[62]_reg``)
+     - 2,645.8
+     - 1,828.4
+   * - earliest arrival at an SE pin (``u_reset.root_rst_reg``)
      -
-     - 12.0
-     - 7.2
-   * - latest arrival at a clock gate (``u_join0.g_desc[7].u_icg.u_cell_copy_1``
-       at SS, ``u_bank3.u_data_icg.u_cell`` at FF)
+     - 23.2
+     - 12.4
+   * - latest arrival at a clock gate (``u_join3.u_port_icg.u_cell``)
      -
-     - 1,745.2
-     - 1,200.2
+     - 2,427.9
+     - 1,659.9
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 2,004.1
-     - 1,375.8
+     - 2,443.6
+     - 1,676.9
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
-     - 276.6
-     - 189.8
+     - 295.0
+     - 204.9
+   * - slack of the 2,500 ps bound in the shift SDC
+     - 0
+     - -202.6
+     - 638.8
 
-The figures cover the 17,416 SE pins of 17,218 scan flops and 198 clock
-gates. An input delay on ``scan_en`` of 0 ps after the register mean would
-leave 29 ps of hold missing at SS, which is why the second figure is a
-requirement on the tester and not a port budget.
+The figures cover the 21,224 SE pins of 21,006 scan flops and 218 clock
+gates. The earliest SE pin is reached 23.2 ps after the port at SS while
+its clock arrives 313.6 ps after the ``scan_clk`` edge, which is why the
+second figure is a requirement on the tester and not a port budget.
+
+Sign-off fails shift-mode setup at SS by 202.6 ps on ``scan_en`` (497 of
+64,328 endpoints miss). The tree of ``scan_en`` is a chain of 45 repair
+buffers, and the last SE pin (``u_join3.port_desc[125]_reg``) is reached
+2,646 ps after the port. The port also drives 13 SE pins directly, with no
+buffer before them, 12 of them in input unit 3 and one in the reset unit.
 
 Port timing
 -----------
@@ -136,13 +144,50 @@ Clock insertion and port hold
 
 The clock tree path of the timing models gives the insertion from ``gclk``
 to the registers on the rising edge, with the block's derate on the tree
-(x0.95 on the earliest, x1.05 on the latest). The block's own clock report,
-with 5% OCV, reads the latest arrival at 322.7, 263.2 and 238.0 ps at SS, TT
-and FF. Each input must stay steady after the ``gclk`` edge at the pin for
-the largest hold arc of its interface, which includes the derates. The
-figures come from the views and the clock report of the release 1.1 record
-run (``make signoff SIGNOFF_FLAGS=--record`` at commit 9814b39,
-``runs/release_1.1.rst``).
+(x0.95 on the earliest, x1.05 on the latest). The block's own clock report
+covers 21,020 clock pins (21,008 registers and 12 RAM pins) with 5% OCV
+below the branch. Each input must stay steady after the ``gclk`` edge at
+the pin for the largest hold arc of its interface, which includes the
+derates. The figures come from the clock reports and the views of the
+final database of the release 1.4 development build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - limit
+     - SS
+     - TT
+     - FF
+   * - latest clock arrival (``u_input3.entry_record`` registers)
+     - 350
+     - 338.0
+     - 275.0
+     - 244.3
+   * - skew, with OCV below the branch
+     - 80
+     - 86.9
+     - 74.1
+     - 68.4
+   * - latency spread, nominal
+     -
+     - 53.8
+     - 47.9
+     - 45.3
+   * - mean register latency
+     -
+     - 289.6
+     - 231.7
+     - 202.1
+   * - largest distance of a port register from the mean (2,069 registers)
+     - 47.2
+     - 30.0
+     - 24.2
+     - 20.5
+
+The skew at SS is over its 80 ps limit, between the latest registers below
+the entry clock gates of input unit 3 and the earliest below
+``clock_leaf_3_0`` (``u_bank2.data_valid_reg``).
 
 .. list-table::
    :header-rows: 1
@@ -155,26 +200,26 @@ run (``make signoff SIGNOFF_FLAGS=--record`` at commit 9814b39,
      - ``attr`` hold (ps)
      - ``scan_in`` hold (ps)
    * - SS
-     - 235.8 to 314.4
-     - 213.8
-     - 217.3
-     - 240.1
-     - 212.5
-     - 216.2
+     - 232.6 to 329.6
+     - 217.8
+     - 229.2
+     - 236.8
+     - 219.3
+     - 216.9
    * - TT
-     - 188.6 to 257.5
-     - 177.4
-     - 177.9
-     - 189.5
-     - 178.0
-     - 181.3
+     - 186.9 to 269.3
+     - 183.7
+     - 186.9
+     - 190.3
+     - 184.5
+     - 182.3
    * - FF
-     - 164.1 to 233.8
-     - 163.4
-     - 163.7
+     - 164.3 to 240.0
      - 168.6
-     - 163.0
-     - 162.8
+     - 170.4
+     - 171.5
+     - 168.2
+     - 164.9
 
 Memories
 --------
@@ -183,8 +228,8 @@ The kit's RAMs carry only a typical Liberty view and no layout. We use that
 view at every corner with a 10% derate on cell delays (late 1.10, early
 0.90), so every figure that rests on the RAMs is an estimate. Their pins
 are all on one edge, on M4. Positions are the lower-left corners of the
-placed outlines in the database of the release 1.1 record run (``make
-signoff SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``).
+placed outlines in the final database of the release 1.4 development
+build.
 
 .. list-table::
    :header-rows: 1
@@ -259,10 +304,11 @@ Power
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide at a
 pitch of 10.752 um, where the chip's grid lands. The block's static drop
 was computed with every M9 pin shape as an ideal source (19 a rail), the
-workload's activity at TT and the RAM power above. The sign-off command's
-ir check in the release 1.1 record run read 1.97% (13.8 mV) on VDD and
-1.90% (13.3 mV) on VSS, both worst at reorder-buffer RAM 1 (``u_rob1``, near
-x = 46.4 um, y = 107.7 um). The chip's own drop to the pins adds to these,
+workload's activity at TT and the RAM power above. On the release 1.4
+development build the sign-off command's ir check reads 1.95% (13.7 mV) on
+VDD and 1.89% (13.2 mV) on VSS, both worst at reorder-buffer RAM 1
+(``u_rob1``, near x = 46.4 um, y = 107.7 um). Power at the workload is
+109.3 mW at TT. The chip's own drop to the pins adds to these,
 so the chip may lose only the rest of the 3% allowed on each rail, about
 1.0 point, before the M9 pins.
 
@@ -279,7 +325,7 @@ positions.
 Spare cells
 -----------
 
-From release 1.1 the base layers carry 64 clusters of spare cells, so that
+The base layers carry 64 clusters of spare cells, so that
 a logic fix after tape-out can be made in metal alone. Every cluster holds
 19 LVT cells and a tie cell in three rows, about 3.9 um by 0.81 um:
 
@@ -303,8 +349,9 @@ a logic fix after tape-out can be made in metal alone. Every cluster holds
 
 Forty-eight clusters sit on a grid of 8 by 6 over the core and sixteen
 beside the control registers of the input units, reorder buffers, join
-units and bank writers. In the release 1.1 record run every row site lay
-within 19.5 um of a cluster centre. ``views/par.spares`` lists each
+units and bank writers. The distance from a row site to the nearest cluster centre has not been
+measured on the release 1.4 layout. The spare check of the final database
+finds all 1,280 planned spare and tie cells, with no fault. ``views/par.spares`` lists each
 cluster's centre and planned site in um from the die origin. It is written
 by the global-placement stage.
 
@@ -432,8 +479,7 @@ the mean clock arrival, so the files need only the block's netlist. The
 netlist has no physical-only cells. The kit has one set of extraction rules,
 so one SPEF serves every corner.
 
-The views of the release 1.1 record run (``make signoff
-SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``) give
+The views of the release 1.4 development build give
 the figures below, with each output loaded by 11.52 fF (the table point next
 to the block's own 10 fF) and the larger of its rise and fall, and the clock
 tree path on the rising edge. All include the block's derates. The 1,200
@@ -449,20 +495,20 @@ outputs and 887 inputs include the scan ports. The models also list
      - largest setup arc (ps)
      - largest hold arc (ps)
    * - SS
-     - 408.2 to 545.1
-     - 235.8 to 314.4
-     - 106.8
-     - 240.1
+     - 406.7 to 548.7
+     - 232.6 to 329.6
+     - 127.8
+     - 236.8
    * - TT
-     - 312.5 to 413.0
-     - 188.6 to 257.5
-     - 51.5
-     - 189.5
+     - 309.5 to 417.3
+     - 186.9 to 269.3
+     - 69.1
+     - 190.3
    * - FF
-     - 260.5 to 341.8
-     - 164.1 to 233.8
-     - 31.4
-     - 168.6
+     - 258.6 to 345.5
+     - 164.3 to 240.0
+     - 48.6
+     - 171.5
 
 The largest setup arc at SS is that of ``ras3_ready``, whose path to the
 bank 3 descriptor register sets the worst setup slack of the block's own
@@ -484,6 +530,7 @@ MODEL_CHECK_FF_LIB=build/par/views/par_ss.lib MODEL_CHECK_CORNERS=FF``, run
 on the record run's build), it failed at FF with 14 of 15 lines over. The
 figures below come from the release 1.1 record run (``make signoff
 SIGNOFF_FLAGS=--record`` at commit 9814b39, ``runs/release_1.1.rst``).
+The comparison has not been measured on the release 1.4 layout.
 
 .. list-table::
    :header-rows: 1
@@ -579,67 +626,14 @@ every timing figure that rests on them is an estimate. IR-drop analysis
 counts 4 mW for each ``fakeregfile_128x64`` and 6 mW for each
 ``fakeram_256x128``, 40 mW for the eight RAMs.
 
-Release 1.2: viewport clamp
----------------------------
+Viewport clamp
+--------------
 
-Release 1.2 changes one function of the input units and nothing at the
-ports. A viewport index at or above the viewport count in force now takes
-the last viewport in force, the count less one, where release 1.1 gave 0.
-The error bit is set as before, and a count of 0 still gives index 0. The
-rule is in Compiegne-PAR interface, Viewport clamp in release 1.2. The
-chip's verification must use the release 1.2 rule for record bits [39:36]
-(``attr{r}_rsp_data``) and descriptor bits [143:140] (``ras{r}_desc``).
-Pins, pin order, outline, clock tree, port timing and power are those of
-release 1.1.
-
-The change is made in metal alone on release 1.1's base layers, with 53
-of its spare cells. The layers whose shapes differ from release 1.1's GDS
-are M1 to M5 and V1 to V4, so those nine masks change. V5, M6 to M9 and
-every layer below M1 are unchanged. The sign-off of the change holds the
-cells, their places, the clock tree, pins and outline, and V5 to M9, to
-release 1.1's final database, and ``make clamp-masks`` compares the two
-GDS.
-
-The views of release 1.2 are in ``views/viewport_clamp/``. The LEF and pin
-order are byte-equal to release 1.1's. The Liberty models differ by
-fractions of a picosecond. The SDC of ``func`` names another reference
-register for the port budgets, the one nearest the mean clock arrival in
-the changed database, with the same delays.
-
-Seven clusters lend cells to the change. The other 57 keep all 19 spares.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cluster
-     - used by
-     - spares left
-   * - ``spare_48``
-     - input unit 0
-     - 8: ``buf_0``, ``nor2_1``, ``or2_0``, ``oai22_0``, ``oai21_0``,
-       ``bufstrong_0``, ``dff_0``, ``dff_1``
-   * - ``spare_49``
-     - input units 0 and 1
-     - 14: all but ``xor2_0``, ``xnor2_0``, ``ao22_0``, ``aoi21_0`` and
-       ``inv_0``
-   * - ``spare_24``
-     - input unit 1
-     - 8, as ``spare_48``
-   * - ``spare_16``
-     - input unit 2
-     - 8, as ``spare_48``
-   * - ``spare_50``
-     - input unit 2
-     - 17: all but ``xnor2_0`` and ``ao22_0``
-   * - ``spare_51``
-     - input unit 3
-     - 8, as ``spare_48``
-   * - ``spare_08``
-     - input unit 3
-     - 17: all but ``xnor2_0`` and ``ao22_0``
-
-``views/viewport_clamp/par.spares`` names each used spare with the net that
-it drives and lists the free spares of every cluster.
+A viewport index at or above the viewport count in force takes the last
+viewport in force, the count less one. The error bit is set, and a count of
+0 gives index 0. The rule is in Compiegne-PAR interface, Viewport clamp in
+release 1.2. The clamp is part of the RTL, so it uses no spare cell, and
+the 64 spare clusters remain for a later metal-only fix.
 
 Release 1.3: 1.15 GHz grade
 ---------------------------
@@ -671,16 +665,16 @@ What differs for the chip:
      - ``views/par_*.lib``
      - ``views/par_1150/par_*.lib``, written for 869 ps
    * - power at the bench's workload (RAMs estimated)
-     - 107.0 mW (release 1.2)
+     - 109.3 mW
      - 116.8 mW
    * - RAM power for IR
      - 4 and 6 mW
      - 4.4 and 6.6 mW
    * - SLVT share
-     - 16.6%
+     - 19.3%
      - 16.9%
    * - spares
-     - 53 used by the release 1.2 ECO
+     - 64 clusters, the clamp in the RTL
      - all 1,216 spare cells free
 
 What stays: the outline (206.226 x 172.530 um), pins and pin order, the

@@ -186,7 +186,7 @@ The two timing misses have one cause. Shift mode now leaves ``scan_en``
 free, bounded at 2,500 ps, where release 1.3 held it at 1 and the check
 never saw it. Placement's repair gave its 21,000 SE pins a chain of 45
 buffers, which reaches the last pin 2,646 ps after the port at SS, and
-leaves 17 SE pins on the port itself. The fix is a buffer tree for
+leaves 13 SE pins on the port itself. The fix is a buffer tree for
 ``scan_en`` at placement, with a port buffer, and a new layout.
 
 .. list-table:: Base figures, release 1.3 against release 1.4

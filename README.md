@@ -164,7 +164,7 @@ content of its inputs changes.
   development build; a record and a release run of `make signoff` have not
   been made.
 - The `scan_en` tree is a chain of repair buffers, 2,646 ps long at SS,
-  with 17 SE pins on the port itself. Shift-mode setup and the port-buffer
+  with 13 SE pins on the port itself. Shift-mode setup and the port-buffer
   check fail on it.
 - The crossbar asks for two boundary credits before a record that ends a
   batch, where the ordering model shows one to be enough, and the comment
