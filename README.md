@@ -13,7 +13,15 @@ offers the raster a 160-bit descriptor. The block is one flat level on ASAP7
 at 1.06 GHz (943 ps), with eight SRAMs, and a second grade, `par_1150`, is
 the same RTL at 1.15 GHz (869 ps) in the same outline.
 
-![routed floorplan](runs/route_floorplan.png)
+![routed floorplan](runs/release_1.4_layout.png)
+
+*Routed base of release 1.4, from the development build of the RTL at
+commit 3895525 (`make route-images`, `runs/release_1.4.rst`). White
+outlines are the RAMs: the reorder-buffer column and the banks in two
+mirrored pairs in the south-east. Cells are coloured by unit: input units
+green, crossbar orange, reorder buffers cyan, joins magenta, bank writers
+red. The clock trunk is yellow and the spare clusters blue. Inserted
+buffers are not drawn.*
 
 ## Status
 
@@ -35,8 +43,6 @@ run). Every miss stands in `signoff/pending` with its figure:
 - The four-state reset run covers the final netlist (16 of 16) but not the
   RTL, which Icarus 13 does not elaborate.
 
-The layout picture will follow the record run; the one above is release
-1.1's, from its record run at commit 9814b39.
 
 ## Targets and measured results
 
