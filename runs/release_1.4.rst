@@ -214,6 +214,37 @@ leaves 13 SE pins on the port itself. The fix is a buffer tree for
      - 4,043, 0 (narrow count)
      - 27,299, 0
 
+Layout of the 1.15 GHz grade
+----------------------------
+
+The grade was built beside the base from the same netlist, in the grade's
+copy of the flow (``make layouts``). As routed, its timing ECO started from
+setup -9.6 ps and hold 0.0 ps and ended with no failing path in the flow's
+session. Its views were written from the final database and committed.
+
+A later ``make grade-views`` in the same build started the grade's stages
+again from placement, because a change of the grade's copy made its netlist
+newer than the placed database. We stopped it during detailed routing, took
+the views from the final database of the first build, and left the
+grade's ``par.spares`` as committed at release 1.3, which that make had not
+yet rewritten. The final database, DEF, GDS and SPEF of the grade are those
+of the first build.
+
+Sign-off (``signoff run signoff/par_1150.toml``) read::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        35 of 36 items passed
+            fail setup/shift/SS: -0.18466 ns (at least 0), scan_en to u_bank0.queue_desc[89]_reg/SE; 451 of 64328 endpoints miss
+    ERROR rebuilt      7 of 8 items passed
+            error run: rebuilt.built: there is no file build/par_1150/views/par.spares
+    SIGNOFF FAIL par_1150 (not signed off): 26 passed; failed: slack, electrical, rebuilt, record
+
+Functional setup at SS is +3.8 ps at 869 ps, hold at FF +7.1 ps, power
+119.2 mW, IR drop 2.13%, DRC 0 in the run's draw. The shift-mode miss and
+the port buffer have the base's cause. The grade's clock report and the
+other project steps were not run on this layout.
+
 What failed or went unchecked
 -----------------------------
 

@@ -43,6 +43,12 @@ run). Every miss stands in `signoff/pending` with its figure:
 - The four-state reset run covers the final netlist (16 of 16) but not the
   RTL, which Icarus 13 does not elaborate.
 
+The grade reads `SIGNOFF FAIL par_1150: 26 passed; failed: slack,
+electrical, rebuilt, record`, with functional setup +3.8 ps at 869 ps and
+hold +7.1 ps at FF. Its shift-mode setup misses by 184.7 ps on the same
+`scan_en` chain, and its spare list was not rebuilt; its clock report and
+other project steps were not run on this layout.
+
 
 ## Targets and measured results
 
