@@ -41,7 +41,7 @@ $(eval $(call stamp,kit,flow/scripts/kit_rules.tcl $(FLOW_COMMON) $(KIT_FILES)))
 $(eval $(call stamp,floorplan,flow/par/floorplan.tcl flow/par/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,pdn,flow/par/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,gpl,flow/par/gpl.tcl flow/par/spares.tcl flow/scripts/scan_stitch.tcl $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,place,flow/par/place.tcl $(FLOW_COMMON) $(SDC),threads=1))
+$(eval $(call stamp,place,flow/par/place.tcl flow/par/scan_enable.tcl $(FLOW_COMMON) $(SDC),threads=1))
 
 # STAGES
 synth: $(BUILD)/synth/par.v

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/par/setup.tcl
+source flow/par/scan_enable.tcl
 set out [stage_dir place]
 
 load_stage gpl
@@ -7,6 +8,11 @@ read_constraints func
 set_kit_routing
 set_kit_dont_use
 apply_kit_padding
+
+# SCAN ENABLE TREE
+# Leaves of up to 48 SE pins on BUFx4f, levels of up to 8 on BUFx12f: at placement, 512, 64, 8 and 1
+# buffers and a port buffer, 477 ps from the pin to the last SE pin at SS.
+scan_enable_tree scan_en 48 8 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # REPAIR
 estimate_parasitics -placement
