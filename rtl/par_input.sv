@@ -275,15 +275,13 @@ module par_input #(
   logic [QUEUE_DEPTH-1:0] write_select;       // lowest free entry, kept as its own flops
 
   // HEAD
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_select[i] = entry_valid[i];
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (j != i && entry_valid[j] && older[j][i])
-          head_select[i] = 1'b0;
-      end
-      sent[i] = !entry_end[i] && (entry_owed[i] == 4'd0);
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_head
+    logic [QUEUE_DEPTH-1:0] ahead;            // valid entries older than entry i
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_ahead
+      assign ahead[j] = (j != i) && entry_valid[j] && older[j][i];
     end
+    assign head_select[i] = entry_valid[i] && !(|ahead);
+    assign sent[i] = !entry_end[i] && (entry_owed[i] == 4'd0);
   end
 
   // LEAVE
@@ -324,58 +322,45 @@ module par_input #(
   logic [QUEUE_DEPTH-1:0][3:0]             owed_next;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older_next;
 
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      write[i] = push && write_select[i];
-      valid_next[i] = (entry_valid[i] && !leave[i]) || write[i];
-      barrier_next[i] = valid_next[i] && (write[i] ? push_eob : entry_eob[i]);
-      for (int o = 0; o < 4; o++) begin
-        if (write[i])
-          owed_next[i][o] = !push_end && header_dest[o];
-        else
-          owed_next[i][o] = entry_owed[i][o] && !(granted[o] && header_select[i]);
-      end
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_next
+    assign write[i] = push && write_select[i];
+    assign valid_next[i] = (entry_valid[i] && !leave[i]) || write[i];
+    assign barrier_next[i] = valid_next[i] && (write[i] ? push_eob : entry_eob[i]);
+    for (genvar o = 0; o < 4; o++) begin : g_owed
+      assign owed_next[i][o] = write[i] ? !push_end && header_dest[o]
+                                        : entry_owed[i][o] && !(granted[o] && header_select[i]);
     end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (write[j])
-          older_next[i][j] = (i != j) && valid_next[i];
-        else if (write[i])
-          older_next[i][j] = 1'b0;
-        else
-          older_next[i][j] = older[i][j];
-      end
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_older
+      assign older_next[i][j] = write[j] ? (i != j) && valid_next[i]
+                              : write[i] ? 1'b0
+                              : older[i][j];
     end
   end
 
   // OFFERS
   logic [QUEUE_DEPTH-1:0] eligible_next;        // nothing older ends a batch
 
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      eligible_next[i] = 1'b1;
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (j != i && barrier_next[j] && older_next[j][i])
-          eligible_next[i] = 1'b0;
-      end
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_eligible
+    logic [QUEUE_DEPTH-1:0] barrier_ahead;    // batch ends older than entry i
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_barrier_ahead
+      assign barrier_ahead[j] = (j != i) && barrier_next[j] && older_next[j][i];
     end
+    assign eligible_next[i] = !(|barrier_ahead);
   end
 
   for (genvar o = 0; o < 4; o++) begin : g_offer
     logic [QUEUE_DEPTH-1:0] candidate;
     logic [QUEUE_DEPTH-1:0] oldest;
 
-    always_comb begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        candidate[i] = valid_next[i] && eligible_next[i] && owed_next[i][o];
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_candidate
+      assign candidate[i] = valid_next[i] && eligible_next[i] && owed_next[i][o];
+    end
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_oldest
+      logic [QUEUE_DEPTH-1:0] candidate_ahead;  // candidates older than entry i
+      for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_candidate_ahead
+        assign candidate_ahead[j] = (j != i) && candidate[j] && older_next[j][i];
       end
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        oldest[i] = candidate[i];
-        for (int j = 0; j < QUEUE_DEPTH; j++) begin
-          if (j != i && candidate[j] && older_next[j][i])
-            oldest[i] = 1'b0;
-        end
-      end
+      assign oldest[i] = candidate[i] && !(|candidate_ahead);
     end
 
     always_ff @(posedge clk) begin
@@ -407,14 +392,17 @@ module par_input #(
     end
   end
 
-  always_comb begin
-    header = '0;
-    attribute = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      header = header | ({64{header_select[i]}} & entry_record[i][63:0]);
-      attribute = attribute | ({64{attribute_select[i]}} & entry_record[i][127:64]);
-    end
+  logic [QUEUE_DEPTH:0][63:0] header_or;      // OR of the selected halves of entries below i
+  logic [QUEUE_DEPTH:0][63:0] attribute_or;
+
+  assign header_or[0] = '0;
+  assign attribute_or[0] = '0;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_select
+    assign header_or[i+1] = header_or[i] | ({64{header_select[i]}} & entry_record[i][63:0]);
+    assign attribute_or[i+1] = attribute_or[i] | ({64{attribute_select[i]}} & entry_record[i][127:64]);
   end
+  assign header = header_or[QUEUE_DEPTH];
+  assign attribute = attribute_or[QUEUE_DEPTH];
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
