@@ -291,8 +291,9 @@ Modes and scan
 --------------
 
 There is one clock entry and one tree. In ``func`` mode ``scan_en`` is held
-at 0 and ``gclk`` runs at 943 ps. In ``shift`` mode ``scan_en`` is held at
-1 and ``scan_clk`` (5.0 ns) is created on the same port.
+at 0 and ``gclk`` runs at 943 ps. In ``shift`` mode ``scan_clk`` (5.0 ns)
+is created on the same port and ``scan_en`` is left free, so that the
+registers and RAM pins behind the clock gates are timed.
 
 - Every flop except the two synchronizer stages is on one of 32 chains.
   With the 21,006 scan flops of the synthesized netlist each chain holds
@@ -1031,16 +1032,19 @@ Timing
   iterations, the round starts again from the routed database and repairs
   violations only; if a later round cannot route, the previous round's
   database stands. The target is then missed.
-- ``scan_en`` is held by case analysis in each mode, so sign-off times no
-  path from it. ``make scan-en-timing`` measures its arrival at every SE
-  pin on the routed database at SS and FF. The tester must allow at most
-  2,500 ps (half a shift period) between switching ``scan_en`` and the next
-  ``scan_clk`` edge, and ``scan_en`` may change no earlier than 500 ps after
-  an edge.
+- ``scan_en`` is held at 0 by case analysis in ``func`` mode. In ``shift``
+  mode it is free, bounded by a ``set_max_delay`` of 2,500 ps from the pin
+  (half a shift period, since the tester holds it steady through the
+  shift), with its hold check cut. Its tree is built at placement: leaves
+  of up to 48 SE pins, levels of up to eight buffers, one root and a port
+  buffer beside the pin. ``make scan-en-timing`` measures its arrival at
+  every SE pin on the routed database at SS and FF. The tester must allow
+  at most 2,500 ps between switching ``scan_en`` and the next ``scan_clk``
+  edge, and ``scan_en`` may change no earlier than 500 ps after an edge.
 - ``rst_n`` has a ``set_max_delay`` of 200 ps to the synchronizer's first
   stage and no hold check, because it is asynchronous to ``gclk``. The
-  bound keeps the synchronizer beside the pin. There is no other false or
-  multicycle path.
+  bound keeps the synchronizer beside the pin. Apart from these two hold
+  cuts there is no false or multicycle path.
 
 Port budgets count from the mean clock arrival at the registers. What is
 left inside the block is the period less the outside delay and the 30 ps
