@@ -29,6 +29,7 @@ check-model:
 check-flow:
 	$(MAKE) -j 2 --output-sync=recurse ci-flow grade-ci-flow
 	tests/eco_stage_selftest.sh
+	ECO_STAGE=par_1150/flow/par/eco_stage.sh tests/eco_stage_selftest.sh
 	$(MAKE) --no-print-directory drc-windows-selftest
 
 check-early:

@@ -501,7 +501,8 @@ if {!$repair} {
   # The router can stop with DRT-1231 on a pin beside a new cell whose own net was not touched. A
   # second route in the same session then left about a thousand nets without wire, so the stage
   # starts again in a session of its own, from the routed database, with the nets of those pins
-  # rerouted as well (ECO_ACCESS_NETS), three sessions at most.
+  # rerouted as well (ECO_ACCESS_NETS), three sessions at most. This session ends with status 3 and
+  # names the next in next_session.txt, and the stage script starts it.
   set failed [catch {tee -file $out/route_$attempt.log [list detailed_route -output_drc $reports/drc.rpt \
     -output_maze $out/maze.log -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]} message]
   if {$failed} {
@@ -524,12 +525,13 @@ if {!$repair} {
     set stream [open $list_file w]
     puts $stream [join [lsort -unique $names] \n]
     close $stream
-    set ::env(ECO_ACCESS_NETS) $list_file
-    set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
-    set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] \
-      >& $out/eco_session_[expr {$attempt + 1}].log} result]
-    puts [exec tail -5 $out/eco_session_[expr {$attempt + 1}].log]
-    exit $status
+    # The stage script starts the next session once this one has ended, so that the two never hold
+    # a routed database in memory at once (19 GB each, beside the other configuration's ECO).
+    set stream [open $out/next_session.txt w]
+    puts $stream "$list_file [expr {$attempt + 1}]"
+    close $stream
+    puts "detailed route stopped on pins without access points: session [expr {$attempt + 1}] follows"
+    exit 3
   }
 
   if {![design_is_routed -verbose]} {

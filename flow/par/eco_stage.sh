@@ -20,8 +20,24 @@ export ECO_ROUND_GOAL=$target
 max_rounds=3
 start=$(date +%s)
 
+# A session that stops on pins without access points ends with status 3 and names, in
+# next_session.txt, the nets to reroute and the session number; the next session then starts here.
 run_eco() {
-  openroad -exit -no_init -threads 8 flow/par/eco.tcl > "$out/eco.log" 2>&1
+  local log=$out/eco.log status nets attempt
+  rm -f "$out/next_session.txt"
+  while :; do
+    openroad -exit -no_init -threads 8 flow/par/eco.tcl > "$log" 2>&1
+    status=$?
+    if [ "$status" -ne 3 ] || [ ! -s "$out/next_session.txt" ]; then
+      unset ECO_ACCESS_NETS ECO_ATTEMPT
+      return "$status"
+    fi
+    read -r nets attempt < "$out/next_session.txt"
+    rm -f "$out/next_session.txt"
+    tail -1 "$log"
+    export ECO_ACCESS_NETS=$nets ECO_ATTEMPT=$attempt
+    log=$out/eco_session_$attempt.log
+  done
 }
 
 # Moves a round's results out of the stage folder, leaving its input stamp.
