@@ -6,7 +6,7 @@
 
 CLOCK_CORNERS := SS TT FF
 
-$(eval $(call stamp,cts,flow/par/cts.tcl flow/lib/clock.tcl $(FLOW_COMMON) $(SDC),threads=1))
+$(eval $(call stamp,cts,flow/par/cts.tcl flow/par/scan_enable.tcl flow/lib/clock.tcl $(FLOW_COMMON) $(SDC),threads=1))
 # On one thread, as placement (see the Makefile).
 SAVED_OPENROAD := $(OPENROAD)
 SAVED_THREADS := $(THREADS)

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/par/setup.tcl
 source flow/lib/clock.tcl
+source flow/par/scan_enable.tcl
 set out [stage_dir cts]
 
 load_stage place {SS FF}
@@ -85,6 +86,10 @@ foreach gate $gates {
   set points [lmap sink $sinks {clock_pin_position $sink}]
   clock_move $gate [clock_free_point [clock_centroid $points]]
 }
+
+# SCAN ENABLE OF THE GATES
+# Each gate, copies included, takes scan_en from the leaf of its tree nearest where it now stands.
+scan_enable_reattach scan_en $gates SE
 
 # TAPS, NODES AND CENTRE
 # Each tap stands at the free point nearest its tile's centre, each quadrant node where its

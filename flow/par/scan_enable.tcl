@@ -126,3 +126,48 @@ proc scan_enable_tree {port leaf_fanout node_fanout leaf_master_name node_master
   puts "scan enable tree: buffers a level from the leaves up: [join $counts {, }]"
   return $counts
 }
+
+# The clock stage copies clock gates and moves every gate to the middle of its registers, which can
+# be far from the leaf that placement gave its SE pin: the copies of one gate shared that leaf, and a
+# routed leaf with 21 far copies reached 453 ps of slew at SS against the 320 ps limit. Each SE pin of
+# the named cells that hangs on a leaf moves to the nearest leaf buffer's net.
+proc scan_enable_reattach {port insts pin} {
+  set block [ord::get_db_block]
+  set leaves {}
+  for {set k 0} {[set leaf [$block findInst ${port}_tree_0_$k]] ne "NULL"} {incr k} {
+    set box [$leaf getBBox]
+    set output [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$output getNet]]
+  }
+  if {[llength $leaves] == 0} {
+    error "scan enable tree: no leaf buffer ${port}_tree_0_0"
+  }
+  set moved 0
+  set kept 0
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match ${port}_tree_0_* [$net getName]]} {
+      continue
+    }
+    lassign [scan_enable_point $iterm] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf lx ly leaf_net
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf_net]
+      }
+    }
+    set target [lindex $best 1]
+    if {$target ne $net} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    } else {
+      incr kept
+    }
+  }
+  puts "scan enable tree: $moved $pin pins moved to the nearest leaf, $kept already on it"
+  return $moved
+}
