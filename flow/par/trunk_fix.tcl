@@ -136,7 +136,56 @@ dict for {name shapes} $jogs {
 }
 close $stream
 
-detailed_route -output_drc $reports/drc_trunk_$round.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin whose net the round did not touch (a bank writer's SE
+# pin in a trial build of the grade, an SE pin of bank 2 in the base). The round then starts again in a
+# session of its own, from the same database, with the nets of those pins routed again as well, three
+# sessions at most: this session ends with status 3 and names the next in next_session.txt.
+set attempt [expr {[info exists ::env(TRUNK_ATTEMPT)] ? $::env(TRUNK_ATTEMPT) : 1}]
+set access_nets {}
+if {[info exists ::env(TRUNK_ACCESS_NETS)]} {
+  set stream [open $::env(TRUNK_ACCESS_NETS)]
+  set access_nets [split [string trim [read $stream]] \n]
+  close $stream
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    error "net $name, to be routed again for pin access, is missing or has no guide"
+  }
+  puts "routed again for pin access: $name"
+  odb::dbWire_destroy [$net getWire]
+}
+
+set route_log $out/route_${round}_$attempt.log
+set failed [catch {tee -file $route_log [list detailed_route -output_drc $reports/drc_trunk_$round.rpt -verbose 1]} message]
+if {$failed} {
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {$attempt >= 3 || $pins eq ""} {
+    error "detailed route failed in round $round: $message"
+  }
+  set names $access_nets
+  foreach {- pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route failed on $pin, which has no net in the database"
+    }
+    puts "no access point on $pin, whose net [[$iterm getNet] getName] is routed again in the next session"
+    lappend names [[$iterm getNet] getName]
+  }
+  set list_file $out/access_nets_${round}_$attempt.txt
+  set stream [open $list_file w]
+  puts $stream [join [lsort -unique $names] \n]
+  close $stream
+  # The stage script starts the next session once this one has ended, so that the two never hold a
+  # routed database in memory at once.
+  set stream [open $out/next_session.txt w]
+  puts $stream "$list_file [expr {$attempt + 1}]"
+  close $stream
+  puts "detailed route stopped on pins without access points: session [expr {$attempt + 1}] follows"
+  exit 3
+}
 if {![design_is_routed -verbose]} {
   error "trunk nets left without a complete wire in round $round"
 }
