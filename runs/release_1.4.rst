@@ -245,18 +245,154 @@ Functional setup at SS is +3.8 ps at 869 ps, hold at FF +7.1 ps, power
 the port buffer have the base's cause. The grade's clock report and the
 other project steps were not run on this layout.
 
+Scan enable tree, clock stage and input queue loops
+---------------------------------------------------
+
+Three changes followed the development build above:
+
+- ``scan_en`` gets a tree at placement (``flow/par/scan_enable.tcl``).
+  Its SE pins are split in halves across the longer side of their
+  bounding box until each group has at most 48 pins, on a BUFx4f leaf at
+  the group's centroid. The leaves are grouped the same way, eight at
+  most to a BUFx12f, up to one root, and a port buffer beside the pin
+  drives the root: 512, 64, 8, 1 and 1 buffers. On the development
+  build's global placement the last SE pin was reached 477 ps after the
+  pin at SS (placement parasitics), and the port drives one buffer.
+- The base's clock stage takes the grade's removal of overshooting delay
+  cells and its leaf balance; both configurations now use one
+  ``flow/par/cts.tcl``. On the old RTL's placement, skew with OCV at the
+  clock stage read 65.7 ps at SS.
+- The input queue's loops over packed two-dimensional arrays are generate
+  loops with continuous assignments, with the same logic. Icarus 13 now
+  elaborates the RTL, and ``make xcheck-rtl`` passes 16 of 16. The bench
+  reads 1.952 primitives per cycle, and ``signoff run --only
+  lock,design,bench,coverage,mutants`` passes with 100% lines, branches
+  and mutants (control too). Synthesis gives 61,227 logic cells, 21,010
+  flops and 10,161 um2 (two flit-credit threshold flops of the crossbar
+  that synthesis had merged before are now kept).
+
+Record run stopped
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` started on a clean clone of
+commit 0151ae6 at 22:22 and was stopped at 00:01, after both layouts had
+reached their timing ECO:
+
+- The base's ECO router was killed twice by the kernel for want of
+  memory: the grade's ECO had stopped on a pin without an access point and
+  started its second session from inside the first, so that two sessions
+  held 18.8 and 18.5 GB while the base's held 19.3 GB of the machine's
+  47 GB. The base's stage fell back to repairing violations alone, and
+  ended with hold +2.1 ps at FF, under the 5 ps goal.
+- The base's routed database had 24 SE pins of clock gate copies in join
+  2 and bank 2 over the 320 ps slew limit, up to 453 ps at SS. The clock
+  stage copies gates and moves every gate to its registers, and the copies
+  had kept the SE leaf that placement gave the gate: one leaf net spanned
+  148 um with 46 pins.
+- Its routed clock read 382.2 ps of insertion and 122.0 ps of skew with
+  OCV at SS (``make route-clock-report`` on that database), with the
+  latest registers below ``u_bank3.u_write_icg.u_cell_copy_1`` and the
+  earliest below ``u_join3.u_port_icg.u_cell``.
+
+Two flow changes followed. The ECO session that stops on pins without
+access points now ends with status 3 and names the next session, which the
+stage script starts, so two sessions never hold a database at once
+(``tests/eco_stage_selftest.sh`` has the case, and fails on the old
+script). The clock stage moves each gate's SE pin, copies included, to the
+nearest leaf once the gates stand by their registers; 211 SE pins moved in
+the next build, and the widest leaf net spans 63.6 um.
+
+Second development build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations were built again in the development build
+(``make layouts``) from commit 774600e, the base's trunk stage again from
+commit 77effcf: the base's first trunk round stopped on
+``u_bank2.queue_desc[42]_reg/SE`` without an access point, and the base's
+trunk stage, unlike the grade's, had no second session. It now has one,
+started by the stage script (1,307 s, one round, four trunk nets routed
+again). Views were written from each final database and copied to
+``views/``, then ``signoff run`` and the project's steps ran on each.
+
+Grade, at 869 ps. Its ECO ran one round (1,265 s on seven threads), from
+the routed database to setup +8.3 ps and hold +6.5 ps in the flow's
+session. Sign-off (``signoff run signoff/par_1150.toml``) read::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 87.884 ps (at most 60), u_bank3.write_record[18]_reg/CLK; 3 of 21010 pins over
+            fail slew/shift/TT: 87.884 ps (at most 60), u_bank3.write_record[18]_reg/CLK; 3 of 21010 pins over
+    OPEN  record       7 of 16 items passed
+    SIGNOFF FAIL par_1150 (not signed off): 28 passed; failed: clocks; open: record; not applicable: frozen, antenna, levels, faults
+
+Slack and electrical pass now: setup at SS +11.1 ps in functional mode
+and +166.4 ps in shift mode, hold at FF +6.5 ps, and ``scan_en`` drives one
+port buffer. ``make scan-en-timing`` reaches all 21,227 SE pins, the last
+558.5 ps after the pin at SS (2,646 ps through the repair chain before),
+for a tester lead time of 374.8 ps against 2,500 ps and 16.0 ps of hold
+after the edge against 500 ps. Power 119.3 mW, IR drop 2.13%, DRC 0 in the
+run's draw, SLVT 18.7%, 27,339 padded cells and no padding violation, trunk
+100.00% on M6 and M7. The project's other steps passed (scan
+simulation, four-state run on RTL and netlist, timing models, spare
+check and its self-test, floorplan check, pins and its self-test), except
+the clock report.
+
+The clock misses have one cause. The last buffer
+``clkbuf_4_0__f_u_bank3.u_write_icg.gclk_copy_1`` drives six registers
+beside it and three of ``u_bank3.write_record`` 23 um to the east. Its
+routed net gives those three 87.9 ps of slew at TT and the block's latest
+clock arrival, 381.9 ps at SS, against the earliest registers below
+``u_join3.u_port_icg.u_cell``: skew with OCV 122.2 ps at SS (``make
+grade-route-clock-report``). The clock stage splits a last buffer whose
+registers spread wider than 30 um (``clock(leaf_span)``), and this one's
+spread 25 um. The base has the same placement and tree.
+
+Base, at 943 ps. Its ECO ran three rounds (2,555 s on eight threads): hold
+at FF read 4.03, 4.97 and 4.97 ps after them, under the 6.5 ps round goal,
+and setup +1.9 ps. Sign-off (``signoff run signoff/par.toml``) read::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 93.668 ps (at most 60), u_bank3.write_record[18]_reg/CLK; 3 of 21010 pins over
+            fail slew/shift/TT: 93.668 ps (at most 60), u_bank3.write_record[18]_reg/CLK; 3 of 21010 pins over
+    FAIL  goals        8 of 9 items passed
+            fail hold_slack_ns: 0.004969 (at least 0.005)
+    OPEN  record       7 of 16 items passed
+    SIGNOFF FAIL par (not signed off): 27 passed; failed: clocks, goals; open: record; not applicable: frozen, antenna, levels, faults
+
+Setup at SS is +2.4 ps in functional mode and +166.4 ps in shift mode,
+hold at FF +4.97 ps in both, and electrical passes with ``scan_en`` on one
+port buffer. ``make scan-en-timing`` reaches all 21,227 SE pins, the last
+462.4 ps after the pin at SS and 342.7 ps at FF; the tester lead time is
+307.2 ps against 2,500 ps and the hold after the edge 50.7 ps against
+500 ps. Power 109.5 mW, IR drop 1.95%, DRC 0 in 76 of 378 windows, SLVT
+18.8%, 27,339 padded cells and no padding violation, trunk 100.00% of
+2,213.4 um on M6 and M7. The clock report reads insertion 384.6, 317.5
+and 284.2 ps and skew with OCV 127.1, 113.6 and 108.4 ps at SS, TT and FF,
+with the same latest registers (``u_bank3.write_record[18]_reg``) and
+earliest (``u_join3.port_desc[96]_reg``) as the grade.
+
+
 What failed or went unchecked
 -----------------------------
 
-- Shift-mode setup at SS and the ``scan_en`` port buffer, as above.
+Of the first development build:
+
+- Shift-mode setup at SS and the ``scan_en`` port buffer, mended by the
+  ``scan_en`` tree of the second build.
 - Skew with OCV at SS, 86.9 ps against 80 ps (``make
-  route-clock-report``). The base's clock stage lacks the grade's removal
-  of overshooting delay cells and its leaf balance.
+  route-clock-report``).
+- ``make xcheck-rtl``, which Icarus 13 did not elaborate; it passes 16 of
+  16 since the input queue's loops became generate loops.
+
+Of the second development build:
+
+- Clock pin slew at TT on three ``u_bank3.write_record`` registers (93.7
+  ps in the base, 87.9 ps in the grade, against 60 ps), and insertion and
+  skew with OCV at SS in both, set by the same registers.
+- Hold at FF in the base, 4.97 ps against the 5 ps goal.
+- ``record`` in both, until a record run.
 - Start utilization, 56.6% against 48% +- 2.
-- ``make xcheck-rtl``: Icarus 13 does not elaborate the input queue's
-  loops over packed two-dimensional arrays (``par_input.sv``). The run on
-  the final netlist passes 16 of 16.
 - The layouts come from a development build whose stages were redone as
   their inputs changed, not from ``make signoff`` on a clean clone.
-- DRC drew 76 of the die's 378 windows.
+- DRC drew 76 of the die's 378 windows in each run.
 - The ordering models were updated alongside the RTL, not before it.
+- The grade's trunk stage starts its second session from inside the first.

@@ -64,3 +64,5 @@ release 1.4 RTL with one 64-bit bus per source and output: global route stopped 
 release 1.4 RTL (allocator a cycle ahead) through global route: start utilisation 56.6%,grt,-8.5,-120.4,8.2,0,,,release_1.4.rst
 release 1.4 base layout at 943 ps (development build; sign-off: shift setup at SS and the scan_en port buffer fail; skew with OCV 86.9 ps at SS),final,-202.6,,6.5,0,0,35580,release_1.4.rst
 release 1.4 grade layout at 869 ps (development build; sign-off: shift setup at SS and the scan_en port buffer fail),final,-184.7,,7.1,0,0,35580,release_1.4.rst
+release 1.4 base at 943 ps (second development build at 77effcf: scan_en tree; sign-off: clock pin slew at TT and the 5 ps hold goal fail),final,2.4,,4.97,0,0,35580,release_1.4.rst
+release 1.4 grade at 869 ps (second development build at 774600e: scan_en tree; sign-off: clock pin slew at TT fails),final,11.1,,6.5,0,0,35580,release_1.4.rst
