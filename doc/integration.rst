@@ -56,7 +56,8 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-final database of the release 1.4 development build.
+final database of the release 1.4 second development build (commit
+77effcf).
 
 .. list-table::
    :header-rows: 1
@@ -65,41 +66,43 @@ final database of the release 1.4 development build.
      - budget (ps)
      - SS (ps)
      - FF (ps)
-   * - latest arrival at an SE pin (``u_join3.port_desc[125]_reg``)
+   * - latest arrival at an SE pin (``u_join2.g_record[3].entry[56]_reg``)
      -
-     - 2,645.8
-     - 1,828.4
-   * - earliest arrival at an SE pin (``u_reset.root_rst_reg``)
+     - 462.4
+     - 342.7
+   * - earliest arrival at an SE pin (``u_input2.entry_eob[4]_reg``)
      -
-     - 23.2
-     - 12.4
-   * - latest arrival at a clock gate (``u_join3.u_port_icg.u_cell``)
+     - 291.9
+     - 195.9
+   * - latest arrival at a clock gate
      -
-     - 2,427.9
-     - 1,659.9
+     - 428.4
+     - 318.1
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 2,443.6
-     - 1,676.9
+     - 307.2
+     - 230.3
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
-     - 295.0
-     - 204.9
+     - 50.7
+     - 45.3
    * - slack of the 2,500 ps bound in the shift SDC
      - 0
-     - -202.6
-     - 638.8
+     - 1,967.2
+     - 2,112.5
 
-The figures cover the 21,224 SE pins of 21,006 scan flops and 218 clock
-gates. The earliest SE pin is reached 23.2 ps after the port at SS while
-its clock arrives 313.6 ps after the ``scan_clk`` edge, which is why the
-second figure is a requirement on the tester and not a port budget.
+The figures cover the 21,227 SE pins of 21,008 scan flops and 219 clock
+gates. The lead time is set at ``u_join3.u_port_icg.u_cell`` (arrival
+421.3 ps plus setup 47.9 ps less its clock at 161.9 ps, at SS), and the
+hold figure at ``u_bank3.write_record[26]_reg``, whose clock arrives
+384.5 ps after the ``scan_clk`` edge while ``scan_en`` reaches it in
+349.4 ps. That is why the second figure is a requirement on the tester and
+not a port budget.
 
-Sign-off fails shift-mode setup at SS by 202.6 ps on ``scan_en`` (497 of
-64,328 endpoints miss). The tree of ``scan_en`` is a chain of 45 repair
-buffers, and the last SE pin (``u_join3.port_desc[125]_reg``) is reached
-2,646 ps after the port. The port also drives 13 SE pins directly, with no
-buffer before them, 12 of them in input unit 3 and one in the reset unit.
+``scan_en`` drives one port buffer beside its pin, which drives a tree of
+one root, 8, 64 and 512 buffers built at placement; each leaf serves up to
+48 SE pins, and the clock stage moves each clock gate's SE pin to the
+nearest leaf once the gate stands by its registers.
 
 Port timing
 -----------
@@ -148,8 +151,8 @@ to the registers on the rising edge, with the block's derate on the tree
 covers 21,020 clock pins (21,008 registers and 12 RAM pins) with 5% OCV
 below the branch. Each input must stay steady after the ``gclk`` edge at
 the pin for the largest hold arc of its interface, which includes the
-derates. The figures come from the clock reports and the views of the
-final database of the release 1.4 development build.
+derates. The clock figures come from the clock reports of the final
+database of the release 1.4 second development build (commit 77effcf).
 
 .. list-table::
    :header-rows: 1
@@ -159,35 +162,41 @@ final database of the release 1.4 development build.
      - SS
      - TT
      - FF
-   * - latest clock arrival (``u_input3.entry_record`` registers)
+   * - latest clock arrival (``u_bank3.write_record[18]_reg``)
      - 350
-     - 338.0
-     - 275.0
-     - 244.3
+     - 384.6
+     - 317.5
+     - 284.2
    * - skew, with OCV below the branch
      - 80
-     - 86.9
-     - 74.1
-     - 68.4
+     - 127.1
+     - 113.6
+     - 108.4
    * - latency spread, nominal
      -
-     - 53.8
-     - 47.9
-     - 45.3
+     - 91.0
+     - 85.2
+     - 83.4
    * - mean register latency
      -
      - 289.6
-     - 231.7
-     - 202.1
-   * - largest distance of a port register from the mean (2,069 registers)
+     - 231.5
+     - 201.7
+   * - largest distance of a port register from the mean (2,076 registers)
      - 47.2
-     - 30.0
-     - 24.2
-     - 20.5
+     - 25.9
+     - 26.3
+     - 31.5
 
-The skew at SS is over its 80 ps limit, between the latest registers below
-the entry clock gates of input unit 3 and the earliest below
-``clock_leaf_3_0`` (``u_bank2.data_valid_reg``).
+Insertion at SS and skew at every corner are over their limits, between
+three ``u_bank3.write_record`` registers 23 um from the last buffer of
+the first copy of ``u_bank3.u_write_icg``, whose clock pins also read
+93.7 ps of slew at TT against 60 ps, and the earliest registers below
+``u_join3.u_port_icg.u_cell`` (``u_join3.port_desc[96]_reg``).
+
+The insertion range and hold figures of each interface below come from
+the views of the first development build (RTL at commit 3895525), and were
+not read again from the second build's views.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +314,7 @@ Power
 pitch of 10.752 um, where the chip's grid lands. The block's static drop
 was computed with every M9 pin shape as an ideal source (19 a rail), the
 workload's activity at TT and the RAM power above. On the release 1.4
-development build the sign-off command's ir check reads 1.95% (13.7 mV) on
+first development build the sign-off command's ir check reads 1.95% (13.7 mV) on
 VDD and 1.89% (13.2 mV) on VSS, both worst at reorder-buffer RAM 1
 (``u_rob1``, near x = 46.4 um, y = 107.7 um). Power at the workload is
 109.3 mW at TT. The chip's own drop to the pins adds to these,
@@ -479,7 +488,8 @@ the mean clock arrival, so the files need only the block's netlist. The
 netlist has no physical-only cells. The kit has one set of extraction rules,
 so one SPEF serves every corner.
 
-The views of the release 1.4 development build give
+The views of the release 1.4 first development build (RTL at commit
+3895525) give
 the figures below, with each output loaded by 11.52 fF (the table point next
 to the block's own 10 fF) and the larger of its rise and fall, and the clock
 tree path on the rising edge. All include the block's derates. The 1,200

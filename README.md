@@ -15,8 +15,8 @@ the same RTL at 1.15 GHz (869 ps) in the same outline.
 
 ![routed floorplan](runs/release_1.4_layout.png)
 
-*Routed base of release 1.4, from the development build of the RTL at
-commit 3895525 (`make route-images`, `runs/release_1.4.rst`). White
+*Routed base of release 1.4, from the second development build at commit
+77effcf (`make route-images`, `runs/release_1.4.rst`). White
 outlines are the RAMs: the reorder-buffer column and the banks in two
 mirrored pairs in the south-east. Cells are coloured by unit: input units
 green, crossbar orange, reorder buffers cyan, joins magenta, bank writers
@@ -25,35 +25,32 @@ buffers are not drawn.*
 
 ## Status
 
-Release 1.4 is not signed off. Both layouts were built from this RTL in a
-development build, not yet by a record or release run of `make signoff`
-from a clean clone. `signoff run signoff/par.toml` on the base reads
-`SIGNOFF FAIL par: 26 passed; failed: slack, electrical, rebuilt, record`
-(`rebuilt` passes with the views now committed, `record` waits for a record
-run). Every miss stands in `signoff/pending` with its figure:
+Release 1.4 is not signed off. Both layouts were built from commit 77effcf
+in a development build, not by a record or release run of `make signoff`
+from a clean clone; a record run on a clean clone of 0151ae6 was stopped at
+the timing ECO (`runs/release_1.4.rst`). `signoff run signoff/par.toml` on
+the base reads `SIGNOFF FAIL par: 27 passed; failed: clocks, goals; open:
+record`. Every miss stands in `signoff/pending` with its figure:
 
-- Shift-mode setup at SS misses by 202.6 ps, and `scan_en` meets logic
-  without a port buffer. Both come from the `scan_en` tree, a chain of 45
-  repair buffers that reaches its last SE pin 2,646 ps after the pin. Shift
-  mode now times `scan_en` against a 2,500 ps bound, where release 1.3 held
-  it constant.
-- Clock skew with OCV is 86.9 ps at SS against 80 ps. The base's clock
-  stage does not yet take the grade's overshoot removal and leaf balance.
+- Clock pin slew at TT is 93.7 ps against 60 ps on three
+  `u_bank3.write_record` registers that hang 23 um from the last buffer of
+  a clock gate copy. The same three registers set the latest clock arrival,
+  so insertion (384.6 ps at SS) and skew with OCV (127.1 ps) miss 350 and
+  80 ps as well.
+- Hold at FF is 4.97 ps, 0.03 ps under the 5 ps kept for the chip.
+- `record` waits for a record run.
 - Start utilization is 56.6% of the frozen core against 48%.
-- The four-state reset run covers the final netlist (16 of 16) but not the
-  RTL, which Icarus 13 does not elaborate.
 
-The grade reads `SIGNOFF FAIL par_1150: 26 passed; failed: slack,
-electrical, rebuilt, record`, with functional setup +3.8 ps at 869 ps and
-hold +7.1 ps at FF. Its shift-mode setup misses by 184.7 ps on the same
-`scan_en` chain, and its spare list was not rebuilt; its clock report and
-other project steps were not run on this layout.
-
+Shift mode now passes: `scan_en` has a buffer tree with a port buffer, and
+reaches its last SE pin 462 ps after the pin at SS. The grade reads
+`SIGNOFF FAIL par_1150: 28 passed; failed: clocks; open: record`, on the
+same three registers (87.9 ps), with setup +11.1 ps at 869 ps and hold
++6.5 ps at FF.
 
 ## Targets and measured results
 
-Figures of the 1.06 GHz block from the development build of this RTL
-(`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
+Figures of the 1.06 GHz block from the second development build, at
+commit 77effcf (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
 own steps on its final database. Figures that rest on the RAMs are
 estimates, since the kit gives them only a typical Liberty view and the
 specification gives their power. The grade's figures are in
@@ -61,24 +58,25 @@ specification gives their power. The grade's figures are in
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, functional mode | 943 ps | +3.3 ps | `signoff run`, slack |
-| setup at SS, shift mode | 5,000 ps | -202.6 ps, `scan_en` to an SE pin (miss) | `signoff run`, slack |
-| hold at FF, both modes, kept for the chip | 5 ps | +6.5 ps | `signoff run`, slack |
-| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 338.0 ps, 86.9 ps (miss); TT 275.0 / 74.1, FF 244.3 / 68.4 | `make route-clock-report` |
-| port registers from the mean | 47.2 ps | 30.0 ps | `signoff run`, clocks |
+| setup at SS, functional mode | 943 ps | +2.4 ps | `signoff run`, slack |
+| setup at SS, shift mode | 5,000 ps | +166.4 ps | `signoff run`, slack |
+| hold at FF, both modes, kept for the chip | 5 ps | +4.97 ps (miss) | `signoff run`, slack and goals |
+| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 384.6 ps, 127.1 ps (miss); TT 317.5 / 113.6, FF 284.2 / 108.4 | `make route-clock-report` |
+| clock pin slew | 60 ps | 93.7 ps at TT on three registers (miss) | `signoff run`, clocks |
+| port registers from the mean | 47.2 ps | 31.5 ps | `signoff run`, clocks |
 | throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.952 | `signoff run`, bench and goals |
 | coverage, mutants | 90%; 85% / 70% | 100% lines and branches; 100% and 100% control, by the design's own bench | `signoff run`, coverage and mutants |
-| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,442 (release 1.3: 49,895) | `signoff run`, size |
+| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,227 (release 1.3: 49,895) | `signoff run`, size |
 | die | 35,600 um2, outline of release 1.0 | 35,580 um2, 206.226 x 172.530 um | `signoff run`, goals |
 | utilization at start | 48% | 56.6% (miss) | `make start-utilisation` |
-| SLVT share | at most 35% | 19.3% | `make vt-share` |
+| SLVT share | at most 35% | 18.8% | `make vt-share` |
 | scan chains | 32, within 5% | 32 chains, all shift | `make scan-sim` |
-| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 2,443.6 ps, 295.0 ps | `make scan-en-timing` |
-| no control output unknown after reset | | 16 of 16 on the final netlist; the RTL run does not elaborate | `make xcheck-netlist` |
-| power at the workload (estimate) | | 109.3 mW | `signoff run`, power |
+| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 307.2 ps, 50.7 ps | `make scan-en-timing` |
+| no control output unknown after reset | | 16 of 16 on the RTL and on the final netlist | `make xcheck` |
+| power at the workload (estimate) | | 109.5 mW | `signoff run`, power |
 | static IR drop per rail (estimate) | 3% | 1.95% | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 violations in the run's 76 of 378 windows | `signoff run`, drc |
-| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,255.4 um, 0, 0 (27,299 padded cells) | `make route-figures` |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,213.4 um, 0, 0 (27,339 padded cells) | `make route-figures` |
 | pins and outline as release 1.0 | equal | equal | `make pins-check` |
 
 ## Release 1.4
@@ -97,7 +95,17 @@ configurations again (`runs/release_1.4.rst`):
   the kit's pins (`runs/place_padding_scan_en.rst`).
 - Shift-mode timing. The shift SDC leaves `scan_en` free, bounded as a
   static input, so that every register and RAM pin behind a clock gate is
-  timed in shift mode, as `make mode-endpoints` checks in CI.
+  timed in shift mode, as `make mode-endpoints` checks in CI. `scan_en`
+  gets a buffer tree at placement, with a port buffer
+  (`flow/par/scan_enable.tcl`), and the clock stage moves each clock
+  gate's SE pin to the nearest leaf of that tree.
+
+The base's clock stage takes the grade's removal of overshooting delay
+cells and its leaf balance, and both configurations share one
+`flow/par/cts.tcl`. The input queue's loops are generate loops, which
+Icarus elaborates. The ECO and trunk stages start a session that stops on
+a pin without an access point again from their scripts, so that two
+sessions never hold a routed database at once.
 
 The viewport clamp of release 1.2 is now in the RTL and the reference model.
 Its metal-only ECO (`eco/viewport_clamp/`: the RTL and model patches, the
@@ -175,23 +183,28 @@ content of its inputs changes.
 - Release 1.4 is not signed off (Status above). Its layouts come from a
   development build; a record and a release run of `make signoff` have not
   been made.
-- The `scan_en` tree is a chain of repair buffers, 2,646 ps long at SS,
-  with 13 SE pins on the port itself. Shift-mode setup and the port-buffer
-  check fail on it.
+- The clock stage leaves a last buffer whose registers spread 25 um, under
+  its 30 um split, and three of them, 23 um away, miss the clock slew limit
+  and set insertion and skew. The clock stage's tree read within 350 and
+  80 ps before routing on one placement, and over them once routed on
+  another, so its balance does not hold across routing.
+- Hold at FF ends 0.03 ps under the 5 ps kept for the chip after the ECO's
+  three rounds.
+- The grade's trunk stage still starts its second session from inside the
+  first, holding two routed databases in memory at once.
 - The crossbar asks for two boundary credits before a record that ends a
   batch, where the ordering model shows one to be enough, and the comment
   in `rtl/par_xbar.sv` gives a reason that does not hold. The crossbar
   also keeps a flit-credit flag per source and output that nothing reads.
-  Both wait for the next RTL change, since any change of the RTL asks for
-  a new layout.
-- The cell count, 61,442, is 23% over the plan's 50,000, and start
+  Release 1.4 leaves both as they are: one credit changes the allocator's
+  timing and the ordering models.
+- The cell count, 61,227, is 22% over the plan's 50,000, and start
   utilization is 56.6% of the frozen core, because of the eight-record
   input queues.
 - The ordering models were updated alongside the RTL, not before it.
   Counterexamples CE7 to CE9 have no directed bench case
   (`doc/ordering_model.rst`).
-- Timing margins are thin: functional setup +3.3 ps at SS on the base,
-  and hold +6.5 ps at FF, 1.5 ps above the 5 ps kept for the chip.
+- Timing margins are thin: functional setup +2.4 ps at SS on the base.
 - The flow's own final timing report takes the port budgets' reference
   register at FF, where the ECO needs it, and applies it at SS too, so it
   reads setup lower than sign-off. Sign-off alone is judged.
