@@ -11,10 +11,11 @@ MODEL_RUNS := \
   messages_records messages_batches messages_unicast messages_marker_without_credit \
   messages_spurious_free messages_youngest_first messages_offer_behind_end \
   pipeline_batches pipeline_records pipeline_unicast pipeline_deadlock_case \
-  pipeline_queue pipeline_queue_deep \
+  pipeline_queue pipeline_queue_deep pipeline_marker_chain pipeline_end_then_prim \
   pipeline_no_credit_check pipeline_strobe_at_header pipeline_space_flags \
   pipeline_space_flags_unicast pipeline_stale_pending pipeline_offer_behind_end \
-  pipeline_youngest_first pipeline_end_overtakes pipeline_join_credit_every_read \
+  pipeline_youngest_first pipeline_end_overtakes pipeline_marker_passed_early \
+  pipeline_one_bound_credit pipeline_join_credit_every_read \
   pipeline_unreached_cases
 
 .PHONY: model model-tools model-clean-summary $(addprefix model-,$(MODEL_RUNS))
@@ -66,6 +67,11 @@ model-pipeline_queue:
 model-pipeline_queue_deep:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_queue_deep $(MODEL_PIPELINE) pass QUEUE=3 BATCHES=2 RECORDS=3 WORKLOAD=4 REACH=2
 
+model-pipeline_marker_chain:
+	$(MODEL_RUN) $(MODEL_OUT) pipeline_marker_chain $(MODEL_PIPELINE) pass QUEUE=3 BATCHES=5 RECORDS=1 WORKLOAD=5
+model-pipeline_end_then_prim:
+	$(MODEL_RUN) $(MODEL_OUT) pipeline_end_then_prim $(MODEL_PIPELINE) pass BATCHES=3 RECORDS=1 WORKLOAD=6
+
 # expected failures: the plan without each of its rules
 model-pipeline_no_credit_check:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_no_credit_check $(MODEL_PIPELINE) \
@@ -91,6 +97,12 @@ model-pipeline_youngest_first:
 model-pipeline_end_overtakes:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_end_overtakes $(MODEL_PIPELINE) \
 	  "batch end strobed before its records left" BATCHES=1 RECORDS=2 VARIANT=7
+model-pipeline_marker_passed_early:
+	$(MODEL_RUN) $(MODEL_OUT) pipeline_marker_passed_early $(MODEL_PIPELINE) \
+	  "record of a later batch sent before its batch end" QUEUE=3 BATCHES=5 RECORDS=1 WORKLOAD=5 VARIANT=8
+model-pipeline_one_bound_credit:
+	$(MODEL_RUN) $(MODEL_OUT) pipeline_one_bound_credit $(MODEL_PIPELINE) \
+	  "boundary credit below zero" BATCHES=3 RECORDS=1 WORKLOAD=6 VARIANT=9
 model-pipeline_join_credit_every_read:
 	$(MODEL_RUN) $(MODEL_OUT) pipeline_join_credit_every_read $(MODEL_PIPELINE) \
 	  deadlock BATCHES=1 RECORDS=1 VARIANT=10

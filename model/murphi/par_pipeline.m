@@ -13,15 +13,19 @@ const
   -- last copy's header; 3 registered space flags instead of credits;
   -- 4 an entry's copy mask loaded in the cycle after the entry; 5 entries
   -- behind a batch end offered; 6 the youngest entry for an output taken
-  -- first; 7 a batch end leaves ahead of older entries; 8 entries behind a
-  -- batch end offered from the cycle it leaves; 9 one boundary credit at
-  -- request instead of two; 10 the join credit checked for every read
+  -- first; 7 a batch end leaves ahead of older entries; 8 a marker passed
+  -- on one boundary credit in the last cycle instead of two; 9 one
+  -- boundary credit at request instead of two; 10 the join credit checked
+  -- for every read
   VARIANT: 0;
 
   -- 0 any packets; 1 source 1 sends EMPTY, EMPTY, then a PRIM with eob to
   -- output 0, and source 0 a PRIM with eob to output 0 in every batch;
   -- 2 unicast PRIMs to output 0 only; 3 unicast PRIMs to either output,
-  -- no EMPTY; 4 as 3, with one PRIM in each batch of source 0
+  -- no EMPTY; 4 as 3, with one PRIM in each batch of source 0; 5 source 0
+  -- sends EMPTY, and source 1 four EMPTY batches, then a PRIM without eob
+  -- to output 0 and an EMPTY; 6 source 1 sends EMPTY, then a PRIM with eob to output 0
+  -- in every batch, and source 0 a PRIM with eob to output 0 in every batch
   WORKLOAD: 0;
 
   -- cases under COVERAGE that the run must reach: 0 none; 1 all but those
@@ -78,6 +82,7 @@ var
   queue_count: array[source_t] of 0..QUEUE;
   queue: array[source_t] of array[index_t] of entry_t;
   room: array[source_t] of boolean;    -- a free entry at the start of the last cycle
+  spare: array[source_t] of boolean;   -- two boundary credits at every output at the start of the last cycle
   pushed: array[source_t] of boolean;  -- newest entry in its first cycle
 
   -- CROSSBAR
@@ -157,18 +162,21 @@ begin
 end;
 
 -- The oldest entry that still owes the output a copy. Entries behind a
--- batch end are not offered. With VARIANT 8 the batch end at the head is
--- passed if it leaves in this cycle.
-function offered(s: source_t; o: output_t; head_leaves: boolean): slot_t;
+-- batch end are not offered, unless it is the first batch end and leaves
+-- in this cycle.
+function offered(s: source_t; o: output_t; end_passed: boolean): slot_t;
 var
   found: slot_t;
+  passed: boolean;
 begin
   found := QUEUE;
+  passed := false;
   for i: index_t do
     if i < queue_count[s] & (found = QUEUE | VARIANT = 6) then
       if owes(s, i, o) then found := i; end;
-      if queue[s][i].eob & VARIANT != 5 & !(VARIANT = 8 & i = 0 & head_leaves) then
-        return found;
+      if queue[s][i].eob & VARIANT != 5 then
+        if passed | !end_passed then return found; end;
+        passed := true;
       end;
     end;
   end;
@@ -215,6 +223,14 @@ begin
     if s = 1 & batches_sent[s] < 2 then return offer = 1; end;
     return offer = 5;
   end;
+  if WORKLOAD = 5 then
+    if s = 1 & batches_sent[s] = 4 & batch_records[s] = 0 then return offer = 2; end;
+    return offer = 1;
+  end;
+  if WORKLOAD = 6 then
+    if s = 1 & batches_sent[s] = 0 then return offer = 1; end;
+    return offer = 5;
+  end;
   if WORKLOAD = 2 then
     return offer = 5 | offer = 2 & batch_records[s] + 1 < RECORDS;
   end;
@@ -252,6 +268,7 @@ begin
     batch_records[s] := 0;
     queue_count[s] := 0;
     room[s] := true;
+    spare[s] := true;
     pushed[s] := false;
     undefine queue[s];
     header_output[s] := OUTPUTS;
@@ -378,7 +395,9 @@ rule "cycle"
 var
   offer: array[source_t] of array[output_t] of slot_t;
   leave: array[source_t] of array[index_t] of boolean;
-  head_done: array[source_t] of boolean;
+  head_done: array[source_t] of boolean;       -- the first batch end leaves
+  end_entry: array[source_t] of slot_t;        -- first entry that ends a batch
+  end_passed: array[source_t] of boolean;      -- entries behind it offered
   early_strobe: array[source_t] of boolean;
   strobe: array[source_t] of boolean;
   strobe_batch: array[source_t] of batch_t;
@@ -407,47 +426,58 @@ var
   behind_end_waits: boolean;
   full_without_credit: boolean;
   leaves_early: boolean;
+  leaves_together: boolean;
+  passes_leaving_end: boolean;
   one_bound_credit: boolean;
   output_left_idle: boolean;
   moved: boolean;
 begin
   -- LEAVING ENTRIES
   -- A record that does not end a batch leaves once every copy is granted,
-  -- and its last attribute flit goes in this cycle at the latest. An entry
-  -- that ends a batch leaves only as the head: a record once complete, a
-  -- marker with a boundary credit at every output. The variant 7 queue lets
-  -- the first batch end go when it is ready.
+  -- and its last attribute flit goes in this cycle at the latest. The
+  -- first entry that ends a batch leaves in the cycle in which every older
+  -- entry leaves: a record once complete, a marker with a boundary credit
+  -- at every output. The variant 7 queue lets it go when it is ready.
   for s2: source_t do
     head_done[s2] := false;
-    if queue_count[s2] > 0 then
-      if queue[s2][0].marker then
+    end_entry[s2] := QUEUE;
+    for k: index_t do
+      if k < queue_count[s2] & end_entry[s2] = QUEUE then
+        if queue[s2][k].eob then end_entry[s2] := k; end;
+      end;
+    end;
+    if end_entry[s2] != QUEUE then
+      i := end_entry[s2];
+      if queue[s2][i].marker then
         head_done[s2] := boundary_credits(s2, 1);
       else
-        head_done[s2] := complete(s2, 0);
+        head_done[s2] := complete(s2, i);
+      end;
+      if VARIANT != 7 then
+        for k: index_t do
+          if k < i & !complete(s2, k) then head_done[s2] := false; end;
+        end;
       end;
     end;
     for k: index_t do
       leave[s2][k] := false;
       if k < queue_count[s2] then
-        leave[s2][k] := complete(s2, k) & !queue[s2][k].eob | k = 0 & head_done[s2];
+        leave[s2][k] := complete(s2, k) & !queue[s2][k].eob | k = end_entry[s2] & head_done[s2];
       end;
     end;
-    strobe[s2] := head_done[s2] & queue[s2][0].eob;
+    strobe[s2] := head_done[s2];
     undefine strobe_batch[s2];
-    if strobe[s2] then strobe_batch[s2] := queue[s2][0].batch; end;
-    if VARIANT = 7 & !head_done[s2] then
-      i := QUEUE;
+    if strobe[s2] then strobe_batch[s2] := queue[s2][end_entry[s2]].batch; end;
+
+    -- The offers are registered, so the input unit decides a cycle ahead
+    -- whether the batch end leaves. For a marker it knows only the
+    -- credits of the last cycle, and two of them leave one for this one.
+    end_passed[s2] := false;
+    if end_entry[s2] != QUEUE then
+      i := end_entry[s2];
+      end_passed[s2] := queue[s2][i].marker ? spare[s2] : complete(s2, i);
       for k: index_t do
-        if k < queue_count[s2] & i = QUEUE then
-          if queue[s2][k].eob then i := k; end;
-        end;
-      end;
-      if i != QUEUE then
-        if queue[s2][i].marker & boundary_credits(s2, 1) | complete(s2, i) then
-          leave[s2][i] := true;
-          strobe[s2] := true;
-          strobe_batch[s2] := queue[s2][i].batch;
-        end;
+        if k < i & !complete(s2, k) then end_passed[s2] := false; end;
       end;
     end;
   end;
@@ -485,7 +515,7 @@ begin
     next_output[s2] := OUTPUTS;
     undefine next_entry[s2];
     for o2: output_t do
-      offer[s2][o2] := offered(s2, o2, leave[s2][0]);
+      offer[s2][o2] := offered(s2, o2, end_passed[s2]);
     end;
   end;
   for o2: output_t do
@@ -552,6 +582,8 @@ begin
   behind_end_waits := false;
   full_without_credit := false;
   leaves_early := false;
+  leaves_together := false;
+  passes_leaving_end := false;
   for s2: source_t do
     i := QUEUE;
     leaving := 0;
@@ -575,10 +607,13 @@ begin
       end;
     end;
 
-    -- One header a source a cycle completes one record at most, and
-    -- nothing behind a batch end can be copied, so the queue's logic for
-    -- several entries leaving together is never used.
-    if leaving >= 2 & VARIANT = 0 then error "two entries of one source leave in one cycle"; end;
+    -- One header a source a cycle completes one record at most, so at most
+    -- one record leaves beside the batch end.
+    if leaving >= 3 & VARIANT = 0 then error "three entries of one source leave in one cycle"; end;
+    if leaving = 2 & head_done[s2] & end_entry[s2] > 0 then leaves_together := true; end;
+    if end_passed[s2] & next_output[s2] != OUTPUTS then
+      if next_entry[s2] > end_entry[s2] then passes_leaving_end := true; end;
+    end;
     if queue_count[s2] = QUEUE & leaving = 0 & !queue[s2][0].marker then
       for o2: output_t do
         if owes(s2, 0, o2) & flit_credit[s2][o2] = 0 then full_without_credit := true; end;
@@ -592,6 +627,8 @@ begin
   cover REACH = 0 | behind_end_waits "an entry behind a batch end waits with its output idle";
   cover REACH = 0 | full_without_credit "the queue is full and its head has no flit credit";
   cover REACH != 2 | leaves_early "a record leaves ahead of an older entry";
+  cover REACH = 0 | leaves_together "a batch end leaves with an older record";
+  cover REACH = 0 | passes_leaving_end "an entry behind a batch end is allocated as the batch end leaves";
   cover REACH = 0 | one_bound_credit "a batch-ending PRIM waits with one boundary credit";
   cover REACH = 0 | output_left_idle "an output stays idle while its source takes another";
 
@@ -631,6 +668,9 @@ begin
   end;
 
   -- CREDITS
+  for s2: source_t do
+    spare[s2] := boundary_credits(s2, VARIANT = 8 ? 1 : 2);
+  end;
   for s2: source_t do
     for o2: output_t do
       taken := 0;
