@@ -12,6 +12,7 @@ module par_input #(
   input  logic [7:0]   geo_side,
 
   input  logic         bound_ok,         // a boundary credit at every output
+  input  logic         bound_spare,      // two boundary credits at every output
   output logic         batch_end,        // strobe: an entry that ends a batch leaves
 
   output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
@@ -252,8 +253,8 @@ module par_input #(
   // Packets may leave out of order: a record frees its entry once its last copy has left, so a
   // record that waits for a busy output does not hold back copies for the others. Each output is
   // offered the oldest entry that still owes it a copy, and nothing younger than a batch end is
-  // offered until the batch end has left as the oldest entry, because its strobe marks the
-  // boundary at every output at once.
+  // offered before the cycle in which the batch end leaves, because its strobe marks the boundary
+  // at every output at once.
   logic [3:0][QUEUE_DEPTH-1:0] offer_select;    // by output, one-hot
   logic [3:0]                  granted;         // by output
   logic [QUEUE_DEPTH-1:0]      header_select;   // entry granted in this cycle
@@ -268,33 +269,25 @@ module par_input #(
   logic [QUEUE_DEPTH-1:0]                  entry_clk;
   logic                                    full;
 
-  logic [QUEUE_DEPTH-1:0] head_select;        // oldest valid entry
   logic [QUEUE_DEPTH-1:0] sent;               // records with every copy gone
-  logic                   head_done;
+  logic [QUEUE_DEPTH-1:0] end_leave;          // batch end that leaves
   logic [QUEUE_DEPTH-1:0] leave;
   logic [QUEUE_DEPTH-1:0] write_select;       // lowest free entry, kept as its own flops
 
-  // HEAD
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_head
-    logic [QUEUE_DEPTH-1:0] ahead;            // valid entries older than entry i
-    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_ahead
-      assign ahead[j] = (j != i) && entry_valid[j] && older[j][i];
-    end
-    assign head_select[i] = entry_valid[i] && !(|ahead);
-    assign sent[i] = !entry_end[i] && (entry_owed[i] == 4'd0);
-  end
-
   // LEAVE
-  // A record leaves once its copies have gone. An entry that ends a batch leaves only as the head,
-  // and a marker needs a boundary credit at every output first.
-  assign head_done = |(head_select & (sent | (entry_end & {QUEUE_DEPTH{bound_ok}})));
-  assign batch_end = head_done && (|(head_select & entry_eob));
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      leave[i] = entry_valid[i] && ((sent[i] && !entry_eob[i]) || (head_select[i] && head_done));
+  // A record leaves once its copies have gone. An entry that ends a batch leaves in the cycle in
+  // which every older entry leaves, and a marker needs a boundary credit at every output first.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_leave
+    logic [QUEUE_DEPTH-1:0] held_ahead;       // older entries that stay
+    assign sent[i] = !entry_end[i] && (entry_owed[i] == 4'd0);
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_held_ahead
+      assign held_ahead[j] = (j != i) && entry_valid[j] && older[j][i] && !(sent[j] && !entry_eob[j]);
     end
+    assign end_leave[i] = entry_valid[i] && entry_eob[i] && (sent[i] || (entry_end[i] && bound_ok)) && !(|held_ahead);
+    assign leave[i] = entry_valid[i] && ((sent[i] && !entry_eob[i]) || end_leave[i]);
   end
+
+  assign batch_end = |end_leave;
 
   // An entry freed in this cycle takes a packet from the next cycle on, so that the write does not
   // wait for the crossbar's credits.
@@ -319,6 +312,8 @@ module par_input #(
   logic [QUEUE_DEPTH-1:0]                  write;
   logic [QUEUE_DEPTH-1:0]                  valid_next;
   logic [QUEUE_DEPTH-1:0]                  barrier_next;  // valid entries that end a batch
+  logic [QUEUE_DEPTH-1:0]                  sent_next;
+  logic [QUEUE_DEPTH-1:0]                  clear_next;    // free, or a record that leaves
   logic [QUEUE_DEPTH-1:0][3:0]             owed_next;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older_next;
 
@@ -326,6 +321,8 @@ module par_input #(
     assign write[i] = push && write_select[i];
     assign valid_next[i] = (entry_valid[i] && !leave[i]) || write[i];
     assign barrier_next[i] = valid_next[i] && (write[i] ? push_eob : entry_eob[i]);
+    assign sent_next[i] = !(write[i] ? push_end : entry_end[i]) && (owed_next[i] == 4'd0);
+    assign clear_next[i] = !valid_next[i] || (sent_next[i] && !barrier_next[i]);
     for (genvar o = 0; o < 4; o++) begin : g_owed
       assign owed_next[i][o] = write[i] ? !push_end && header_dest[o]
                                         : entry_owed[i][o] && !(granted[o] && header_select[i]);
@@ -338,12 +335,25 @@ module par_input #(
   end
 
   // OFFERS
-  logic [QUEUE_DEPTH-1:0] eligible_next;        // nothing older ends a batch
+  // The offers are registers, so a batch end is passed from the cycle it will leave in, as the next
+  // state shows it. A marker's credits are known only a cycle late there, and two of them leave it
+  // one after any strobe of this cycle.
+  logic [QUEUE_DEPTH-1:0] passed_next;          // batch end that leaves in the next cycle
+  logic [QUEUE_DEPTH-1:0] eligible_next;        // no older batch end stays
+
+  for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_passed
+    logic [QUEUE_DEPTH-1:0] kept_ahead;       // older entries that stay in the next cycle
+    for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_kept_ahead
+      assign kept_ahead[k] = (k != j) && older_next[k][j] && !clear_next[k];
+    end
+    assign passed_next[j] = barrier_next[j] && (sent_next[j] || ((write[j] ? push_end : entry_end[j]) && bound_spare))
+                            && !(|kept_ahead);
+  end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_eligible
-    logic [QUEUE_DEPTH-1:0] barrier_ahead;    // batch ends older than entry i
+    logic [QUEUE_DEPTH-1:0] barrier_ahead;    // batch ends older than entry i that stay
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_barrier_ahead
-      assign barrier_ahead[j] = (j != i) && barrier_next[j] && older_next[j][i];
+      assign barrier_ahead[j] = (j != i) && barrier_next[j] && !passed_next[j] && older_next[j][i];
     end
     assign eligible_next[i] = !(|barrier_ahead);
   end

@@ -6,6 +6,7 @@ module par_xbar (
 
   input  logic [3:0]            batch_end,      // by source
   output logic [3:0]            bound_ok,       // by source
+  output logic [3:0]            bound_spare,    // by source
 
   input  logic [3:0][3:0]       offer_valid,    // by source, then output
   input  logic [3:0][3:0]       offer_eob,
@@ -41,7 +42,6 @@ module par_xbar (
   logic [3:0][3:0] bound_credit_nonzero;  // by source, then output, after this cycle
   logic [3:0]      bound_credit_ok;       // by source: a boundary credit at every output
   logic [3:0][3:0] bound_credit_spare;   // by source, then output: two or more after this cycle
-  logic [3:0]      bound_spare;           // by source: two boundary credits at every output
   logic [3:0]      strobe;                // by source
   logic [3:0][3:0] request;               // by output, then source, for the next cycle
   logic [3:0][3:0] grant;                 // by output, then source
@@ -112,8 +112,8 @@ module par_xbar (
   // Requests are for the next cycle. An output granted now sends its attribute
   // flit then, so it takes no request. A record that ends a batch waits for a
   // boundary credit at all four outputs before its first copy, so its strobe
-  // never has to wait once the copies have gone. The check is made a cycle
-  // ahead from flops, before this cycle's strobe is known, so it asks for two.
+  // never has to wait once the copies have gone. It may be offered in the
+  // cycle in which the batch end ahead of it strobes, so it asks for two.
   for (genvar o = 0; o < 4; o++) begin : g_request
     for (genvar s = 0; s < 4; s++) begin : g_source
       assign request[o][s] = offer_valid[s][o] && !(|grant[o]) && flit_credit_ok_next[s][o]

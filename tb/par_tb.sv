@@ -958,6 +958,7 @@ module par_tb;
   // TESTS
   task automatic test_workload();
     int batches;
+    int base;
     int order[32];
     int pick;
     int swap;
@@ -987,6 +988,25 @@ module par_tb;
       $display("FIGURE prims_per_cycle %0.3f", figure);
       if (figure < 1.9)
         fail($sformatf("%0.3f primitives per cycle in the steady state, below 1.9", figure));
+    end
+
+    // batches of eight, two for each raster, dealt in turn from a raster that differs per link
+    base = delivered;
+    batches = 512;
+    for (int n = 0; n < batches; n++) begin
+      for (int i = 0; i < 8; i++)
+        add_prim(n % 4, 4'b0001 << ((i + n) % 4), i == 7, 0);
+      next_batch++;
+    end
+    window_low = base + batches * 8 / 8;
+    window_high = base + batches * 8 * 7 / 8;
+    run_traffic();
+    begin
+      real figure;
+      figure = real'(window_high - window_low) / real'(window_end - window_start);
+      $display("batches of eight: %0.3f primitives per cycle", figure);
+      if (figure < 1.9)
+        fail($sformatf("%0.3f primitives per cycle in the steady state with batches of eight, below 1.9", figure));
     end
   endtask
 
