@@ -447,6 +447,67 @@ proc clock_clusters {points span least} {
   }
 }
 
+# Boxes of the macros with their halos, um.
+proc clock_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [list 0 0 0 0]
+    if {$halo ne "NULL"} {
+      set grow [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
+    }
+    lappend boxes [list [expr {[um [$box xMin]] - [lindex $grow 0]}] [expr {[um [$box yMin]] - [lindex $grow 1]}] \
+      [expr {[um [$box xMax]] + [lindex $grow 2]}] [expr {[um [$box yMax]] + [lindex $grow 3]}]]
+  }
+  return $boxes
+}
+
+# Whether both L-shaped paths between two points cross a macro.
+proc clock_blocked {a b boxes} {
+  lassign $a ax ay
+  lassign $b bx by
+  set blocked 0
+  foreach corner [list [list $bx $ay] [list $ax $by]] {
+    lassign $corner cx cy
+    set crossed 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach segment [list [list $ax $ay $cx $cy] [list $cx $cy $bx $by]] {
+        lassign $segment sx0 sy0 sx1 sy1
+        if {min($sx0, $sx1) < $x1 && max($sx0, $sx1) > $x0 && min($sy0, $sy1) < $y1 && max($sy0, $sy1) > $y0} {
+          set crossed 1
+        }
+      }
+    }
+    incr blocked $crossed
+  }
+  return [expr {$blocked == 2}]
+}
+
+# A cluster's points in groups that reach their group's first point without crossing a macro.
+proc clock_sides {points cluster boxes} {
+  set groups {}
+  foreach index $cluster {
+    set placed 0
+    for {set group 0} {$group < [llength $groups]} {incr group} {
+      set anchor [lindex $points [lindex $groups $group 0]]
+      if {![clock_blocked [lindex $points $index] $anchor $boxes]} {
+        lset groups $group [concat [lindex $groups $group] $index]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $index]
+    }
+  }
+  return $groups
+}
+
 # Indices of the points nearest each centre, one list a centre.
 proc clock_assign {points centres} {
   set members [lrepeat [llength $centres] {}]

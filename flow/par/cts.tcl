@@ -289,7 +289,10 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $clock(tree_cells
 # The tree builder can give one last buffer registers on both sides of a RAM (bank writer 2 had eight
 # at x = 110 and 155 um), and the far ones then saw 76 ps clock edges at TT after routing. A last buffer
 # whose registers spread wider than the leaf span gets a copy for each further cluster of them, on the
-# same input net.
+# same input net. A RAM is narrower than the span (bank 3's writer had registers 23 um apart on its two
+# sides, and the wire went round the RAM for 94 ps at TT), so a cluster is also split by the side of a
+# macro that its registers stand on.
+set macro_boxes [clock_macro_boxes]
 set split 0
 foreach root $groups {
   lassign [clock_tree_below [$root getNet]] nets -
@@ -312,7 +315,10 @@ foreach root $groups {
       continue
     }
     set points [lmap load $loads {clock_pin_position $load}]
-    set clusters [clock_clusters $points $clock(leaf_span) 1]
+    set clusters {}
+    foreach cluster [clock_clusters $points $clock(leaf_span) 1] {
+      lappend clusters {*}[clock_sides $points $cluster $macro_boxes]
+    }
     if {[llength $clusters] < 2} {
       continue
     }
