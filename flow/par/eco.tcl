@@ -90,11 +90,14 @@ set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(E
 # In later rounds repair_timing read the few endpoints left short as met once it had tried a buffer
 # and taken it out again, since the net then reads from placement, and it added nothing (round 3 of
 # the first build with rounds: five endpoints found, 2.8 ps at FF before and after). From round 2 a
-# BUFx2 therefore goes straight in front of each endpoint pin under the round goal with at least 50 ps
-# of setup at SS, on the extracted parasitics read here. The round goal (ECO_ROUND_GOAL, set by
-# eco_stage.sh) lies above the target because sign-off's extraction read hold 1.1 ps worse than this
-# stage's in the first build with rounds.
+# BUFx2 therefore goes straight in front of each endpoint pin under the round goal with at least 30 ps
+# of setup at SS, on the extracted parasitics read here. A BUFx2 costs 19 to 21 ps at SS on the routed
+# paths, and a 50 ps floor left u_bank2.ras_desc[94]_reg/D at 4.97 ps with 44.5 ps of setup in the
+# second development build of release 1.4. The round goal (ECO_ROUND_GOAL, set by eco_stage.sh) lies
+# above the target because sign-off's extraction read hold 1.1 ps worse than this stage's in the
+# first build with rounds.
 set round_goal [expr {[info exists ::env(ECO_ROUND_GOAL)] ? $::env(ECO_ROUND_GOAL) : $hold_target}]
+set direct_setup 30.0
 set direct_endpoints {}
 if {$eco_round > 1} {
   set short {}
@@ -108,9 +111,9 @@ if {$eco_round > 1} {
     set setup [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $name] -group_path_count 1 \
       -endpoint_path_count 1] 0]
     set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
-    set state [expr {$setup_slack >= 50 ? "buffered" : "left, setup too short"}]
+    set state [expr {$setup_slack >= $direct_setup ? "buffered" : "left, setup too short"}]
     puts [format "round %d endpoint %s hold %.2f ps, setup %.2f ps: %s" $eco_round $name $slack $setup_slack $state]
-    if {$setup_slack >= 50} {
+    if {$setup_slack >= $direct_setup} {
       lappend direct_endpoints $name
     }
   }
