@@ -8,7 +8,9 @@ a failing case, and every fix is now part of Compiegne-PAR design and
 Compiegne-PAR interface. Cases R1 to R10 came from the first pass. S1 to S3
 came from a second pass over the corrected design, aimed at the ordering
 rules. Q1 came from the workload run with destinations in a random order,
-and its fix changes the input queue and the crossbar.
+and its fix changes the input queue and the crossbar. Q2 came from the
+workload's batches of eight, and its fix changes the input queue's leaving
+rule and offers.
 
 Bench runs are named by their plusargs (``+test=credits``). The ordering
 models are the Murphi models described in Compiegne-PAR ordering model.
@@ -192,7 +194,7 @@ models are the Murphi models described in Compiegne-PAR ordering model.
        The crossbar allocates these registered offers a cycle ahead, one
        output at most a source. A record that does not end a batch leaves
        once its last copy has gone, wherever it stands. An entry that ends
-       a batch leaves only as the oldest entry and strobes as it leaves,
+       a batch waits for every older entry and strobes as it leaves,
        and a PRIM that ends a batch is offered only with two boundary
        credits at every output.
      - - ``+test=workload`` with each batch's destinations in a random
@@ -200,6 +202,27 @@ models are the Murphi models described in Compiegne-PAR ordering model.
        - ordering models, message and pipeline level (``messages_unicast``,
          ``pipeline_queue``, ``pipeline_queue_deep``, and the runs of CE7
          to CE9)
+   * - Q2
+     - high
+     - With Q1's fix a batch end left only as the oldest entry, in the
+       cycle after the last older record had left, and nothing behind it
+       was offered before the cycle after that. Every output idled two
+       cycles at each batch end. Unicast batches of eight PRIMs, two for
+       each raster dealt in turn, move 1.778 primitives per cycle, and
+       batches of 32 1.939.
+     - A batch end leaves in the cycle in which every older entry leaves,
+       with the last record's attribute flit. Entries behind it are offered
+       from the cycle it leaves, so their first header follows its strobe
+       by one cycle. The offers are loaded from the queue's next state, and
+       a marker is passed only on two boundary credits at every output in
+       the cycle before. A PRIM that ends a batch still asks for two
+       boundary credits, because it can be allocated in the cycle that the
+       batch end ahead of it strobes.
+     - - ``+test=workload``, batches of eight dealt in turn (at least 1.9)
+       - ordering model, pipeline level (``pipeline_batches``,
+         ``pipeline_queue``, ``pipeline_queue_deep``,
+         ``pipeline_marker_chain``, ``pipeline_end_then_prim``, and the
+         runs of CE10 and CE11)
 
 Two further points were raised that are not faults. The workload leaves a
 reorder buffer no slack, so its switch from one source to the next must
@@ -215,7 +238,7 @@ Release 1.2: viewport clamp in metal
 ------------------------------------
 
 Release 1.2 replaces an out-of-range viewport index by the last viewport
-in force (Compiegne-PAR interface, Viewport clamp in release 1.2) and is
+in force (Compiegne-PAR interface, Viewport clamp) and is
 made in metal alone on release 1.1's base layers. The cases of the change
 itself come first. E1 to E5 came from one review pass over the ECO plan,
 aimed at the ECO stage, the sign-off command and the RTL.

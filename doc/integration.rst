@@ -641,21 +641,21 @@ Viewport clamp
 
 A viewport index at or above the viewport count in force takes the last
 viewport in force, the count less one. The error bit is set, and a count of
-0 gives index 0. The rule is in Compiegne-PAR interface, Viewport clamp in
-release 1.2. The clamp is part of the RTL, so it uses no spare cell, and
+0 gives index 0. The rule is in Compiegne-PAR interface, Viewport clamp.
+The clamp is part of the RTL, so it uses no spare cell, and
 the 64 spare clusters remain for a later metal-only fix.
 
 Release 1.3: 1.15 GHz grade
 ---------------------------
 
-``par_1150`` is a second grade of the block for the faster bin. It has
-release 1.2's function (the viewport clamp included) and drops into the
-same place in the chip, so its outline, pins and pin order are release
-1.0's: its LEF and pin order are byte-equal to ``views/par.lef`` and
-``views/par.pins``. It is a new implementation, so every mask differs
-from the 1.06 GHz block's. Its views are in ``views/par_1150/``, and
-``make grade-views`` also writes its GDS, netlist and SPEF into
-``build/par_1150/views/``.
+``par_1150`` is a second grade of the block for the faster bin. It is
+built from the same RTL and synthesized netlist as the 1.06 GHz block and
+drops into the same place in the chip, so its outline, pins and pin order
+are release 1.0's: its LEF and pin order are byte-equal to
+``views/par.lef`` and ``views/par.pins``. It is a new implementation, so
+every mask differs from the 1.06 GHz block's. Its views are in
+``views/par_1150/``, and ``make grade-views`` also writes its GDS, netlist
+and SPEF into ``build/par_1150/views/``.
 
 What differs for the chip:
 
@@ -681,7 +681,7 @@ What differs for the chip:
      - 4 and 6 mW
      - 4.4 and 6.6 mW
    * - SLVT share
-     - 19.3%
+     - 18.8%
      - 16.9%
    * - spares
      - 64 clusters, the clamp in the RTL
@@ -691,8 +691,14 @@ What stays: the outline (206.226 x 172.530 um), pins and pin order, the
 function and every rule at the ports, the clock entry at the southwest
 corner, scan (32 chains, shift at 5.0 ns), the insertion and skew limits
 (350 and 80 ps at SS), the hold kept for the chip (5 ps at FF in both
-modes), and the spare plan of 64 clusters. Figures are from the grade's
-record run (``runs/release_1.3.rst``), whose views are the ones in
-``views/par_1150/``. The release run (``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of c8c8ee4) rebuilt the same
-databases and views, gave the same figures, and signed the grade off.
+modes), and the spare plan of 64 clusters. The table gives the grade's
+figures from its release 1.3 record run (Release 1.3 runs, Sign-off figures
+of the record run) and the base's from the release 1.4 first development
+build, apart from its SLVT share, which is from the second. Release 1.3's
+release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+c8c8ee4) rebuilt the record run's databases and views, gave the same
+figures, and signed the grade off. The views in ``views/par_1150/`` come
+from a later build that is not signed off, the release 1.4 second
+development build, with the grade built at commit 774600e (Release 1.4:
+unicast throughput, padding count and shift-mode timing, Second
+development build).

@@ -239,10 +239,9 @@ as 2 on both inputs, so every result lies in 0 to 2. With the pipeline rate
    * - sum
      - ``P + C``, saturated at 2
 
-In release 1.1 a viewport index at or above the viewport count is replaced
-by 0 and sets the viewport error bit. A viewport count of 0 therefore flags
-every primitive. Release 1.2 replaces the 0 by the last viewport in force
-and keeps the error bit, as given in `Viewport clamp in release 1.2`_.
+A viewport index at or above the viewport count sets the viewport error
+bit and is replaced by the last viewport in force, as given in
+`Viewport clamp`_. A viewport count of 0 therefore flags every primitive.
 
 Raster descriptor
 ~~~~~~~~~~~~~~~~~
@@ -330,14 +329,17 @@ block) in link order, each a record or a batch end with no record. For each
 raster, the crossbar takes from every source the oldest record that names
 that raster and has not yet been copied to it, and serves the four sources
 in round robin. A source is granted at most one raster in a cycle, and
-the grant is made in the cycle before the header leaves. No entry behind one that ends a batch is taken until that
-entry has left the queue. A source's copies can therefore leave out of link
-order across the rasters, while each raster receives that source's records
-in link order. A record that does not end a batch leaves the queue once its
-last copy's attribute flit has left. An entry that ends a batch leaves only
-as the source's oldest entry: a record once its last copy's attribute flit
-has left, and a batch end with no record once every raster has room for one
-more of that source's batch ends.
+the grant is made in the cycle before the header leaves. No entry behind one
+that ends a batch is taken before the cycle in which that entry leaves the
+queue, and its header leaves in the cycle after. A source's copies can
+therefore leave out of link order across the rasters, while each raster
+receives that source's records in link order. A record that does not end a
+batch leaves the queue once its last copy's attribute flit has left. An
+entry that ends a batch leaves in the cycle in which the source's last older
+entry leaves, or later: a record once its last copy's attribute flit has
+left, and a batch end with no record once every raster has room for one more
+of that source's batch ends. The next batch's first header can thus follow
+the old batch's last attribute flit at once.
 
 The block moves at least 1.9 primitives per cycle in the steady state of
 the following traffic. No figure is given for other traffic.
@@ -365,10 +367,11 @@ any of these holds:
   raster in that cycle,
 - one of its copies waits behind an older record of the same source for
   the same raster,
-- it stands behind an entry of the same source that ends a batch and has
-  not left,
-- it ends a batch and an older entry of the same source has not left, or
-  some raster has no room for that source's batch end (8 per source).
+- it stands behind an entry of the same source that ends a batch and
+  stays, or that ends a batch with no record while some raster had room for
+  fewer than two of that source's batch ends in the cycle before,
+- it ends a batch and an older entry of the same source stays, or some
+  raster has no room for that source's batch end (8 per source).
 
 A PRIM that ends its batch waits until both hold, room for its copies at
 the rasters it names and room for two more of that source's batch ends at
@@ -498,16 +501,14 @@ inverted when that number is odd. During shift ``rst_n`` and the functional
 inputs have no effect on the chains. In functional mode ``scan_en`` must be
 0, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
-Viewport clamp in release 1.2
------------------------------
+Viewport clamp
+--------------
 
-Release 1.2 changes one rule of the input unit. It is a metal-only ECO on
-the release 1.1 database. A viewport index (header bits [39:36]) at or above
-the viewport count in force now takes the last viewport in force, the count
-less one, in place of 0. The error bit is set as before. Every other rule in
-this document holds for both releases.
+A viewport index (header bits [39:36]) at or above the viewport count in
+force takes the last viewport in force, the count less one, and sets the
+error bit.
 
-We made the change because the raster indexes its viewport table with the
+We clamp the index because the raster indexes its viewport table with the
 descriptor's viewport index. The last viewport in force is a defined entry
 of that table, and the error bit still tells the raster that the index was
 out of range.
@@ -520,28 +521,24 @@ header's viewport index:
 
    * - ``N``
      - ``I``
-     - viewport index, release 1.1
-     - viewport index, release 1.2
+     - viewport index
      - viewport error
    * - 0
      - any
-     - 0
      - 0
      - 1
    * - 1 to 16
      - below ``N``
      - ``I``
-     - ``I``
      - 0
    * - 1 to 16
      - ``N`` or above
-     - 0
      - ``N - 1``
      - 1
 
-- A count of 0 leaves no viewport in force, so every primitive still gets
-  index 0 with the error bit set.
-- A STATE count of 17 to 31 acts as 16, as before. A 4-bit index is always
+- A count of 0 leaves no viewport in force, so every primitive gets index 0
+  with the error bit set.
+- A STATE count of 17 to 31 acts as 16. A 4-bit index is always
   below 16 and is never flagged or changed.
 - A STATE between two primitives of one batch changes the clamp for the
   second and not for the first, because each record uses the count in force
@@ -549,8 +546,8 @@ header's viewport index:
   index of 10 gives 7, and after a STATE with a count of 3 in the same batch
   the same index gives 2. Both records have the error bit set.
 
-The result is seen in these bits. Timing, order, throughput and every other
-field are unchanged.
+The clamp is seen in these bits alone, and does not affect timing, order or
+throughput.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,11 @@ packet takes the lowest entry that was free at the start of the cycle.
 Each entry keeps the outputs that are still owed its copy. In every cycle
 the input unit registers, for each output, its oldest entry that still
 owes that output a copy, looking no further than the first entry that ends
-a batch (a marker, or a PRIM whose attribute flit carries ``eob``).
+a batch (a marker, or a PRIM whose attribute flit carries ``eob``) and
+stays in the queue in the cycle of the offer. The registers are loaded
+from the queue's next state, so the input unit decides a cycle ahead
+whether that batch end leaves. For a marker it reads the registered flag
+of two boundary credits at every output.
 
 The crossbar allocates one cycle ahead. In cycle ``t`` it matches the
 registered offers to the outputs that were not granted in ``t``. It takes
@@ -25,9 +29,9 @@ follows in ``t + 2`` while the output is locked.
 
 A record that does not end its batch leaves the queue in the cycle its
 last copy's attribute flit leaves, wherever it stands. An entry that ends
-a batch leaves only as the oldest entry: a PRIM once all its copies have
-gone, a marker once its source holds a boundary credit at all four outputs.
-It raises the strobe at every output as it leaves, and the reorder buffer
+a batch leaves in the cycle in which every older entry leaves: a PRIM once
+all its copies have gone, a marker once its source holds a boundary credit
+at all four outputs. It raises the strobe at every output as it leaves, and the reorder buffer
 turns the strobe into a boundary in that source's boundary queue after
 that cycle's write. Each reorder buffer reads the source whose batch it is
 up to that source's oldest boundary, retires it and moves to the next
@@ -158,6 +162,9 @@ in its state stops the run with an error.
     output,
   - an output stays idle because its only requester was given another
     output (pipeline model),
+  - a batch end leaves in the same cycle as an older record, and an entry
+    behind a batch end is allocated in the cycle that the batch end
+    leaves (pipeline model),
   - an entry is copied while an older one waits for flit credits, and a
     record leaves ahead of an older entry (``messages_unicast``,
     ``pipeline_queue_deep``),
@@ -175,8 +182,8 @@ run that must fail runs on one thread, so that it stops on the same short
 counterexample every time. The target fails if a run that must pass finds
 an error or does not finish, and if a run that must fail does not stop on
 its expected error. Logs with the full traces are in ``build/model``. The
-whole target took 10.1 minutes on the 15-core build machine while other
-builds shared it, including about 20 s to compile each verifier, which the
+whole target took 5.8 minutes on the 15-core build machine with two runs
+at a time, while other builds shared it, including about 20 s to compile each verifier, which the
 times below leave out.
 
 .. list-table:: Runs that must pass
@@ -196,44 +203,55 @@ times below leave out.
      - 2 batches a source, up to 1 record, no bank ring
      - 2,159,017
      - 13,992,273
-     - 88
+     - 90
    * - ``messages_unicast``
      - 2 batches a source, up to 3 unicast PRIMs (1 from source 0), no
        bank ring
      - 1,486,787
      - 8,530,143
-     - 64
+     - 58
    * - ``pipeline_batches``
      - 2 batches a source, up to 1 record
-     - 2,266,900
-     - 6,348,652
-     - 27
+     - 3,081,804
+     - 8,405,192
+     - 41
    * - ``pipeline_records``
      - 1 batch a source, up to 2 records
-     - 1,382,082
-     - 3,465,058
-     - 16
+     - 1,491,546
+     - 3,699,588
+     - 21
    * - ``pipeline_unicast``
      - 3 batches a source, up to 2 unicast PRIMs for output 0
-     - 169,766
-     - 418,832
-     - 2
+     - 253,160
+     - 615,484
+     - 3
    * - ``pipeline_deadlock_case``
      - the traffic of CE1 (3 batches a source) at any timing
-     - 2,878
-     - 6,218
+     - 4,312
+     - 9,168
      - 0
    * - ``pipeline_queue``
      - 2 batches a source, up to 2 unicast PRIMs for either output
-     - 3,762,122
-     - 10,443,692
-     - 47
+     - 4,996,686
+     - 13,669,402
+     - 68
    * - ``pipeline_queue_deep``
      - queue of 3, 2 batches a source, up to 3 unicast PRIMs for either
        output (1 from source 0)
-     - 3,488,380
-     - 8,822,632
-     - 43
+     - 3,929,752
+     - 9,823,526
+     - 55
+   * - ``pipeline_marker_chain``
+     - queue of 3, the traffic of CE11 (source 1 sends five batches) at
+       any timing
+     - 5,486
+     - 10,308
+     - 0
+   * - ``pipeline_end_then_prim``
+     - the traffic of CE10 (3 batches a source) at any timing
+     - 6,204
+     - 12,658
+     - 0
 
 The runs of each model share one source file. A run sets its constants
 (``QUEUE``, ``BOUNDS``, ``BATCHES``, ``RECORDS`` or ``PACKETS``,
@@ -308,23 +326,33 @@ counterexample is named, the rules with that one taken out fail.
   PRIM that enters an empty queue then leaves unsent (CE5).
 - For each output a source offers its oldest entry that still owes the
   output a copy, looking no further than the first entry that ends a
-  batch, and no other entry. If that entry cannot go, the source does not
-  request the output. Taking a younger entry first reorders that output
-  (CE8), and offering an entry behind a batch end puts a record of the
-  next batch ahead of the boundary (CE7).
+  batch, and no other entry. The first batch end is passed in the cycle in
+  which it leaves, because a header allocated then leaves a cycle after
+  the strobe. If that entry cannot go, the source does not request the
+  output. Taking a younger entry first reorders that output (CE8), and
+  offering an entry behind a batch end before it leaves puts a record of
+  the next batch ahead of the boundary (CE7).
+- The offers are registered, so whether a batch end leaves is read from
+  the queue's next state. A marker is passed only if its source held two
+  boundary credits at every output in the cycle before, which leaves one
+  after any strobe of that cycle. Passed on one, a marker can stay for
+  want of a credit while a record behind it is copied (CE11).
 - The granted entry's header leaves in the cycle after the allocation and
   its attribute flit in the cycle after that. The owed bit is cleared at
   the header, and the output is not allocated for its attribute cycle, so
   the two flits of a copy are never split.
-- Only an entry that ends a batch waits to be the oldest. A batch end that
-  leaves ahead of an older entry strobes before that entry's record has
-  gone (CE9). Its strobe therefore comes in the cycle of its own last
-  attribute flit at the earliest, and never before an older record's last
-  attribute flit.
+- Only an entry that ends a batch waits for older entries. It leaves in
+  the cycle in which the last of them leaves, with that record's last
+  attribute flit. A batch end that leaves ahead of an older entry strobes
+  before that entry's record has gone (CE9). Its strobe therefore comes in
+  the cycle of its own last attribute flit at the earliest, and never
+  before an older record's last attribute flit.
 - A PRIM that ends its batch is not offered to the allocator until its
   source holds two boundary credits at every output, so its strobe never
   lacks a credit and no attribute flit ever waits. Without the check the
-  strobe takes a boundary credit that the source does not have (CE1).
+  strobe takes a boundary credit that the source does not have (CE1). One
+  credit is not enough, because the PRIM can be allocated in the cycle in
+  which the batch end ahead of it strobes (CE10).
 - A batch-end marker leaves, and strobes at all four outputs, only in a
   cycle in which its source holds a boundary credit at each of them, and
   takes one at each. Without the credit, runs of EMPTY overflow the
@@ -356,29 +384,10 @@ counterexample is named, the rules with that one taken out fail.
   Counted, it lets a later record overwrite a held slot (CE6).
 
 The checker found no error in the RTL's rules at the sizes above, in
-either model, and every run reached the cases that it must reach. The runs
-also showed three things about the rules:
-
-- One boundary credit at the request would do. The flag is loaded from
-  the count after the strobe of its cycle, and while the PRIM is offered
-  no older entry ends a batch, so no strobe of its source can come between
-  the request and its own. With one credit asked for (``VARIANT`` 9) the
-  pipeline model passes at the sizes of ``pipeline_batches``,
-  ``pipeline_records``, ``pipeline_unicast``, ``pipeline_deadlock_case``,
-  ``pipeline_queue`` and ``pipeline_queue_deep`` (up to 6,053,088 states).
-  We could not make the second credit matter, so no failing run covers
-  it. It costs a wait only while a source has seven boundaries pending at
-  some output.
-- At most one entry of a source leaves in a cycle, although the queue lets
-  several leave together. One header a source a cycle completes one record
-  at most, and nothing behind a batch end can be copied. Every pipeline
-  run that must pass checks this.
-- The offers have a cycle of margin behind a batch end. An entry behind
-  it could be offered in the very cycle the batch end leaves, because its
-  header would leave a cycle after that strobe and the boundary would come
-  first. With such offers (``VARIANT`` 8) the pipeline model passes at the
-  sizes of ``pipeline_batches``, ``pipeline_queue`` and
-  ``pipeline_queue_deep``.
+either model, and every run reached the cases that it must reach. At most
+two entries of a source leave in a cycle, a record and the batch end
+behind it, because one header a source a cycle completes one record at
+most. Every pipeline run that must pass checks this.
 
 Counterexamples
 ---------------
@@ -400,7 +409,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_no_credit_check`` (1)
      - boundary credits before a PRIM with ``eob`` is offered
      - boundary credit below zero
-     - 250
+     - 288
      - source 0 is late with batch 0. Source 1 sends two EMPTY batches,
        which take both its boundary credits, then a PRIM for output 0 that
        ends batch 5. The PRIM is granted and strobes with its attribute
@@ -417,7 +426,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_space_flags`` (3)
      - credits (flags two registers late instead)
      - boundary queue overflow
-     - 65,803
+     - 69,091
      - source 0 is late. Source 1 sends three EMPTY batches on
        consecutive cycles, and the third passes on a stale flag.
    * - CE3
@@ -431,7 +440,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_space_flags_unicast`` (3)
      - credits (flags two registers late instead)
      - region slot overwritten before it is read
-     - 5,545
+     - 3,771
      - source 0 is late. Source 1 sends three unicast PRIMs for output 0,
        and the third header is granted on a stale flag into a full
        region.
@@ -453,7 +462,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_offer_behind_end`` (5)
      - nothing offered behind a batch end
      - record of a later batch sent before its batch end
-     - 3,222
+     - 3,224
      - source 0 queues a PRIM for output 0 that ends batch 0, then a PRIM
        of batch 2 for output 1. The second is allocated in the cycle of
        the first one's header, and its header leaves with the first one's
@@ -470,7 +479,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_youngest_first`` (6)
      - oldest entry first at each output
      - records of a batch out of link order
-     - 139,602
+     - 143,387
      - source 0 queues a PRIM for both outputs and then one for output 1,
        both of batch 0. Output 1 takes the younger first and reads
        position 1 before position 0.
@@ -483,17 +492,35 @@ four sources, 32-flit regions and 8 boundary credits.
        is copied first.
    * - CE9
      - ``pipeline_end_overtakes`` (7)
-     - only the oldest entry leaves if it ends a batch
+     - a batch end leaves with or after every older entry
      - batch end strobed before its records left
      - 486
      - source 0 queues a PRIM for output 0 and then an EMPTY. The EMPTY
        leaves and strobes in the cycle of the PRIM's header, before its
        attribute flit.
+   * - CE10
+     - ``pipeline_one_bound_credit`` (9)
+     - two boundary credits before a PRIM with ``eob`` is offered
+     - boundary credit below zero
+     - 443
+     - source 0 is late with batch 0. Source 1 sends an EMPTY batch, then
+       two PRIMs for output 0 that each end a batch. The first is granted
+       on the one credit left, and the second is allocated as the first
+       leaves and strobes, on the same credit. Its strobe finds none.
+   * - CE11
+     - ``pipeline_marker_passed_early`` (8)
+     - a marker passed on two boundary credits of the cycle before
+     - record of a later batch sent before its batch end
+     - 1,971
+     - source 1 sends four EMPTY batches and a PRIM. The first two take
+       both credits, the third leaves on a returned one and the fourth is
+       passed on that one credit. The fourth stays for want of a credit
+       while the PRIM behind it is granted.
    * - deadlock check
      - ``pipeline_join_credit_every_read`` (10)
      - join credit for headers only
      - deadlock
-     - 5,370
+     - 5,866
      - source 1's PRIM for output 0 is read up to its header, which takes
        the only join slot, and its attribute flit then waits for a credit
        that only its own record can return.
@@ -519,8 +546,9 @@ The bench cases check the outcomes that the specification gives:
   takes every descriptor and frees none. Raster 0 receives exactly 256
   descriptors, and the 257th follows the first free and names slot 0.
 
-CE7 to CE9 have no directed bench case yet. Their traffic, a batch end
+CE7 to CE11 have no directed bench case yet. Their traffic, a batch end
 followed at once by a record for another raster and records that wait
 behind a busy or full output, runs in ``+test=workload`` with each batch's
 destinations in a random order and in ``+test=random``, where the bench
-checks API order at every raster.
+checks API order at every raster. Runs of EMPTY that use up a source's
+boundary credits run in ``+test=credits``.

@@ -11,7 +11,7 @@ them are specified in Compiegne-PAR interface. These notes say how the block
 is built, placed and clocked.
 
 The block is one flat level on ASAP7, closed at 1.06 GHz (``gclk``, 943 ps).
-It has about 50,000 cells and eight SRAMs, at full size: four input units,
+It has 61,227 logic cells and eight SRAMs, at full size: four input units,
 one 4x4 crossbar, four reorder buffers, four join units and four bank
 writers. Its sign-off timing is already flat, since there is no hardened
 partition below it.
@@ -321,14 +321,19 @@ decisions that the RTL follows are:
   receives a source's records in link order, and the order across outputs
   is free.
 - No entry behind one that ends a batch (a batch-end marker, or a PRIM
-  whose attribute flit carries ``eob``) is offered until that entry has
-  left the queue, so no record of the next batch reaches an output before
-  the batch end's strobe.
+  whose attribute flit carries ``eob``) is offered before the cycle in
+  which that entry leaves the queue. A header allocated then leaves a
+  cycle after the batch end's strobe, so no record of the next batch
+  reaches an output before the boundary, and the next batch follows the
+  last attribute flit of the old one without a gap. The offers are loaded
+  from the queue's next state, and a marker is passed only if its source
+  held two boundary credits at all four outputs in the cycle before.
 - A record that does not end a batch leaves the queue in the cycle its
   last copy's attribute flit leaves, wherever it stands in the queue. An
-  entry that ends a batch leaves only as the oldest entry: a PRIM once its
-  last copy's attribute flit has left, a batch-end marker when its source
-  holds a boundary credit at all four outputs.
+  entry that ends a batch leaves in the cycle in which every older entry
+  leaves: a PRIM once its last copy's attribute flit has left, a
+  batch-end marker when its source holds a boundary credit at all four
+  outputs.
 - An entry that ends a batch raises the strobe at all four outputs in the
   cycle it leaves. The reorder buffer records the boundary after that
   cycle's write.
@@ -339,9 +344,9 @@ decisions that the RTL follows are:
   PRIM whose attribute flit carries ``eob`` is not started at any output
   until its source holds two boundary credits at all four outputs, so an
   output is never locked by a record that waits (Compiegne-PAR design
-  review, case S1). One would be enough: while such a PRIM is offered, no
-  older batch end of its source can leave, so no strobe of that source
-  falls between the check and the grant (Compiegne-PAR ordering model).
+  review, case S1). One would not be enough, because the PRIM can be
+  allocated in the cycle in which the batch end ahead of it strobes
+  (Compiegne-PAR ordering model, CE10).
 - STATE acts on its own link only, and a STATE carrying ``eob`` is applied
   and then ends the batch as a marker (cases S2 and S3).
 
@@ -664,13 +669,16 @@ other cell stay as they are.
 Viewport clamp in metal (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes one function of the input units (Compiegne-PAR
-interface, Viewport clamp in release 1.2): an index at or above the
-viewport count takes the last viewport in force, the count less one,
-in place of 0. It is made as it would be once release 1.1's base masks
-exist, so the RTL, the constraints and every script that builds the base
-stay as in release 1.1. The RTL, model and bench changes are patches in
-``eco/viewport_clamp/`` that make applies to a copy.
+Release 1.2 changed one function of the input units, made in metal on
+release 1.1's base masks. An index at or above the viewport count takes
+the last viewport in force, the count less one, in place of 0
+(Compiegne-PAR interface, Viewport clamp). The clamp is in the RTL
+(``rtl/par_input.sv``, RECORD BUILD) and in the reference model
+(``model/par_model.py``). Only the testbench's clamp cases are a patch
+(``eco/viewport_clamp/bench.patch``), which ``make bench-source`` applies
+to a copy of the testbench. The metal-only ECO below, with its RTL and
+model patches, make files and sign-off configuration, stays in
+``eco/viewport_clamp/`` outside the build, and runs at commit 794f861.
 
 We wrote the gate-level change by hand against the 1.1 final netlist,
 because a synthesis of the changed copy shares no names with it. Each of
@@ -1146,13 +1154,14 @@ netlist.
 Speed grade at 1.15 GHz (release 1.3)
 -------------------------------------
 
-``par_1150`` is the same block for a faster bin: release 1.2's function
-(the viewport_clamp copy of the RTL, ``JOIN_DEPTH`` = 8) implemented again
-on new base layers at gclk 869 ps, in release 1.0's outline with its pins
-and pin order, so that it takes the 1.06 GHz block's place in the chip. The
-RTL does not change, so the chip's verification and equivalence carry
-over. Its sign-off configuration is ``signoff/par_1150.toml``, its build
-folder ``build/par_1150`` and its views ``views/par_1150/``.
+``par_1150`` is the same block for a faster bin, implemented again on new
+base layers at gclk 869 ps in release 1.0's outline with its pins and pin
+order, so that it takes the 1.06 GHz block's place in the chip. It is
+built from the same ``rtl/`` and synthesized netlist as the 1.06 GHz block
+(``JOIN_DEPTH`` = 8), with its own files from ``par_1150/`` laid over a copy
+of the flow, so one verification of the RTL covers both grades. Its sign-off
+configuration is ``signoff/par_1150.toml``, its build folder
+``build/par_1150`` and its views ``views/par_1150/``.
 
 Budgets
 ~~~~~~~
@@ -1213,15 +1222,13 @@ Implementation
 
 - Synthesis: none of the grade's own. The base's ABC script maps for least
   delay without a clock, so a rerun gives the same netlist, and the table
-  shows no internal class that a delay target could help. The grade starts
-  from the clamp synthesis (53,181 cells).
-- Floorplan: the base derives the core from the netlist's area, which keeps
-  1.0's width only within a 9 um2 window of cell area. The grade sets
-  1.0's die (206.226 x 172.530 um) and its 2.16 um core inset by
-  coordinates, so that a netlist of another area keeps the outline, the pin
-  places and the die-area goal. Macro places and orientations and pin
-  places follow from the core as in the base and so are 1.0's. No macro
-  place limits a class (RAM reads +412 ps, RAM inputs +254 ps).
+  shows no internal class that a delay target could help. The grade takes
+  the 1.06 GHz block's netlist (61,227 logic cells, 21,010 flops).
+- Floorplan: the base's, which sets 1.0's die (206.226 x 172.530 um) and
+  its 2.16 um core inset by coordinates, so that a netlist of another area
+  keeps the outline, the pin places and the die-area goal. Macro places
+  and orientations and pin places follow from the core and so are 1.0's.
+  No macro place limits a class (RAM reads +412 ps, RAM inputs +254 ps).
 - Placement and clock tree: the base's settings. Timing repair after
   placement and after the tree now works against 869 ps, so it sizes the
   ``ras{r}_ready`` enable trees, which at 943 ps it had no reason to touch.
@@ -1233,11 +1240,11 @@ Implementation
   OCV at SS, because two gated groups that a whole delay cell had taken
   15 ps past the balance target kept their latency through routing while
   the rest fell by 15 to 20 ps, and one leaf group's last buffers spread
-  by 30 ps. The grade's clock script therefore takes the last delay cell
-  out of a group more than half a step over the target, and gives one
-  delay cell to each last tree buffer whose registers are more than three
-  quarters of a step short of it. In the record run the routed skew was
-  75.9 ps at SS (``runs/release_1.3.rst``).
+  by 30 ps. The clock script, which both grades share, therefore takes the
+  last delay cell out of a group more than half a step over the target, and
+  gives one delay cell to each last tree buffer whose registers are more
+  than three quarters of a step short of it. In the record run the routed
+  skew was 75.9 ps at SS (``runs/release_1.3.rst``).
 - ECO: the base's scripted timing ECO on the routed database, with the same
   hold targets (7 ps on its estimate, a round goal of 6.5 ps, 5 ps at sign-off).
 - Vt: the base's plan. SLVT stays on the trunk, the clock gates and what
@@ -1253,13 +1260,12 @@ Build
 ~~~~~
 
 Every base stage script sources ``flow/par/setup.tcl`` by its relative
-path, and the base's scripts stay as at release 1.1. The grade is therefore
-built from a copy of ``flow/`` and ``constraints/`` in
+path, and the base's scripts are the current ``flow/``. The grade is
+therefore built from a copy of ``flow/`` and ``constraints/`` in
 ``build/par_1150/tree``, with the files in ``par_1150/`` laid over at the
-same paths: setup (the die by coordinates), floorplan, the clock stage,
-the ECO and trunk stage scripts (seven threads), the trunk round (which
-routes again the net of a pin that the router finds without access), the drop analysis (RAM power of 4.4 and 6.6
-mW) and the functional SDC. The flow's own make runs in the copy, so every
+same paths: setup (the base's settings), the ECO and trunk stage scripts
+(seven threads), the drop analysis (RAM power of 4.4 and 6.6 mW) and the
+functional SDC. The flow's own make runs in the copy, so every
 stage sources the grade's files and its stamps hash them. A file of the copy
 is rewritten only when its content changes. Routing, the trunk stage and
 the ECO run on seven threads beside the base's eight, so that ``make

@@ -141,6 +141,55 @@ crossbar's boundary credits (ideal clocks, SS):
      - +19.5 ps
      - overflow 0 after 12 iterations, setup -8.5 ps (``ras1_ready``), hold +8.2 ps
 
+Batch ends back to back
+-----------------------
+
+The workload's second run sends 512 unicast batches of eight, two for each
+raster dealt in turn from a raster that differs per link. The RTL of
+47763f6 fails it (Verilator, locked bench, ``JOIN_DEPTH`` 4)::
+
+    FIGURE prims_per_cycle 1.952
+    batches of eight: 1.778 primitives per cycle
+    BENCH FAIL cycle 4560: 1.778 primitives per cycle in the steady state with batches of eight, below 1.9
+
+A batch end became the oldest entry only in the cycle after the last older
+record had left, and left then. The entries behind it were offered from
+the next state after that, so a cycle later, and the allocator gave their
+first header another cycle. Each batch end cost every output two idle
+cycles (2 x 8/9 = 1.778).
+
+A batch end now leaves in the cycle in which every older entry leaves, so
+with the last older record's attribute flit, and the entries behind it are
+offered from that cycle. Their first header leaves a cycle after the
+strobe, so the boundary still comes first. The offer registers are loaded
+from the queue's next state, which shows whether the batch end leaves. For
+a marker the next cycle's credit is not known there, so a marker is passed
+only if its source held two boundary credits at all four outputs in the
+cycle before. The pipeline model was changed first. It passes with the
+new rules, and each of the two credit rules has a run that fails without
+it (CE10 and CE11 of Compiegne-PAR ordering model).
+
+.. list-table:: Workload, seed 1 (primitives per cycle)
+   :header-rows: 1
+
+   * - RTL
+     - random order, batches of 32
+     - dealt, batches of eight
+   * - 47763f6
+     - 1.952
+     - 1.778
+   * - batch end leaves with the last older record (0f75c07)
+     - 1.958
+     - 2.000
+
+The figures are the same at ``JOIN_DEPTH`` 4, 6, 8 and 12. At depths 4
+and 6, ``+test=credits +seed=5`` fails on both RTL versions with "vtx3
+took 4 descriptors while its records wait, want at least 8": the run
+expects the eight descriptors of the delivered depth. ``+test=random
++seed=20`` and ``+test=batch_end +seed=7`` pass at every depth. At depth
+8 ``signoff run signoff/par.toml --only lock,design,bench`` passes 15 of
+15.
+
 Padding and shift-mode timing
 -----------------------------
 
