@@ -11,7 +11,7 @@ them are specified in Compiegne-PAR interface. These notes say how the block
 is built, placed and clocked.
 
 The block is one flat level on ASAP7, closed at 1.06 GHz (``gclk``, 943 ps).
-It has 61,227 logic cells and eight SRAMs, at full size: four input units,
+It has 61,379 logic cells and eight SRAMs, at full size: four input units,
 one 4x4 crossbar, four reorder buffers, four join units and four bank
 writers. Its sign-off timing is already flat, since there is no hardened
 partition below it.
@@ -224,7 +224,7 @@ An input queue entry has 135 bits (record 128, copies outstanding 4, end,
 ``eob``, valid). The age matrix takes 56 more, the offers to the four
 outputs 40, the free-entry select 8 and the grant and the two entry
 selects 20. Each ``JOIN_DEPTH`` step adds 1,024 flops and each
-``QUEUE_DEPTH`` step about 560. The synthesized netlist has 21,008 flops,
+``QUEUE_DEPTH`` step about 560. The synthesized netlist has 21,006 flops,
 since the join units have no skid buffer.
 
 Memories
@@ -1223,7 +1223,7 @@ Implementation
 - Synthesis: none of the grade's own. The base's ABC script maps for least
   delay without a clock, so a rerun gives the same netlist, and the table
   shows no internal class that a delay target could help. The grade takes
-  the 1.06 GHz block's netlist (61,227 logic cells, 21,010 flops).
+  the 1.06 GHz block's netlist (61,379 logic cells, 21,006 flops).
 - Floorplan: the base's, which sets 1.0's die (206.226 x 172.530 um) and
   its 2.16 um core inset by coordinates, so that a netlist of another area
   keeps the outline, the pin places and the die-area goal. Macro places
