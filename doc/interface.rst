@@ -342,7 +342,7 @@ of that source's batch ends. The next batch's first header can thus follow
 the old batch's last attribute flit at once.
 
 The block moves at least 1.9 primitives per cycle in the steady state of
-the following traffic. No figure is given for other traffic.
+the following traffic.
 
 - Every link offers a flit in every cycle from reset.
 - Every batch holds 32 unicast PRIMs, eight for each raster in a random
@@ -351,6 +351,16 @@ the following traffic. No figure is given for other traffic.
   pairs with is sent.
 - The rasters are always ready, and each slot is read once, in the cycle
   after its descriptor is taken, and freed in that cycle.
+
+With the same links, rasters and descriptors, unicast batches that send
+each raster an equal share of their PRIMs move at least 1.95 primitives per
+cycle for every batch of up to 32 PRIMs, whether the destinations come in a
+random order, dealt in turn or in one block for each raster. Longer batches
+move less. A raster reads one batch at a time, so a source's records for
+the other rasters wait in its input queue (8 entries) and its reorder-buffer
+regions (16 records each). Batches of 64 PRIMs move 1.895 primitives per
+cycle at worst in a random order and 1.258 in blocks. No figure is given
+for longer batches.
 
 Outside reset, ``geo{s}_ready`` is low only after the input unit has stopped
 taking flits, and only until it has taken the flits that its two-entry skid

@@ -188,7 +188,50 @@ took 4 descriptors while its records wait, want at least 8": the run
 expects the eight descriptors of the delivered depth. ``+test=random
 +seed=20`` and ``+test=batch_end +seed=7`` pass at every depth. At depth
 8 ``signoff run signoff/par.toml --only lock,design,bench`` passes 15 of
-15.
+15, and with ``coverage,mutants`` added coverage and mutants stay at 100%.
+
+``make throughput`` (a sweep run patched into a copy of the bench) then
+measured unicast batches with an equal share for each raster at 6b44f52,
+random order with seeds 1 to 3 (primitives per cycle, lowest seed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - PRIMs a batch
+     - random
+     - dealt
+     - blocks
+   * - 4
+     - 1.999
+     - 2.000
+     - 2.000
+   * - 8
+     - 1.992
+     - 2.000
+     - 2.000
+   * - 12
+     - 1.983
+     - 1.999
+     - 1.999
+   * - 16
+     - 1.970
+     - 2.000
+     - 2.000
+   * - 32
+     - 1.954
+     - 2.000
+     - 2.000
+   * - 64
+     - 1.895
+     - 1.998
+     - 1.258
+
+The figures are the same at ``JOIN_DEPTH`` 4 and 12. Longer blocks fall
+further (by hand: 48 PRIMs 1.549, 128 PRIMs 0.590). A trial with
+``QUEUE_DEPTH`` 16, not the delivered block, moved 1.988 for random
+batches of 64 and 1.641 for blocks of 64, so the eight-entry queue bounds
+these figures together with the reorder buffer. The block stays at eight
+entries, and the figure for batches longer than 32 is listed as a miss.
 
 Padding and shift-mode timing
 -----------------------------
