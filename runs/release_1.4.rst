@@ -227,7 +227,7 @@ random order with seeds 1 to 3 (primitives per cycle, lowest seed):
      - 1.258
 
 The figures are the same at ``JOIN_DEPTH`` 4 and 12. Longer blocks fall
-further (by hand: 48 PRIMs 1.549, 128 PRIMs 0.590). A trial with
+further (single runs outside the target: 48 PRIMs 1.549, 128 PRIMs 0.590). A trial with
 ``QUEUE_DEPTH`` 16, not the delivered block, moved 1.988 for random
 batches of 64 and 1.641 for blocks of 64, so the eight-entry queue bounds
 these figures together with the reorder buffer. The block stays at eight
