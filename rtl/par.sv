@@ -109,7 +109,6 @@ module par #(
 
   // INPUT UNITS
   logic [3:0]            bound_ok;
-  logic [3:0]            bound_spare;
   logic [3:0]            batch_end;
   logic [3:0][3:0]       offer_valid;
   logic [3:0][3:0]       offer_eob;
@@ -128,7 +127,6 @@ module par #(
     .geo_flit    (geo0_flit),
     .geo_side    (geo0_side),
     .bound_ok        (bound_ok[0]),
-    .bound_spare     (bound_spare[0]),
     .batch_end       (batch_end[0]),
     .offer_valid     (offer_valid[0]),
     .offer_eob       (offer_eob[0]),
@@ -148,7 +146,6 @@ module par #(
     .geo_flit    (geo1_flit),
     .geo_side    (geo1_side),
     .bound_ok        (bound_ok[1]),
-    .bound_spare     (bound_spare[1]),
     .batch_end       (batch_end[1]),
     .offer_valid     (offer_valid[1]),
     .offer_eob       (offer_eob[1]),
@@ -168,7 +165,6 @@ module par #(
     .geo_flit    (geo2_flit),
     .geo_side    (geo2_side),
     .bound_ok        (bound_ok[2]),
-    .bound_spare     (bound_spare[2]),
     .batch_end       (batch_end[2]),
     .offer_valid     (offer_valid[2]),
     .offer_eob       (offer_eob[2]),
@@ -188,7 +184,6 @@ module par #(
     .geo_flit    (geo3_flit),
     .geo_side    (geo3_side),
     .bound_ok        (bound_ok[3]),
-    .bound_spare     (bound_spare[3]),
     .batch_end       (batch_end[3]),
     .offer_valid     (offer_valid[3]),
     .offer_eob       (offer_eob[3]),
@@ -211,7 +206,6 @@ module par #(
     .scan_en      (scan_en),
     .batch_end    (batch_end),
     .bound_ok     (bound_ok),
-    .bound_spare  (bound_spare),
     .offer_valid  (offer_valid),
     .offer_eob    (offer_eob),
     .allocate     (allocate),

@@ -12,7 +12,6 @@ module par_input #(
   input  logic [7:0]   geo_side,
 
   input  logic         bound_ok,         // a boundary credit at every output
-  input  logic         bound_spare,      // two boundary credits at every output
   output logic         batch_end,        // strobe: an entry that ends a batch leaves
 
   output logic [3:0]   offer_valid,      // by output: oldest entry owed a copy
@@ -311,18 +310,14 @@ module par_input #(
   // NEXT STATE
   logic [QUEUE_DEPTH-1:0]                  write;
   logic [QUEUE_DEPTH-1:0]                  valid_next;
-  logic [QUEUE_DEPTH-1:0]                  barrier_next;  // valid entries that end a batch
-  logic [QUEUE_DEPTH-1:0]                  sent_next;
-  logic [QUEUE_DEPTH-1:0]                  clear_next;    // free, or a record that leaves
+  logic [QUEUE_DEPTH-1:0]                  eob_next;
   logic [QUEUE_DEPTH-1:0][3:0]             owed_next;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older_next;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_next
     assign write[i] = push && write_select[i];
     assign valid_next[i] = (entry_valid[i] && !leave[i]) || write[i];
-    assign barrier_next[i] = valid_next[i] && (write[i] ? push_eob : entry_eob[i]);
-    assign sent_next[i] = !(write[i] ? push_end : entry_end[i]) && (owed_next[i] == 4'd0);
-    assign clear_next[i] = !valid_next[i] || (sent_next[i] && !barrier_next[i]);
+    assign eob_next[i] = write[i] ? push_eob : entry_eob[i];
     for (genvar o = 0; o < 4; o++) begin : g_owed
       assign owed_next[i][o] = write[i] ? !push_end && header_dest[o]
                                         : entry_owed[i][o] && !(granted[o] && header_select[i]);
@@ -336,24 +331,36 @@ module par_input #(
 
   // OFFERS
   // The offers are registers, so a batch end is passed from the cycle it will leave in, as the next
-  // state shows it. A marker's credits are known only a cycle late there, and two of them leave it
-  // one after any strobe of this cycle.
-  logic [QUEUE_DEPTH-1:0] passed_next;          // batch end that leaves in the next cycle
-  logic [QUEUE_DEPTH-1:0] eligible_next;        // no older batch end stays
+  // state shows it, and only if no older batch end leaves now. A marker's credit is then the one of
+  // this cycle, which no strobe has taken. A batch end written now has nothing behind it to pass.
+  // The age terms take the entries valid now: an entry that leaves in this cycle owes no copy and
+  // is no batch end that stays, so the offers need no leave or push term on that path.
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] ahead;         // ahead[j][i]: entry j before entry i next cycle
+  logic [QUEUE_DEPTH-1:0]                  sent_stay;     // valid entries with every copy gone next cycle
+  logic [QUEUE_DEPTH-1:0]                  passed_next;   // batch end that leaves in the next cycle
+  logic [QUEUE_DEPTH-1:0]                  stays;         // batch end that stays in the next cycle
+  logic [QUEUE_DEPTH-1:0]                  eligible_next; // no older batch end stays
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_ahead
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_ahead_of
+      assign ahead[j][i] = (j != i) && entry_valid[j] && (write[i] || older[j][i]);
+    end
+    assign sent_stay[i] = !entry_end[i] && ((entry_owed[i] & ~(granted & {4{header_select[i]}})) == 4'd0);
+  end
 
   for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_passed
     logic [QUEUE_DEPTH-1:0] kept_ahead;       // older entries that stay in the next cycle
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_kept_ahead
-      assign kept_ahead[k] = (k != j) && older_next[k][j] && !clear_next[k];
+      assign kept_ahead[k] = (k != j) && entry_valid[k] && older[k][j] && !(sent_stay[k] && !entry_eob[k]);
     end
-    assign passed_next[j] = barrier_next[j] && (sent_next[j] || ((write[j] ? push_end : entry_end[j]) && bound_spare))
-                            && !(|kept_ahead);
+    assign passed_next[j] = (sent_stay[j] || (entry_end[j] && bound_ok)) && !(|kept_ahead);
+    assign stays[j] = entry_valid[j] && entry_eob[j] && !end_leave[j] && !passed_next[j];
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_eligible
     logic [QUEUE_DEPTH-1:0] barrier_ahead;    // batch ends older than entry i that stay
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_barrier_ahead
-      assign barrier_ahead[j] = (j != i) && barrier_next[j] && !passed_next[j] && older_next[j][i];
+      assign barrier_ahead[j] = stays[j] && ahead[j][i];
     end
     assign eligible_next[i] = !(|barrier_ahead);
   end
@@ -363,12 +370,12 @@ module par_input #(
     logic [QUEUE_DEPTH-1:0] oldest;
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_candidate
-      assign candidate[i] = valid_next[i] && eligible_next[i] && owed_next[i][o];
+      assign candidate[i] = (entry_valid[i] || write[i]) && eligible_next[i] && owed_next[i][o];
     end
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_oldest
       logic [QUEUE_DEPTH-1:0] candidate_ahead;  // candidates older than entry i
       for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_candidate_ahead
-        assign candidate_ahead[j] = (j != i) && candidate[j] && older_next[j][i];
+        assign candidate_ahead[j] = candidate[j] && ahead[j][i];
       end
       assign oldest[i] = candidate[i] && !(|candidate_ahead);
     end
@@ -381,7 +388,7 @@ module par_input #(
       end else begin
         offer_valid[o] <= |candidate;
         offer_select[o] <= oldest;
-        offer_eob[o] <= |(barrier_next & oldest);
+        offer_eob[o] <= |(eob_next & oldest);
       end
     end
   end

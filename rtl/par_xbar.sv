@@ -6,7 +6,6 @@ module par_xbar (
 
   input  logic [3:0]            batch_end,      // by source
   output logic [3:0]            bound_ok,       // by source
-  output logic [3:0]            bound_spare,    // by source
 
   input  logic [3:0][3:0]       offer_valid,    // by source, then output
   input  logic [3:0][3:0]       offer_eob,
@@ -42,6 +41,7 @@ module par_xbar (
   logic [3:0][3:0] bound_credit_nonzero;  // by source, then output, after this cycle
   logic [3:0]      bound_credit_ok;       // by source: a boundary credit at every output
   logic [3:0][3:0] bound_credit_spare;   // by source, then output: two or more after this cycle
+  logic [3:0]      bound_spare;           // by source: two boundary credits at every output
   logic [3:0]      strobe;                // by source
   logic [3:0][3:0] request;               // by output, then source, for the next cycle
   logic [3:0][3:0] grant;                 // by output, then source
