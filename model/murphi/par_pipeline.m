@@ -13,10 +13,10 @@ const
   -- last copy's header; 3 registered space flags instead of credits;
   -- 4 an entry's copy mask loaded in the cycle after the entry; 5 entries
   -- behind a batch end offered; 6 the youngest entry for an output taken
-  -- first; 7 a batch end leaves ahead of older entries; 8 a marker passed
-  -- on one boundary credit in the last cycle instead of two; 9 one
-  -- boundary credit at request instead of two; 10 the join credit checked
-  -- for every read
+  -- first; 7 a batch end leaves ahead of older entries; 8 a batch end
+  -- passed in the cycle after a strobe of its source; 9 one boundary
+  -- credit at request instead of two; 10 the join credit checked for
+  -- every read
   VARIANT: 0;
 
   -- 0 any packets; 1 source 1 sends EMPTY, EMPTY, then a PRIM with eob to
@@ -82,7 +82,8 @@ var
   queue_count: array[source_t] of 0..QUEUE;
   queue: array[source_t] of array[index_t] of entry_t;
   room: array[source_t] of boolean;    -- a free entry at the start of the last cycle
-  spare: array[source_t] of boolean;   -- two boundary credits at every output at the start of the last cycle
+  credited: array[source_t] of boolean; -- a boundary credit at every output at the start of the last cycle
+  strobed: array[source_t] of boolean;  -- a strobe in the last cycle
   pushed: array[source_t] of boolean;  -- newest entry in its first cycle
 
   -- CROSSBAR
@@ -268,7 +269,8 @@ begin
     batch_records[s] := 0;
     queue_count[s] := 0;
     room[s] := true;
-    spare[s] := true;
+    credited[s] := true;
+    strobed[s] := false;
     pushed[s] := false;
     undefine queue[s];
     header_output[s] := OUTPUTS;
@@ -470,12 +472,13 @@ begin
     if strobe[s2] then strobe_batch[s2] := queue[s2][end_entry[s2]].batch; end;
 
     -- The offers are registered, so the input unit decides a cycle ahead
-    -- whether the batch end leaves. For a marker it knows only the
-    -- credits of the last cycle, and two of them leave one for this one.
+    -- whether the batch end leaves, and passes it only if no batch end of
+    -- its source left in the cycle before. A marker's credit is then that
+    -- of the last cycle, which no strobe has taken since.
     end_passed[s2] := false;
-    if end_entry[s2] != QUEUE then
+    if end_entry[s2] != QUEUE & (!strobed[s2] | VARIANT = 8) then
       i := end_entry[s2];
-      end_passed[s2] := queue[s2][i].marker ? spare[s2] : complete(s2, i);
+      end_passed[s2] := queue[s2][i].marker ? credited[s2] : complete(s2, i);
       for k: index_t do
         if k < i & !complete(s2, k) then end_passed[s2] := false; end;
       end;
@@ -669,7 +672,8 @@ begin
 
   -- CREDITS
   for s2: source_t do
-    spare[s2] := boundary_credits(s2, VARIANT = 8 ? 1 : 2);
+    credited[s2] := boundary_credits(s2, 1);
+    strobed[s2] := strobe[s2];
   end;
   for s2: source_t do
     for o2: output_t do
