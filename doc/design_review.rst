@@ -213,9 +213,10 @@ models are the Murphi models described in Compiegne-PAR ordering model.
      - A batch end leaves in the cycle in which every older entry leaves,
        with the last record's attribute flit. Entries behind it are offered
        from the cycle it leaves, so their first header follows its strobe
-       by one cycle. The offers are loaded from the queue's next state, and
-       a marker is passed only on two boundary credits at every output in
-       the cycle before. A PRIM that ends a batch still asks for two
+       by one cycle. The offers are loaded from the queue's next state. A
+       batch end is passed only if no older batch end of its source leaves
+       in the cycle before, and a marker only on a boundary credit at every
+       output in that cycle. A PRIM that ends a batch still asks for two
        boundary credits, because it can be allocated in the cycle that the
        batch end ahead of it strobes.
      - - ``+test=workload``, batches of eight dealt in turn (at least 1.9)

@@ -378,8 +378,8 @@ any of these holds:
 - one of its copies waits behind an older record of the same source for
   the same raster,
 - it stands behind an entry of the same source that ends a batch and
-  stays, or that ends a batch with no record while some raster had room for
-  fewer than two of that source's batch ends in the cycle before,
+  stays, or that leaves in the cycle after an older batch end of the same
+  source,
 - it ends a batch and an older entry of the same source stays, or some
   raster has no room for that source's batch end (8 per source).
 

@@ -14,8 +14,9 @@ owes that output a copy, looking no further than the first entry that ends
 a batch (a marker, or a PRIM whose attribute flit carries ``eob``) and
 stays in the queue in the cycle of the offer. The registers are loaded
 from the queue's next state, so the input unit decides a cycle ahead
-whether that batch end leaves. For a marker it reads the registered flag
-of two boundary credits at every output.
+whether that batch end leaves. It passes a batch end only if no older batch
+end of the source leaves in the cycle before, and for a marker it reads the
+registered flag of a boundary credit at every output.
 
 The crossbar allocates one cycle ahead. In cycle ``t`` it matches the
 registered offers to the outputs that were not granted in ``t``. It takes
@@ -182,7 +183,7 @@ run that must fail runs on one thread, so that it stops on the same short
 counterexample every time. The target fails if a run that must pass finds
 an error or does not finish, and if a run that must fail does not stop on
 its expected error. Logs with the full traces are in ``build/model``. The
-whole target took 5.8 minutes on the 15-core build machine with two runs
+whole target took 3.9 minutes on the 15-core build machine with three runs
 at a time, while other builds shared it, including about 20 s to compile each verifier, which the
 times below leave out.
 
@@ -198,59 +199,59 @@ times below leave out.
      - 1 batch a source, up to 2 records, bank ring at output 0
      - 1,411,778
      - 8,031,741
-     - 55
+     - 58
    * - ``messages_batches``
      - 2 batches a source, up to 1 record, no bank ring
      - 2,159,017
      - 13,992,273
-     - 90
+     - 95
    * - ``messages_unicast``
      - 2 batches a source, up to 3 unicast PRIMs (1 from source 0), no
        bank ring
      - 1,486,787
      - 8,530,143
-     - 58
+     - 67
    * - ``pipeline_batches``
      - 2 batches a source, up to 1 record
-     - 3,081,804
-     - 8,405,192
-     - 41
+     - 2,775,830
+     - 7,533,076
+     - 35
    * - ``pipeline_records``
      - 1 batch a source, up to 2 records
-     - 1,491,546
-     - 3,699,588
-     - 21
+     - 1,467,354
+     - 3,647,538
+     - 17
    * - ``pipeline_unicast``
      - 3 batches a source, up to 2 unicast PRIMs for output 0
-     - 253,160
-     - 615,484
+     - 245,134
+     - 594,856
      - 3
    * - ``pipeline_deadlock_case``
      - the traffic of CE1 (3 batches a source) at any timing
-     - 4,312
-     - 9,168
+     - 4,116
+     - 8,702
      - 0
    * - ``pipeline_queue``
      - 2 batches a source, up to 2 unicast PRIMs for either output
-     - 4,996,686
-     - 13,669,402
-     - 68
+     - 4,443,770
+     - 11,965,730
+     - 61
    * - ``pipeline_queue_deep``
      - queue of 3, 2 batches a source, up to 3 unicast PRIMs for either
        output (1 from source 0)
-     - 3,929,752
-     - 9,823,526
-     - 55
+     - 3,849,774
+     - 9,609,342
+     - 53
    * - ``pipeline_marker_chain``
      - queue of 3, the traffic of CE11 (source 1 sends five batches) at
        any timing
-     - 5,486
-     - 10,308
+     - 5,104
+     - 9,586
      - 0
    * - ``pipeline_end_then_prim``
      - the traffic of CE10 (3 batches a source) at any timing
-     - 6,204
-     - 12,658
+     - 5,854
+     - 11,790
      - 0
 
 The runs of each model share one source file. A run sets its constants
@@ -333,10 +334,11 @@ counterexample is named, the rules with that one taken out fail.
   offering an entry behind a batch end before it leaves puts a record of
   the next batch ahead of the boundary (CE7).
 - The offers are registered, so whether a batch end leaves is read from
-  the queue's next state. A marker is passed only if its source held two
-  boundary credits at every output in the cycle before, which leaves one
-  after any strobe of that cycle. Passed on one, a marker can stay for
-  want of a credit while a record behind it is copied (CE11).
+  the queue's next state. A batch end is passed only if no batch end of its
+  source left in the cycle before, so a marker's credit flag of that cycle
+  still holds when it leaves. Passed in the cycle after a strobe, a marker
+  can stay for want of the credit that the strobe took while a record
+  behind it is copied (CE11).
 - The granted entry's header leaves in the cycle after the allocation and
   its attribute flit in the cycle after that. The owed bit is cleared at
   the header, and the output is not allocated for its attribute cycle, so
@@ -479,7 +481,7 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_youngest_first`` (6)
      - oldest entry first at each output
      - records of a batch out of link order
-     - 143,387
+     - 142,850
      - source 0 queues a PRIM for both outputs and then one for output 1,
        both of batch 0. Output 1 takes the younger first and reads
        position 1 before position 0.
@@ -502,25 +504,26 @@ four sources, 32-flit regions and 8 boundary credits.
      - ``pipeline_one_bound_credit`` (9)
      - two boundary credits before a PRIM with ``eob`` is offered
      - boundary credit below zero
-     - 443
+     - 440
      - source 0 is late with batch 0. Source 1 sends an EMPTY batch, then
        two PRIMs for output 0 that each end a batch. The first is granted
        on the one credit left, and the second is allocated as the first
        leaves and strobes, on the same credit. Its strobe finds none.
    * - CE11
      - ``pipeline_marker_passed_early`` (8)
-     - a marker passed on two boundary credits of the cycle before
+     - no batch end passed in the cycle after a strobe of its source
      - record of a later batch sent before its batch end
      - 1,971
      - source 1 sends four EMPTY batches and a PRIM. The first two take
        both credits, the third leaves on a returned one and the fourth is
-       passed on that one credit. The fourth stays for want of a credit
-       while the PRIM behind it is granted.
+       passed in the cycle after, on the credit flag of the third's cycle.
+       The fourth stays for want of a credit while the PRIM behind it is
+       granted.
    * - deadlock check
      - ``pipeline_join_credit_every_read`` (10)
      - join credit for headers only
      - deadlock
-     - 5,866
+     - 5,779
      - source 1's PRIM for output 0 is read up to its header, which takes
        the only join slot, and its attribute flit then waits for a credit
        that only its own record can return.

@@ -326,8 +326,10 @@ decisions that the RTL follows are:
   cycle after the batch end's strobe, so no record of the next batch
   reaches an output before the boundary, and the next batch follows the
   last attribute flit of the old one without a gap. The offers are loaded
-  from the queue's next state, and a marker is passed only if its source
-  held two boundary credits at all four outputs in the cycle before.
+  from the queue's next state. A batch end is passed only if no older
+  batch end of its source leaves in the cycle before, and a marker only
+  if its source holds a boundary credit at all four outputs in that
+  cycle.
 - A record that does not end a batch leaves the queue in the cycle its
   last copy's attribute flit leaves, wherever it stands in the queue. An
   entry that ends a batch leaves in the cycle in which every older entry

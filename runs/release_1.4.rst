@@ -162,12 +162,25 @@ A batch end now leaves in the cycle in which every older entry leaves, so
 with the last older record's attribute flit, and the entries behind it are
 offered from that cycle. Their first header leaves a cycle after the
 strobe, so the boundary still comes first. The offer registers are loaded
-from the queue's next state, which shows whether the batch end leaves. For
-a marker the next cycle's credit is not known there, so a marker is passed
-only if its source held two boundary credits at all four outputs in the
-cycle before. The pipeline model was changed first. It passes with the
-new rules, and each of the two credit rules has a run that fails without
-it (CE10 and CE11 of Compiegne-PAR ordering model).
+from the queue's next state, which shows whether the batch end leaves. A
+batch end is passed only if no older batch end of its source leaves in the
+cycle before, so that a marker's credit flag of that cycle still holds. The
+pipeline model was changed first. It passes with the new rules, and the
+passing rule and the PRIM's two boundary credits each have a run that fails
+without them (CE11 and CE10 of Compiegne-PAR ordering model).
+
+The first RTL of the rule read the passed batch end from the queue's full
+next state, and global route failed setup at SS on it::
+
+    u_xbar.bound_ok[3]_reg/CLK -> u_input3.offer_eob[0]_reg/D   -23.3 ps (SS, 943 ps)
+
+The path ran from the crossbar's credit flag through the leaving entries,
+the next valid bits and the next age matrix into the passed batch end and
+the offers. The offers now read the entries valid in the current cycle,
+since an entry that leaves owes no copy and is no batch end that stays,
+and a batch end written in this cycle has nothing behind it to pass. On
+the synthesized netlist without wires the worst offer path arrives at
+462 ps at SS, against 634 ps in the first version and 521 ps at 47763f6.
 
 .. list-table:: Workload, seed 1 (primitives per cycle)
    :header-rows: 1
