@@ -191,7 +191,7 @@ the synthesized netlist without wires the worst offer path arrives at
    * - 47763f6
      - 1.952
      - 1.778
-   * - batch end leaves with the last older record (0f75c07)
+   * - batch end leaves with the last older record (0f75c07 and 05eb3d9)
      - 1.958
      - 2.000
 
@@ -204,7 +204,7 @@ expects the eight descriptors of the delivered depth. ``+test=random
 15, and with ``coverage,mutants`` added coverage and mutants stay at 100%.
 
 ``make throughput`` (a sweep run patched into a copy of the bench) then
-measured unicast batches with an equal share for each raster at 6b44f52,
+measured unicast batches with an equal share for each raster at 6b44f52, with the same figures on the RTL of 05eb3d9,
 random order with seeds 1 to 3 (primitives per cycle, lowest seed):
 
 .. list-table::
