@@ -90,6 +90,15 @@ configurations again (`runs/release_1.4.rst`):
   oldest record it is owed, and the crossbar matches sources to outputs a
   cycle ahead. The ordering rules were model-checked again alongside the
   RTL, not before it (`doc/ordering_model.rst`, review row Q1).
+- Batch ends back to back. That queue let a batch end leave only as the
+  oldest entry, a cycle after the last older record, and offered nothing
+  behind it for another cycle, so every output idled two cycles at each
+  batch end (1.778 primitives per cycle with batches of eight). A batch end
+  now leaves with the last older record, and the next batch is offered in
+  that cycle, so its first header follows the old batch's last attribute
+  flit. The pipeline model was changed and checked first (review row Q2,
+  counterexamples CE10 and CE11). `make throughput` measures batches of 4
+  to 64 PRIMs with an equal share per raster in three orders.
 - Padding. Every pin but the supplies now counts for the five-pin padding
   rule, so the scan flops are padded, and the padding figure is judged from
   the kit's pins (`runs/place_padding_scan_en.rst`).
@@ -102,7 +111,9 @@ configurations again (`runs/release_1.4.rst`):
 
 The base's clock stage takes the grade's removal of overshooting delay
 cells and its leaf balance, and both configurations share one
-`flow/par/cts.tcl`. The input queue's loops are generate loops, which
+`flow/par/cts.tcl`, which also splits a last clock buffer whose registers
+stand on two sides of a RAM.
+The grade's trunk stage now uses the base's round script. The input queue's loops are generate loops, which
 Icarus elaborates. The ECO and trunk stages start a session that stops on
 a pin without an access point again from their scripts, so that two
 sessions never hold a routed database at once.
@@ -190,19 +201,22 @@ content of its inputs changes.
   another, so its balance does not hold across routing.
 - Hold at FF ends 0.03 ps under the 5 ps kept for the chip after the ECO's
   three rounds.
-- The grade's trunk stage still starts its second session from inside the
-  first, holding two routed databases in memory at once.
-- The crossbar asks for two boundary credits before a record that ends a
-  batch, where the ordering model shows one to be enough, and the comment
-  in `rtl/par_xbar.sv` gives a reason that does not hold. The crossbar
-  also keeps a flit-credit flag per source and output that nothing reads.
-  Release 1.4 leaves both as they are: one credit changes the allocator's
-  timing and the ordering models.
+- The crossbar keeps a flit-credit flag per source and output that nothing
+  reads.
+- Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
+  (64 PRIMs: 1.895 in a random order, 1.258 in one block per raster, `make
+  throughput`), against the two that the requirements give for unicast
+  traffic. A raster reads one batch at a time, and the eight-entry input
+  queue and the reorder buffer's regions fill meanwhile. Listed in
+  `signoff/pending`.
+- `+test=credits` expects the eight descriptors of the delivered
+  `JOIN_DEPTH` and fails at depths 4 and 6; the other runs pass at 4 to 12.
 - The cell count, 61,227, is 22% over the plan's 50,000, and start
   utilization is 56.6% of the frozen core, because of the eight-record
   input queues.
-- The ordering models were updated alongside the RTL, not before it.
-  Counterexamples CE7 to CE9 have no directed bench case
+- The ordering models of release 1.4's queue (Q1) were updated alongside
+  the RTL, not before it; those of the batch-end rule (Q2) came first.
+  Counterexamples CE7 to CE11 have no directed bench case
   (`doc/ordering_model.rst`).
 - Timing margins are thin: functional setup +2.4 ps at SS on the base.
 - The flow's own final timing report takes the port budgets' reference
