@@ -162,6 +162,7 @@ reports a miss listed in `signoff/pending` as open and passes on it.
 | `make place` | synthesis, kit rules, floorplan, power grid, global placement with scan stitching, detailed placement |
 | `make cts` | clock trunk and leaf trees, repair after the tree, the clock report at SS, TT and FF |
 | `make model` | the Murphi models of the ordering protocol (outside CI; needs Debian's rumur) |
+| `make throughput` | primitives per cycle of unicast batches of 4 to 64 PRIMs with an equal share per raster, in random, dealt and block order, by a sweep run patched into a copy of the testbench (`tests/cases/throughput/sweep.patch`) |
 | `make scan-sim`, `make xcheck` | scan shift simulation of every chain, four-state reset run |
 | `make drt`, `make trunk`, `make eco`, `make final` | global and detailed routing with fill, trunk jogs off M6 and M7 routed again (`flow/par/trunk_stage.sh`), the timing ECO on extracted parasitics in up to three rounds (`flow/par/eco_stage.sh`), DEF, netlist and SPEF |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order) |
