@@ -476,6 +476,130 @@ with the same latest registers (``u_bank3.write_record[18]_reg``) and
 earliest (``u_join3.port_desc[96]_reg``) as the grade.
 
 
+Third development build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations were built again in the development build (``make
+layouts``) from commit 9818751, whose flow, constraints and RTL equal
+those of 05eb3d9: the batch-end rule, the clock stage's split by macro
+side, the timing ECO's 30 ps setup floor for direct hold buffers and the
+grade's trunk stage on the base's round script. Views were written from
+each final database and copied to ``views/``, then ``signoff run`` and the
+project's steps ran on each.
+
+The clock stage split 38 last buffers (42 in the first try on 0f75c07's
+netlist). The three ``u_bank3.write_record`` registers now hang on a
+buffer of their own side of the RAM, and clock pin slew at TT reads
+30.9 ps in the base and 31.2 ps in the grade, against 93.7 and 87.9 ps
+before. The grade's trunk stage ran a second session on a pin without an
+access point, and the base's ECO did the same
+on ``u_join2.g_record[4].entry[126]_reg/SE``; no two sessions held a
+database at once, and the machine kept at least 9 GB free.
+
+.. list-table:: ECO rounds, hold at FF in the flow's session (ps)
+   :header-rows: 1
+
+   * - configuration
+     - round 1
+     - round 2
+     - round 3
+     - time
+   * - base, 943 ps
+     - -5.14
+     - 3.85
+     - 6.52
+     - 3,592 s on 8 threads
+   * - grade, 869 ps
+     - -5.22
+     - 4.52
+     - 7.06
+     - 2,685 s on 7 threads
+
+Base. Sign-off (``signoff run signoff/par.toml``) read::
+
+    FAIL  clocks       7 of 11 items passed
+            fail port_skew/func/SS/gclk: 0.066074 ns (at most 0.04715), u_bank2.attr_rsp_valid_reg/CLK at 0.3597, mean 0.2936; 2 of 2068 port registers over
+            fail pending/slew/*/TT: nothing fails under the pending row par:clocks:slew/*/TT: remove the row
+    FAIL  goals        9 of 10 items passed
+            fail pending/hold_slack_ns: nothing fails under the pending row par:goals:hold_slack_ns: remove the row
+    OPEN  record       7 of 16 items passed
+    SIGNOFF FAIL par (not signed off): 27 passed; failed: clocks, goals; open: record; not applicable: frozen, antenna, levels, faults
+
+The two rows were removed. Setup at SS is +15.3 ps in functional mode and
++165.6 ps in shift mode, hold +6.5 ps at FF, power 111.3 mW, IR drop
+1.98%, DRC 0 in 76 of 378 windows, 61,445 logic cells. The new miss is
+the skew of two port registers from the mean clock arrival, 66.1 ps at SS
+against 47.15 ps. Both sit on the leaf net of
+``clkbuf_4_8_0_clock_leaf_3_1``, whose group is also the latest
+(``u_join3.record_read[6]_reg``): ``make route-clock-report`` reads
+insertion 390.9 ps and skew with OCV 126.5 ps at SS, and a routed latency
+spread of 86.5 ps. The clock stage split a copy of that buffer off to the
+east side of bank 3's RAM; whether the copy makes the group late was not
+checked. ``make scan-en-timing`` reaches all 21,221 SE pins with a tester
+lead time of 279.6 ps and 80.6 ps of hold after the edge; SLVT 18.7%,
+27,324 padded cells and no padding violation, trunk 100.00% of 2,198.5 um
+on M6 and M7. Start utilization reads 56.8%.
+
+Grade. Sign-off (``signoff run signoff/par_1150.toml``) read::
+
+    FAIL  clocks       10 of 11 items passed
+            fail pending/slew/*/TT: nothing fails under the pending row par_1150:clocks:slew/*/TT: remove the row
+    OPEN  record       7 of 16 items passed
+    SIGNOFF FAIL par_1150 (not signed off): 28 passed; failed: clocks; open: record; not applicable: frozen, antenna, levels, faults
+
+With the row removed only the record stays open. Setup at SS is +4.9 ps
+at 869 ps in functional mode and +165.6 ps in shift mode, hold +7.1 ps,
+port registers 28.1 ps from the mean, power 121.3 mW, IR drop 2.16%, DRC
+0 in the run's windows, SLVT 19.2%. ``make grade-route-clock-report``
+reads insertion 401.2 ps and skew with OCV 139.9 ps at SS.
+
+Every other project step passed on both: the scan simulation, the
+four-state run on RTL and netlist, the timing models, the spare check and
+its self-test, the floorplan check, pins and its self-test, and the
+endpoint check of both modes. The start utilization step stays open on
+its listed miss. The sign-off runs were not run again after the stale
+rows were removed.
+
+.. list-table:: Second and third development builds
+   :header-rows: 1
+
+   * - figure
+     - base, second
+     - base, third
+     - grade, second
+     - grade, third
+   * - setup at SS, functional (ps)
+     - +2.4
+     - +15.3
+     - +11.1
+     - +4.9
+   * - hold at FF (ps)
+     - +4.97
+     - +6.52
+     - +6.5
+     - +7.06
+   * - clock pin slew at TT (ps)
+     - 93.7
+     - 30.9
+     - 87.9
+     - 31.2
+   * - insertion, skew with OCV at SS (ps)
+     - 384.6, 127.1
+     - 390.9, 126.5
+     - 381.9, 122.2
+     - 401.2, 139.9
+   * - port registers from the mean at SS (ps)
+     -
+     - 66.1
+     -
+     - 28.1
+   * - power (mW)
+     - 109.5
+     - 111.3
+     - 119.3
+     - 121.3
+
+
 What failed or went unchecked
 -----------------------------
 
@@ -501,3 +625,15 @@ Of the second development build:
 - DRC drew 76 of the die's 378 windows in each run.
 - The ordering models were updated alongside the RTL, not before it.
 - The grade's trunk stage starts its second session from inside the first.
+
+Of the third development build:
+
+- The base's port-register skew, 66.1 ps at SS against 47.15 ps on two
+  registers, and insertion and skew with OCV at SS in both (``make
+  route-clock-report``). The cause in the routed tree was not found.
+- ``record`` in both, until a record run; no record or release run of
+  ``make signoff`` on a clean clone was made in this round.
+- Start utilization, 56.8% against 48% +- 2.
+- Unicast batches longer than 32 PRIMs (``make throughput``).
+- ``+test=credits`` at ``JOIN_DEPTH`` 4 and 6.
+- DRC drew 76 of the die's 378 windows in each run.

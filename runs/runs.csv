@@ -66,3 +66,6 @@ release 1.4 base layout at 943 ps (development build; sign-off: shift setup at S
 release 1.4 grade layout at 869 ps (development build; sign-off: shift setup at SS and the scan_en port buffer fail),final,-184.7,,7.1,0,0,35580,release_1.4.rst
 release 1.4 base at 943 ps (second development build at 77effcf: scan_en tree; sign-off: clock pin slew at TT and the 5 ps hold goal fail),final,2.4,,4.97,0,0,35580,release_1.4.rst
 release 1.4 grade at 869 ps (second development build at 774600e: scan_en tree; sign-off: clock pin slew at TT fails),final,11.1,,6.5,0,0,35580,release_1.4.rst
+release 1.4 base at 943 ps (global route of the first batch-end RTL at 0f75c07; stopped: offer path -23.3 ps),grt,-23.3,-147.4,3.1,,,,release_1.4.rst
+release 1.4 base at 943 ps (third development build at 9818751: batch ends back to back; sign-off: port-register skew fails),final,15.3,,6.5,0,0,35580,release_1.4.rst
+release 1.4 grade at 869 ps (third development build at 9818751: batch ends back to back; sign-off passes but for the record),final,4.9,,7.1,0,0,35580,release_1.4.rst
