@@ -56,8 +56,8 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-final database of the release 1.4 second development build (commit
-77effcf).
+final database of the release 1.4 third development build (commit
+9818751).
 
 .. list-table::
    :header-rows: 1
@@ -66,81 +66,38 @@ final database of the release 1.4 second development build (commit
      - budget (ps)
      - SS (ps)
      - FF (ps)
-   * - latest arrival at an SE pin (``u_join2.g_record[3].entry[56]_reg``)
+   * - latest arrival at an SE pin (``u_bank0.command_data[68]_reg``)
      -
-     - 462.4
-     - 342.7
-   * - earliest arrival at an SE pin (``u_input2.entry_eob[4]_reg``)
+     - 419.2
+     - 309.4
+   * - earliest arrival at an SE pin
      -
-     - 291.9
-     - 195.9
+     - 281.9
+     - 182.9
    * - latest arrival at a clock gate
      -
-     - 428.4
-     - 318.1
+     - 404.4
+     - 298.1
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 307.2
-     - 230.3
+     - 279.6
+     - 197.1
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
-     - 50.7
-     - 45.3
+     - 80.6
+     - 79.9
    * - slack of the 2,500 ps bound in the shift SDC
      - 0
-     - 1,967.2
-     - 2,112.5
+     - 2,012.8
+     - 2,149.5
 
-The figures cover the 21,227 SE pins of 21,008 scan flops and 219 clock
-gates. The lead time is set at ``u_join3.u_port_icg.u_cell`` (arrival
-421.3 ps plus setup 47.9 ps less its clock at 161.9 ps, at SS), and the
-hold figure at ``u_bank3.write_record[26]_reg``, whose clock arrives
-384.5 ps after the ``scan_clk`` edge while ``scan_en`` reaches it in
-349.4 ps. That is why the second figure is a requirement on the tester and
+The figures cover the 21,221 SE pins of 21,006 scan flops and 215 clock
+gates. The lead time is set at ``u_bank3.u_queue_icg.u_cell_copy_1``
+(arrival 404.4 ps plus setup 50.4 ps less its clock at 175.2 ps, at SS),
+and the hold figure at ``u_bank2.attr_rsp_valid_reg``, whose clock arrives
+390.8 ps after the ``scan_clk`` edge while ``scan_en`` reaches it in
+316.2 ps. That is why the second figure is a requirement on the tester and
 not a port budget.
-
-``scan_en`` drives one port buffer beside its pin, which drives a tree of
-one root, 8, 64 and 512 buffers built at placement; each leaf serves up to
-48 SE pins, and the clock stage moves each clock gate's SE pin to the
-nearest leaf once the gate stands by its registers.
-
-Port timing
------------
-
-Budgets are counted from the mean clock arrival at the block's registers.
-Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded
-with 10 fF in the block's own timing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - side
-     - input delay (ps)
-     - output delay (ps)
-   * - ``geo*``
-     - west
-     - 470
-     - 470
-   * - ``vtx*``
-     - north
-     - 360
-     - 360
-   * - ``ras*``
-     - east
-     - 470
-     - 470
-   * - ``attr*``
-     - south, east half
-     - 470
-     - 425
-   * - ``scan_*``
-     - south, west half
-     - 470
-     - 470
-
-In shift mode every port but ``scan_en`` has 2.5 ns in and out against
-``scan_clk``.
 
 Clock insertion and port hold
 -----------------------------
@@ -152,7 +109,7 @@ covers 21,020 clock pins (21,008 registers and 12 RAM pins) with 5% OCV
 below the branch. Each input must stay steady after the ``gclk`` edge at
 the pin for the largest hold arc of its interface, which includes the
 derates. The clock figures come from the clock reports of the final
-database of the release 1.4 second development build (commit 77effcf).
+database of the release 1.4 third development build (commit 9818751).
 
 .. list-table::
    :header-rows: 1
@@ -162,41 +119,41 @@ database of the release 1.4 second development build (commit 77effcf).
      - SS
      - TT
      - FF
-   * - latest clock arrival (``u_bank3.write_record[18]_reg``)
+   * - latest clock arrival (``u_join3.record_read[6]_reg``)
      - 350
-     - 384.6
-     - 317.5
-     - 284.2
+     - 390.9
+     - 327.2
+     - 296.9
    * - skew, with OCV below the branch
      - 80
-     - 127.1
-     - 113.6
-     - 108.4
+     - 126.5
+     - 118.1
+     - 116.7
    * - latency spread, nominal
      -
-     - 91.0
-     - 85.2
-     - 83.4
+     - 86.5
+     - 86.2
+     - 88.3
    * - mean register latency
      -
-     - 289.6
-     - 231.5
-     - 201.7
-   * - largest distance of a port register from the mean (2,076 registers)
+     - 293.6
+     - 234.9
+     - 204.9
+   * - largest distance of a port register from the mean (2,068 registers)
      - 47.2
-     - 25.9
-     - 26.3
-     - 31.5
+     - 66.1
+     - 66.5
+     - 68.6
 
-Insertion at SS and skew at every corner are over their limits, between
-three ``u_bank3.write_record`` registers 23 um from the last buffer of
-the first copy of ``u_bank3.u_write_icg``, whose clock pins also read
-93.7 ps of slew at TT against 60 ps, and the earliest registers below
-``u_join3.u_port_icg.u_cell`` (``u_join3.port_desc[96]_reg``).
+Insertion at SS, skew at every corner and the distance of two port
+registers from the mean are over their limits. The latest registers,
+``u_bank2.attr_rsp_valid_reg`` among them, share the leaf net of
+``clkbuf_4_8_0_clock_leaf_3_1``, and the earliest sit below
+``u_join1.u_port_icg.u_cell`` (``u_join1.port_desc[61]_reg``).
 
 The insertion range and hold figures of each interface below come from
 the views of the first development build (RTL at commit 3895525), and were
-not read again from the second build's views.
+not read again from the second or third build's views.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +655,6 @@ build, apart from its SLVT share, which is from the second. Release 1.3's
 release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 c8c8ee4) rebuilt the record run's databases and views, gave the same
 figures, and signed the grade off. The views in ``views/par_1150/`` come
-from a later build that is not signed off, the release 1.4 second
-development build, with the grade built at commit 774600e (Release 1.4:
-unicast throughput, padding count and shift-mode timing, Second
-development build).
+from a later build that is not signed off, the release 1.4 third
+development build at commit 9818751 (Release 1.4: unicast throughput,
+padding count and shift-mode timing, Third development build).
