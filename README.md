@@ -15,8 +15,8 @@ the same RTL at 1.15 GHz (869 ps) in the same outline.
 
 ![routed floorplan](runs/release_1.4_layout.png)
 
-*Routed base of release 1.4, from the second development build at commit
-77effcf (`make route-images`, `runs/release_1.4.rst`). White
+*Routed base of release 1.4, from the third development build at commit
+9818751 (`make route-images`, `runs/release_1.4.rst`). White
 outlines are the RAMs: the reorder-buffer column and the banks in two
 mirrored pairs in the south-east. Cells are coloured by unit: input units
 green, crossbar orange, reorder buffers cyan, joins magenta, bank writers
@@ -25,32 +25,32 @@ buffers are not drawn.*
 
 ## Status
 
-Release 1.4 is not signed off. Both layouts were built from commit 77effcf
+Release 1.4 is not signed off. Both layouts were built from commit 9818751
 in a development build, not by a record or release run of `make signoff`
-from a clean clone; a record run on a clean clone of 0151ae6 was stopped at
-the timing ECO (`runs/release_1.4.rst`). `signoff run signoff/par.toml` on
-the base reads `SIGNOFF FAIL par: 27 passed; failed: clocks, goals; open:
-record`. Every miss stands in `signoff/pending` with its figure:
+from a clean clone (`runs/release_1.4.rst`, Third development build).
+Every miss stands in `signoff/pending` with its figure:
 
-- Clock pin slew at TT is 93.7 ps against 60 ps on three
-  `u_bank3.write_record` registers that hang 23 um from the last buffer of
-  a clock gate copy. The same three registers set the latest clock arrival,
-  so insertion (384.6 ps at SS) and skew with OCV (127.1 ps) miss 350 and
-  80 ps as well.
-- Hold at FF is 4.97 ps, 0.03 ps under the 5 ps kept for the chip.
-- `record` waits for a record run.
-- Start utilization is 56.6% of the frozen core against 48%.
+- The base's sign-off fails on two port registers whose clock arrives
+  66.1 ps from the mean at SS against 47.2 ps. They hang on one leaf of the
+  routed tree that is also the latest, so insertion (390.9 ps at SS) and
+  skew with OCV (126.5 ps) miss 350 and 80 ps, in the grade too (401.2
+  and 139.9 ps).
+- `record` waits for a record run, in both configurations.
+- Start utilization is 56.8% of the frozen core against 48%.
+- Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
+  (`make throughput`).
 
-Shift mode now passes: `scan_en` has a buffer tree with a port buffer, and
-reaches its last SE pin 462 ps after the pin at SS. The grade reads
-`SIGNOFF FAIL par_1150: 28 passed; failed: clocks; open: record`, on the
-same three registers (87.9 ps), with setup +11.1 ps at 869 ps and hold
-+6.5 ps at FF.
+The base's `signoff run` also reported two pending rows with nothing left
+under them (clock slew, hold goal), which are removed; the grade's run
+reported one (clock slew), also removed, which leaves only its record
+open. Neither run was repeated after the rows were removed. Setup at SS is
++15.3 ps in the base and +4.9 ps in the grade at 869 ps, hold +6.5 and
++7.1 ps at FF.
 
 ## Targets and measured results
 
-Figures of the 1.06 GHz block from the second development build, at
-commit 77effcf (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
+Figures of the 1.06 GHz block from the third development build, at
+commit 9818751 (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
 own steps on its final database. Figures that rest on the RAMs are
 estimates, since the kit gives them only a typical Liberty view and the
 specification gives their power. The grade's figures are in
@@ -58,25 +58,27 @@ specification gives their power. The grade's figures are in
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, functional mode | 943 ps | +2.4 ps | `signoff run`, slack |
-| setup at SS, shift mode | 5,000 ps | +166.4 ps | `signoff run`, slack |
-| hold at FF, both modes, kept for the chip | 5 ps | +4.97 ps (miss) | `signoff run`, slack and goals |
-| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 384.6 ps, 127.1 ps (miss); TT 317.5 / 113.6, FF 284.2 / 108.4 | `make route-clock-report` |
-| clock pin slew | 60 ps | 93.7 ps at TT on three registers (miss) | `signoff run`, clocks |
-| port registers from the mean | 47.2 ps | 31.5 ps | `signoff run`, clocks |
-| throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.952 | `signoff run`, bench and goals |
+| setup at SS, functional mode | 943 ps | +15.3 ps | `signoff run`, slack |
+| setup at SS, shift mode | 5,000 ps | +165.6 ps | `signoff run`, slack |
+| hold at FF, both modes, kept for the chip | 5 ps | +6.5 ps | `signoff run`, slack and goals |
+| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 390.9 ps, 126.5 ps (miss); TT 327.2 / 118.1, FF 296.9 / 116.7 | `make route-clock-report` |
+| clock pin slew | 60 ps | 30.9 ps at TT | `signoff run`, clocks |
+| port registers from the mean | 47.2 ps | 66.1 ps at SS on 2 of 2,068 registers (miss) | `signoff run`, clocks |
+| throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.958 | `signoff run`, bench and goals |
+| throughput, unicast batches of eight dealt in turn | at least 1.9 primitives/cycle | 2.000 | `signoff run`, bench |
+| throughput, unicast batches with an equal share per raster | two primitives/cycle | 1.954 or more up to 32 PRIMs a batch; 64 PRIMs 1.895 (random), 1.258 (blocks) (miss) | `make throughput` |
 | coverage, mutants | 90%; 85% / 70% | 100% lines and branches; 100% and 100% control, by the design's own bench | `signoff run`, coverage and mutants |
-| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,227 (release 1.3: 49,895) | `signoff run`, size |
+| cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,445 (release 1.3: 49,895) | `signoff run`, size |
 | die | 35,600 um2, outline of release 1.0 | 35,580 um2, 206.226 x 172.530 um | `signoff run`, goals |
-| utilization at start | 48% | 56.6% (miss) | `make start-utilisation` |
-| SLVT share | at most 35% | 18.8% | `make vt-share` |
+| utilization at start | 48% | 56.8% (miss) | `make start-utilisation` |
+| SLVT share | at most 35% | 18.7% | `make vt-share` |
 | scan chains | 32, within 5% | 32 chains, all shift | `make scan-sim` |
-| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 307.2 ps, 50.7 ps | `make scan-en-timing` |
+| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 279.6 ps, 80.6 ps | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 on the RTL and on the final netlist | `make xcheck` |
-| power at the workload (estimate) | | 109.5 mW | `signoff run`, power |
-| static IR drop per rail (estimate) | 3% | 1.95% | `signoff run`, ir |
+| power at the workload (estimate) | | 111.3 mW | `signoff run`, power |
+| static IR drop per rail (estimate) | 3% | 1.98% | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 violations in the run's 76 of 378 windows | `signoff run`, drc |
-| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,213.4 um, 0, 0 (27,339 padded cells) | `make route-figures` |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,198.5 um, 0, 0 (27,324 padded cells) | `make route-figures` |
 | pins and outline as release 1.0 | equal | equal | `make pins-check` |
 
 ## Release 1.4
@@ -195,13 +197,13 @@ content of its inputs changes.
 - Release 1.4 is not signed off (Status above). Its layouts come from a
   development build; a record and a release run of `make signoff` have not
   been made.
-- The clock stage leaves a last buffer whose registers spread 25 um, under
-  its 30 um split, and three of them, 23 um away, miss the clock slew limit
-  and set insertion and skew. The clock stage's tree read within 350 and
-  80 ps before routing on one placement, and over them once routed on
-  another, so its balance does not hold across routing.
-- Hold at FF ends 0.03 ps under the 5 ps kept for the chip after the ECO's
-  three rounds.
+- The clock tree's balance does not hold across routing. At the clock
+  stage the base read 362.9 ps of insertion and 84.4 ps of skew with OCV
+  at SS; routed, 390.9 and 126.5 ps, with a latency spread of 86.5 ps, and
+  the latest leaf also holds the two port registers that miss their
+  budget. The cause in the routed tree was not found. The clock stage also
+  split a copy of that leaf's buffer to the far side of a RAM, and whether
+  the copy adds to the delay was not checked.
 - The crossbar keeps a flit-credit flag per source and output that nothing
   reads.
 - Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
@@ -212,14 +214,16 @@ content of its inputs changes.
   `signoff/pending`.
 - `+test=credits` expects the eight descriptors of the delivered
   `JOIN_DEPTH` and fails at depths 4 and 6; the other runs pass at 4 to 12.
-- The cell count, 61,227, is 22% over the plan's 50,000, and start
-  utilization is 56.6% of the frozen core, because of the eight-record
+- The cell count, 61,445, is 23% over the plan's 50,000, and start
+  utilization is 56.8% of the frozen core, because of the eight-record
   input queues.
 - The ordering models of release 1.4's queue (Q1) were updated alongside
   the RTL, not before it; those of the batch-end rule (Q2) came first.
   Counterexamples CE7 to CE11 have no directed bench case
   (`doc/ordering_model.rst`).
-- Timing margins are thin: functional setup +2.4 ps at SS on the base.
+- Timing margins are thin: functional setup +4.9 ps at SS on the grade at
+  869 ps. The queue's offer path failed global route by 23.3 ps in its
+  first form and was rewritten (`runs/release_1.4.rst`).
 - The flow's own final timing report takes the port budgets' reference
   register at FF, where the ECO needs it, and applies it at SS too, so it
   reads setup lower than sign-off. Sign-off alone is judged.
