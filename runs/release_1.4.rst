@@ -534,8 +534,21 @@ against 47.15 ps. Both sit on the leaf net of
 (``u_join3.record_read[6]_reg``): ``make route-clock-report`` reads
 insertion 390.9 ps and skew with OCV 126.5 ps at SS, and a routed latency
 spread of 86.5 ps. The clock stage split a copy of that buffer off to the
-east side of bank 3's RAM; whether the copy makes the group late was not
-checked. ``make scan-en-timing`` reaches all 21,221 SE pins with a tester
+east side of bank 3's RAM. The routed clock path at SS (OpenSTA on the
+final database and SPEF) reads::
+
+    18   59.8   62.8   23.7 1204.7 ^ clkbuf_0_clock_leaf_3_1/Y (BUFx12f_ASAP7_75t_SL)
+     3    3.7   16.9   66.4 1271.2 ^ clkbuf_4_8_0_clock_leaf_3_1/Y (BUFx12f_ASAP7_75t_SL)
+
+The buffer above drives 18 loads and 59.8 fF, the split copies among them,
+and its 62.8 ps edge and wire make the last stage 66.4 ps. The split's
+copies load the net above them, which the latency balance does not see
+again after routing. This is read from one path and not yet fixed.
+
+A later ``signoff run --only clocks,goals`` of each configuration, with
+the stale rows removed, read the base's port skew as open under its new
+row and the grade's clocks as passing; goals could not be judged in such a
+partial run, since it measures none of their figures. ``make scan-en-timing`` reaches all 21,221 SE pins with a tester
 lead time of 279.6 ps and 80.6 ps of hold after the edge; SLVT 18.7%,
 27,324 padded cells and no padding violation, trunk 100.00% of 2,198.5 um
 on M6 and M7. Start utilization reads 56.8%.

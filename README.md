@@ -201,9 +201,10 @@ content of its inputs changes.
   stage the base read 362.9 ps of insertion and 84.4 ps of skew with OCV
   at SS; routed, 390.9 and 126.5 ps, with a latency spread of 86.5 ps, and
   the latest leaf also holds the two port registers that miss their
-  budget. The cause in the routed tree was not found. The clock stage also
-  split a copy of that leaf's buffer to the far side of a RAM, and whether
-  the copy adds to the delay was not checked.
+  budget. On that leaf's path the buffer above drives 18 loads and 59.8 fF,
+  the clock stage's split copies among them, for a 62.8 ps edge; the
+  split's extra load on the net above is not balanced again after routing.
+  This is read from one path and not yet fixed.
 - The crossbar keeps a flit-credit flag per source and output that nothing
   reads.
 - Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
