@@ -183,7 +183,10 @@ close $report
 puts [exec cat $out/reports/trunk.rpt]
 
 # GATES AND LEAF DRIVERS ON THE TAPS
-# A gate hangs on the nearest tap. The free-running registers near a tap share one leaf driver.
+# A gate hangs on the nearest tap. The free-running registers near a tap share one leaf driver for
+# each side of a RAM that they stand on, so that no tree below a leaf driver crosses a RAM. Each leaf
+# driver stands beside its tap: the tap's net then reaches it over the shortest wire, and the leaf
+# driver's own net, with one load, carries the distance to its tree.
 proc nearest_tap {position} {
   global taps point
   set best {}
@@ -207,17 +210,27 @@ set free_of [dict create]
 foreach iterm $free_pins {
   dict lappend free_of [nearest_tap [clock_pin_position $iterm]] $iterm
 }
+set macro_boxes [clock_macro_boxes]
+set leaf_count 0
 dict for {tap pins} $free_of {
-  set where [clock_free_point [clock_centroid [lmap pin $pins {clock_pin_position $pin}]]]
-  set leaf [clock_cell clock_leaf_[string range $tap 4 end] $clock(leaf_cell) $where]
-  set leaf_net [clock_net clock_leaf_[string range $tap 4 end]]
-  clock_connect [clock_input $leaf] $trunk_net($tap)
-  clock_connect [clock_output $leaf] $leaf_net
-  foreach pin $pins {
-    clock_connect $pin $leaf_net
+  set points [lmap pin $pins {clock_pin_position $pin}]
+  set sides [clock_sides $points [lsearch -all -glob $pins *] $macro_boxes]
+  set side_index 0
+  foreach side $sides {
+    set name clock_leaf_[string range $tap 4 end][expr {$side_index ? "_$side_index" : ""}]
+    incr side_index
+    set leaf [clock_cell $name $clock(leaf_cell) [clock_free_point [dict get $point $tap]]]
+    set leaf_net [clock_net $name]
+    clock_connect [clock_input $leaf] $trunk_net($tap)
+    clock_connect [clock_output $leaf] $leaf_net
+    foreach index $side {
+      clock_connect [lindex $pins $index] $leaf_net
+    }
+    lappend groups [clock_output $leaf]
+    incr leaf_count
   }
-  lappend groups [clock_output $leaf]
 }
+puts "leaf drivers: $leaf_count on [dict size $free_of] taps"
 if {[llength [$port_net getITerms]] != 1} {
   error "$clock(port) still drives [expr {[llength [$port_net getITerms]] - 1}] pins besides the root"
 }
@@ -292,7 +305,6 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $clock(tree_cells
 # same input net. A RAM is narrower than the span (bank 3's writer had registers 23 um apart on its two
 # sides, and the wire went round the RAM for 94 ps at TT), so a cluster is also split by the side of a
 # macro that its registers stand on.
-set macro_boxes [clock_macro_boxes]
 set split 0
 foreach root $groups {
   lassign [clock_tree_below [$root getNet]] nets -
