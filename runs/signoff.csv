@@ -1,32 +1,32 @@
 name,figure,value
-par,bench_prims_per_cycle,2
-par,cell_area_um2,11550.6
+par,bench_prims_per_cycle,1.958
+par,cell_area_um2,14189.4
 par,core_area_um2,33962.6
 par,die_area_um2,35580.2
-par,excepted_endpoints,4
-par,exceptions,6
-par,hold_slack_ns,0.006749
-par,max_delays_ns,0.2
+par,excepted_endpoints,42446
+par,exceptions,7
+par,hold_slack_ns,0.006559
+par,max_delays_ns,2.7
 par,period_ns,0.943
-par,power_mw,106.957
-par,setup_slack_ns,0.032837
-par,synth_cells,53155
-par,timed_endpoints,73416
-par,wire_length_um,452750
-par_1150,bench_prims_per_cycle,2
-par_1150,cell_area_um2,11627.7
+par,power_mw,111.554
+par,setup_slack_ns,0.0078
+par,synth_cells,65365
+par,timed_endpoints,109823
+par,wire_length_um,573934
+par_1150,bench_prims_per_cycle,1.958
+par_1150,cell_area_um2,14164.7
 par_1150,core_area_um2,33962.6
 par_1150,die_area_um2,35580.2
-par_1150,excepted_endpoints,4
-par_1150,exceptions,6
-par_1150,hold_slack_ns,0.006878
-par_1150,max_delays_ns,0.2
+par_1150,excepted_endpoints,42446
+par_1150,exceptions,7
+par_1150,hold_slack_ns,0.006648
+par_1150,max_delays_ns,2.7
 par_1150,period_ns,0.869
-par_1150,power_mw,116.784
-par_1150,setup_slack_ns,0.017267
-par_1150,synth_cells,53181
-par_1150,timed_endpoints,73428
-par_1150,wire_length_um,456643
+par_1150,power_mw,121.414
+par_1150,setup_slack_ns,0.012068
+par_1150,synth_cells,65365
+par_1150,timed_endpoints,109823
+par_1150,wire_length_um,573384
 par_viewport_clamp,bench_prims_per_cycle,2
 par_viewport_clamp,cell_area_um2,11550.6
 par_viewport_clamp,core_area_um2,33962.6
