@@ -543,7 +543,8 @@ final database and SPEF) reads::
 The buffer above drives 18 loads and 59.8 fF, the split copies among them,
 and its 62.8 ps edge and wire make the last stage 66.4 ps. The split's
 copies load the net above them, which the latency balance does not see
-again after routing. This is read from one path and not yet fixed.
+again after routing. The cause, found after this build, is given under
+Leaf drivers on each side of a RAM.
 
 A later ``signoff run --only clocks,goals`` of each configuration, with
 the stale rows removed, read the base's port skew as open under its new
@@ -613,6 +614,176 @@ rows were removed.
      - 121.3
 
 
+Leaf drivers on each side of a RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the clock arrival at every last buffer of the third build's
+clock-stage database (placement estimate) with the final database and its
+SPEF, both at SS. Every tap's groups arrived 5 to 16 ps earlier once
+routed, except those below tap 3_1, which arrived 6 ps later, and the two
+last buffers with the port registers, 57 ps later. Two wires made the
+difference::
+
+    stage                                         estimate   routed
+    clock_trunk_tap_3_1/Y to clock_leaf_3_1/A      8.9 ps    41.5 ps
+    clkbuf_0_clock_leaf_3_1/Y to clkbuf_4_8_0/A   12.0 ps    52.3 ps
+
+- The leaf driver of tap 3_1 stood at the middle of its registers, 29 um
+  from the tap and east of bank 3's RAM. The routed tap net reached it
+  last, behind 2.0 kOhm, with a 128.5 ps edge at its input.
+- The tree below it also served five bank 2 registers in the channel
+  west of bank 3. Its root net, with 18 loads, ran 174 um, 93 um of it on
+  M4 and M5 over and around the RAM, where the estimate takes M6 and M7.
+
+The global route's parasitics gave the same two wires (38.1 and 53.9 ps),
+so the fix can be judged there. The clock stage now gives the
+free-running registers of a tap one leaf driver for each side of a RAM
+that they stand on, and places each leaf driver beside its tap, so that
+its own net, with one load, carries the distance to its tree (20 leaf
+drivers on 16 taps, commit a716d74). Setup at global route then read
+-10.4 ps in the base and -2.7 ps in the grade, with no overflow.
+
+.. list-table:: Base clock at SS before and after (``make clock-report``; port registers on the global route by the same script)
+   :header-rows: 1
+
+   * - figure
+     - third build
+     - a716d74
+   * - insertion at cts (ps)
+     - 362.9
+     - 340.2
+   * - skew with OCV at cts (ps)
+     - 84.4
+     - 63.9
+   * - latency spread at cts (ps)
+     - 49.0
+     - 30.3
+   * - port registers from the mean at cts (ps)
+     - 32.9
+     - 14.8
+   * - port registers from the mean at global route (ps)
+     -
+     - 26.6
+
+Fourth development build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations were built again in the development build (``make
+layouts``) from commit a716d74, which changes only the clock stage. Views
+were written from each final database and copied to ``views/``, then
+``signoff run --record`` and the project's steps ran on each, and
+``runs/signoff.csv`` took the runs' figures.
+
+.. list-table:: ECO rounds, hold at FF in the flow's session (ps)
+   :header-rows: 1
+
+   * - configuration
+     - round 1
+     - round 2
+     - round 3
+     - time
+   * - base, 943 ps
+     - -3.78
+     - 6.26
+     - 6.56
+     - 4,657 s on 8 threads
+   * - grade, 869 ps
+     - 3.41
+     - 6.65
+     -
+     - 2,232 s on 7 threads
+
+The base's routed database read -7.4 ps of setup before the ECO, on
+``ras1_ready`` to ``u_bank1.ras_desc[94]_reg``, whose register hangs on
+the early leaf of tap 3_2 (271 ps) while the port budget counts from the
+mean arrival. The first round's setup repair left +5.8 ps.
+
+Both sign-off runs failed only on pending rows with nothing left under
+them. The base's read::
+
+    FAIL  clocks       10 of 11 items passed
+            fail pending/port_skew/func/*/gclk: nothing fails under the pending row par:clocks:port_skew/func/*/gclk: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row par:record: remove the row
+    SIGNOFF FAIL par (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, levels, faults
+
+and the grade's::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row par_1150:record: remove the row
+    SIGNOFF FAIL par_1150 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+The three rows were removed and ``signoff run`` was made again on each
+database, without ``--record``:
+
+    SIGNOFF PASS par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup at SS reads +7.8 ps in the base (``ras3_ready`` to
+``u_bank3.ras_desc[114]_reg``) and +12.1 ps in the grade at 869 ps, and
++165.6 ps in shift mode. Hold at FF reads +6.56 and +6.65 ps, power 111.6
+and 121.4 mW, IR drop 1.98% and 2.16%, port registers 31.5 and 26.0 ps
+from the mean at SS, clock pin slew at TT 26.8 and 22.3 ps, DRC 0 in 76
+of 378 windows.
+
+Every other project step passed on both: the scan simulation, the
+four-state run on RTL and netlist, the timing models, the scan enable
+timing, the spare check and its self-test, the floorplan check, pins and
+its self-test, the route figures and, in the base, the endpoint check of
+both modes. Start utilization stays open on its listed miss, and
+``make route-clock-report`` fails on insertion and skew with OCV.
+
+.. list-table:: Third and fourth development builds
+   :header-rows: 1
+
+   * - figure
+     - base, third
+     - base, fourth
+     - grade, third
+     - grade, fourth
+   * - setup at SS, functional (ps)
+     - +15.3
+     - +7.8
+     - +4.9
+     - +12.1
+   * - hold at FF (ps)
+     - +6.52
+     - +6.56
+     - +7.06
+     - +6.65
+   * - insertion, skew with OCV at SS (ps)
+     - 390.9, 126.5
+     - 389.3, 129.1
+     - 401.2, 139.9
+     - 351.2, 90.1
+   * - latency spread at SS (ps)
+     - 86.5
+     - 90.7
+     -
+     - 55.1
+   * - port registers from the mean at SS (ps)
+     - 66.1
+     - 31.5
+     - 28.1
+     - 26.0
+   * - power (mW)
+     - 111.3
+     - 111.6
+     - 121.3
+     - 121.4
+
+The port registers now sit 31.5 ps from the mean in the base, and the
+grade's clock nearly meets its insertion and skew limits. The base's
+latest registers (``u_bank3.write_record[97]_reg``, 389.3 ps at SS) sit
+below ``u_bank3.u_write_icg.u_cell_copy_1`` on tap 3_1. The gate copy
+stands east of bank 3's RAM at (190.2, 81.3) um and that register in the
+channel west of it at (166.2, 69.1) um, so the tree below the gate crosses
+the RAM, as the leaf driver's did. In the third build the gate copy's
+clock pin also sat behind 1.6 kOhm of the routed tap net. The gate copies
+are clustered by distance alone, not by the side of a RAM; this was not
+changed in this round.
+
+
 What failed or went unchecked
 -----------------------------
 
@@ -643,9 +814,21 @@ Of the third development build:
 
 - The base's port-register skew, 66.1 ps at SS against 47.15 ps on two
   registers, and insertion and skew with OCV at SS in both (``make
-  route-clock-report``). The cause in the routed tree was not found.
+  route-clock-report``). The cause was found after this build.
 - ``record`` in both, until a record run; no record or release run of
   ``make signoff`` on a clean clone was made in this round.
+- Start utilization, 56.8% against 48% +- 2.
+- Unicast batches longer than 32 PRIMs (``make throughput``).
+- ``+test=credits`` at ``JOIN_DEPTH`` 4 and 6.
+- DRC drew 76 of the die's 378 windows in each run.
+
+Of the fourth development build:
+
+- Insertion and skew with OCV at SS in both (``make route-clock-report``):
+  389.3 and 129.1 ps in the base, 351.2 and 90.1 ps in the grade, whose
+  skew also reads 81.0 ps at TT.
+- The layouts come from a development build; no run of ``make signoff``
+  on a clean checkout was made in this round.
 - Start utilization, 56.8% against 48% +- 2.
 - Unicast batches longer than 32 PRIMs (``make throughput``).
 - ``+test=credits`` at ``JOIN_DEPTH`` 4 and 6.

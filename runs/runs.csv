@@ -69,3 +69,5 @@ release 1.4 grade at 869 ps (second development build at 774600e: scan_en tree; 
 release 1.4 base at 943 ps (global route of the first batch-end RTL at 0f75c07; stopped: offer path -23.3 ps),grt,-23.3,-147.4,3.1,,,,release_1.4.rst
 release 1.4 base at 943 ps (third development build at 9818751: batch ends back to back; sign-off: port-register skew fails),final,15.3,,6.5,0,0,35580,release_1.4.rst
 release 1.4 grade at 869 ps (third development build at 9818751: batch ends back to back; sign-off passes but for the record),final,4.9,,7.1,0,0,35580,release_1.4.rst
+release 1.4 base at 943 ps (fourth development build at a716d74: leaf drivers by RAM side; sign-off passes with the stale rows removed),final,7.8,,6.6,0,0,35580,release_1.4.rst
+release 1.4 grade at 869 ps (fourth development build at a716d74: leaf drivers by RAM side; sign-off passes with the stale row removed),final,12.1,,6.7,0,0,35580,release_1.4.rst
