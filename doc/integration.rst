@@ -56,8 +56,8 @@ measures it on the routed database at SS and FF, from the ``scan_en`` edge
 at the input of a ``BUFx4_ASAP7_75t_L`` driver and from the ``scan_clk``
 edge at ``gclk``, with the block's derates. The budgets are half a shift
 period before the edge and 500 ps after it. The figures below come from the
-final database of the release 1.4 third development build (commit
-9818751).
+final database of the release 1.4 fourth development build (commit
+a716d74).
 
 .. list-table::
    :header-rows: 1
@@ -66,37 +66,37 @@ final database of the release 1.4 third development build (commit
      - budget (ps)
      - SS (ps)
      - FF (ps)
-   * - latest arrival at an SE pin (``u_bank0.command_data[68]_reg``)
+   * - latest arrival at an SE pin (``u_bank3.command_data[8]_reg``)
      -
-     - 419.2
-     - 309.4
+     - 493.8
+     - 379.2
    * - earliest arrival at an SE pin
      -
-     - 281.9
-     - 182.9
+     - 291.7
+     - 189.1
    * - latest arrival at a clock gate
      -
-     - 404.4
-     - 298.1
+     - 458.4
+     - 349.7
    * - ``scan_en`` steady before the next ``scan_clk`` edge
      - 2,500
-     - 279.6
-     - 197.1
+     - 338.6
+     - 257.2
    * - ``scan_en`` steady after a ``scan_clk`` edge
      - 500
-     - 80.6
-     - 79.9
+     - 52.7
+     - 51.8
    * - slack of the 2,500 ps bound in the shift SDC
      - 0
-     - 2,012.8
-     - 2,149.5
+     - 1,932.8
+     - 2,078.0
 
 The figures cover the 21,221 SE pins of 21,006 scan flops and 215 clock
-gates. The lead time is set at ``u_bank3.u_queue_icg.u_cell_copy_1``
-(arrival 404.4 ps plus setup 50.4 ps less its clock at 175.2 ps, at SS),
-and the hold figure at ``u_bank2.attr_rsp_valid_reg``, whose clock arrives
-390.8 ps after the ``scan_clk`` edge while ``scan_en`` reaches it in
-316.2 ps. That is why the second figure is a requirement on the tester and
+gates. The lead time is set at ``u_bank1.u_write_icg.u_cell``
+(arrival 458.4 ps plus setup 46.8 ps less its clock at 166.7 ps, at SS),
+and the hold figure at ``u_input3.entry_record[907]_reg``, whose clock
+arrives 344.2 ps after the ``scan_clk`` edge while ``scan_en`` reaches it
+in 297.1 ps. That is why the second figure is a requirement on the tester and
 not a port budget.
 
 Clock insertion and port hold
@@ -109,7 +109,7 @@ covers 21,020 clock pins (21,008 registers and 12 RAM pins) with 5% OCV
 below the branch. Each input must stay steady after the ``gclk`` edge at
 the pin for the largest hold arc of its interface, which includes the
 derates. The clock figures come from the clock reports of the final
-database of the release 1.4 third development build (commit 9818751).
+database of the release 1.4 fourth development build (commit a716d74).
 
 .. list-table::
    :header-rows: 1
@@ -119,41 +119,40 @@ database of the release 1.4 third development build (commit 9818751).
      - SS
      - TT
      - FF
-   * - latest clock arrival (``u_join3.record_read[6]_reg``)
+   * - latest clock arrival (``u_bank3.write_record[97]_reg``)
      - 350
-     - 390.9
-     - 327.2
-     - 296.9
+     - 389.3
+     - 322.1
+     - 289.2
    * - skew, with OCV below the branch
      - 80
-     - 126.5
-     - 118.1
-     - 116.7
+     - 129.1
+     - 115.5
+     - 110.6
    * - latency spread, nominal
      -
-     - 86.5
-     - 86.2
-     - 88.3
+     - 90.7
+     - 85.0
+     - 83.6
    * - mean register latency
      -
-     - 293.6
-     - 234.9
-     - 204.9
+     - 291.8
+     - 233.4
+     - 203.5
    * - largest distance of a port register from the mean (2,068 registers)
      - 47.2
-     - 66.1
-     - 66.5
-     - 68.6
+     - 31.5
+     - 31.9
+     - 33.0
 
-Insertion at SS, skew at every corner and the distance of two port
-registers from the mean are over their limits. The latest registers,
-``u_bank2.attr_rsp_valid_reg`` among them, share the leaf net of
-``clkbuf_4_8_0_clock_leaf_3_1``, and the earliest sit below
-``u_join1.u_port_icg.u_cell`` (``u_join1.port_desc[61]_reg``).
+Insertion at SS and skew at every corner are over their limits. The
+latest registers sit below ``u_bank3.u_write_icg.u_cell_copy_1`` on tap
+3_1, and the earliest below ``u_join3.u_port_icg.u_cell``
+(``u_join3.port_desc[105]_reg``).
 
 The insertion range and hold figures of each interface below come from
 the views of the first development build (RTL at commit 3895525), and were
-not read again from the second or third build's views.
+not read again from the later builds' views.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +654,6 @@ build, apart from its SLVT share, which is from the second. Release 1.3's
 release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 c8c8ee4) rebuilt the record run's databases and views, gave the same
 figures, and signed the grade off. The views in ``views/par_1150/`` come
-from a later build that is not signed off, the release 1.4 third
-development build at commit 9818751 (Release 1.4: unicast throughput,
-padding count and shift-mode timing, Third development build).
+from a later build that is not signed off, the release 1.4 fourth
+development build at commit a716d74 (Release 1.4: unicast throughput,
+padding count and shift-mode timing, Fourth development build).

@@ -862,8 +862,10 @@ and the rule figures fail on it.
 Register groups with a real enable (queue entries, pipeline stages, RAM
 ports) are clocked through ``par_icg`` gates, each with at least 16
 registers. The boundary queues are gated per source, not per entry.
-Registers that load every cycle hang on one free-running leaf driver at each
-tap. The RAM clock pins each have their own gate. Below every gate and leaf
+Registers that load every cycle hang on a free-running leaf driver at each
+tap, one for each side of a RAM that they stand on, placed beside the tap
+so that no tree below it crosses a RAM and the tap's net reaches it over
+the shortest wire. The RAM clock pins each have their own gate. Below every gate and leaf
 driver we target one leaf latency, adding delay on small groups and single
 RAM pins. The ``ras`` descriptor register is not gated, since its enable is
 the late ``ras{r}_ready``.

@@ -15,8 +15,8 @@ the same RTL at 1.15 GHz (869 ps) in the same outline.
 
 ![routed floorplan](runs/release_1.4_layout.png)
 
-*Routed base of release 1.4, from the third development build at commit
-9818751 (`make route-images`, `runs/release_1.4.rst`). White
+*Routed base of release 1.4, from the fourth development build at commit
+a716d74 (`make route-images`, `runs/release_1.4.rst`). White
 outlines are the RAMs: the reorder-buffer column and the banks in two
 mirrored pairs in the south-east. Cells are coloured by unit: input units
 green, crossbar orange, reorder buffers cyan, joins magenta, bank writers
@@ -25,32 +25,29 @@ buffers are not drawn.*
 
 ## Status
 
-Release 1.4 is not signed off. Both layouts were built from commit 9818751
-in a development build, not by a record or release run of `make signoff`
-from a clean clone (`runs/release_1.4.rst`, Third development build).
-Every miss stands in `signoff/pending` with its figure:
+Release 1.4 is not signed off. Both layouts were built from commit a716d74
+in a development build, not by `make signoff` from a clean checkout
+(`runs/release_1.4.rst`, Fourth development build). On those databases
+`signoff run signoff/par.toml` and `signoff run signoff/par_1150.toml`
+give SIGNOFF PASS, 30 checks passed each. `runs/signoff.csv` holds their
+figures and `views/` their views, so a clean-checkout run of `make signoff` at this commit can be held to them;
+that run has not been made. Every miss stands in `signoff/pending` with
+its figure:
 
-- The base's sign-off fails on two port registers whose clock arrives
-  66.1 ps from the mean at SS against 47.2 ps. They hang on one leaf of the
-  routed tree that is also the latest, so insertion (390.9 ps at SS) and
-  skew with OCV (126.5 ps) miss 350 and 80 ps, in the grade too (401.2
-  and 139.9 ps).
-- `record` waits for a record run, in both configurations.
+- Clock insertion and skew with OCV at SS, 389.3 and 129.1 ps in the base
+  (351.2 and 90.1 ps in the grade) against 350 and 80 ps (`make
+  route-clock-report`). The latest registers hang below a copy of bank 3's
+  write clock gate on tap 3_1. The gate copy stands east of bank 3's RAM
+  and the latest register in the channel west of it, so the tree below the
+  gate crosses the RAM.
 - Start utilization is 56.8% of the frozen core against 48%.
 - Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
   (`make throughput`).
 
-The base's `signoff run` also reported two pending rows with nothing left
-under them (clock slew, hold goal), which are removed; the grade's run
-reported one (clock slew), also removed, which leaves only its record
-open. Neither run was repeated after the rows were removed. Setup at SS is
-+15.3 ps in the base and +4.9 ps in the grade at 869 ps, hold +6.5 and
-+7.1 ps at FF.
-
 ## Targets and measured results
 
-Figures of the 1.06 GHz block from the third development build, at
-commit 9818751 (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
+Figures of the 1.06 GHz block from the fourth development build, at
+commit a716d74 (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
 own steps on its final database. Figures that rest on the RAMs are
 estimates, since the kit gives them only a typical Liberty view and the
 specification gives their power. The grade's figures are in
@@ -58,12 +55,12 @@ specification gives their power. The grade's figures are in
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, functional mode | 943 ps | +15.3 ps | `signoff run`, slack |
+| setup at SS, functional mode | 943 ps | +7.8 ps | `signoff run`, slack |
 | setup at SS, shift mode | 5,000 ps | +165.6 ps | `signoff run`, slack |
-| hold at FF, both modes, kept for the chip | 5 ps | +6.5 ps | `signoff run`, slack and goals |
-| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 390.9 ps, 126.5 ps (miss); TT 327.2 / 118.1, FF 296.9 / 116.7 | `make route-clock-report` |
-| clock pin slew | 60 ps | 30.9 ps at TT | `signoff run`, clocks |
-| port registers from the mean | 47.2 ps | 66.1 ps at SS on 2 of 2,068 registers (miss) | `signoff run`, clocks |
+| hold at FF, both modes, kept for the chip | 5 ps | +6.56 ps | `signoff run`, slack and goals |
+| clock insertion, skew with OCV at SS | 350 ps, 80 ps | 389.3 ps, 129.1 ps (miss); TT 322.1 / 115.5, FF 289.2 / 110.6 | `make route-clock-report` |
+| clock pin slew | 60 ps | 26.8 ps at TT | `signoff run`, clocks |
+| port registers from the mean | 47.2 ps | 31.5 ps at SS | `signoff run`, clocks |
 | throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.958 | `signoff run`, bench and goals |
 | throughput, unicast batches of eight dealt in turn | at least 1.9 primitives/cycle | 2.000 | `signoff run`, bench |
 | throughput, unicast batches with an equal share per raster | two primitives/cycle | 1.954 or more up to 32 PRIMs a batch; 64 PRIMs 1.895 (random), 1.258 (blocks) (miss) | `make throughput` |
@@ -71,14 +68,14 @@ specification gives their power. The grade's figures are in
 | cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,445 (release 1.3: 49,895) | `signoff run`, size |
 | die | 35,600 um2, outline of release 1.0 | 35,580 um2, 206.226 x 172.530 um | `signoff run`, goals |
 | utilization at start | 48% | 56.8% (miss) | `make start-utilisation` |
-| SLVT share | at most 35% | 18.7% | `make vt-share` |
+| SLVT share | at most 35% | 18.6% | `make vt-share` |
 | scan chains | 32, within 5% | 32 chains, all shift | `make scan-sim` |
-| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 279.6 ps, 80.6 ps | `make scan-en-timing` |
+| `scan_en` tester lead time and hold at SS | 2,500 ps, 500 ps | 338.6 ps, 52.7 ps | `make scan-en-timing` |
 | no control output unknown after reset | | 16 of 16 on the RTL and on the final netlist | `make xcheck` |
-| power at the workload (estimate) | | 111.3 mW | `signoff run`, power |
+| power at the workload (estimate) | | 111.6 mW | `signoff run`, power |
 | static IR drop per rail (estimate) | 3% | 1.98% | `signoff run`, ir |
 | DRC | no class beyond a stock block's | 0 violations in the run's 76 of 378 windows | `signoff run`, drc |
-| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,198.5 um, 0, 0 (27,324 padded cells) | `make route-figures` |
+| clock trunk on M6/M7, reserved tracks, padding | 100%, 0, 0 | 100.00% of 2,220.7 um, 0, 0 (27,324 padded cells) | `make route-figures` |
 | pins and outline as release 1.0 | equal | equal | `make pins-check` |
 
 ## Release 1.4
@@ -113,8 +110,9 @@ configurations again (`runs/release_1.4.rst`):
 
 The base's clock stage takes the grade's removal of overshooting delay
 cells and its leaf balance, and both configurations share one
-`flow/par/cts.tcl`, which also splits a last clock buffer whose registers
-stand on two sides of a RAM.
+`flow/par/cts.tcl`. It gives the free-running registers of a tap one leaf
+driver for each side of a RAM that they stand on, placed beside the tap,
+and splits a last clock buffer whose registers stand on two sides of a RAM.
 The grade's trunk stage now uses the base's round script. The input queue's loops are generate loops, which
 Icarus elaborates. The ECO and trunk stages start a session that stops on
 a pin without an access point again from their scripts, so that two
@@ -195,16 +193,17 @@ content of its inputs changes.
 ## Known weaknesses
 
 - Release 1.4 is not signed off (Status above). Its layouts come from a
-  development build; a record and a release run of `make signoff` have not
-  been made.
-- The clock tree's balance does not hold across routing. At the clock
-  stage the base read 362.9 ps of insertion and 84.4 ps of skew with OCV
-  at SS; routed, 390.9 and 126.5 ps, with a latency spread of 86.5 ps, and
-  the latest leaf also holds the two port registers that miss their
-  budget. On that leaf's path the buffer above drives 18 loads and 59.8 fF,
-  the clock stage's split copies among them, for a 62.8 ps edge; the
-  split's extra load on the net above is not balanced again after routing.
-  This is read from one path and not yet fixed.
+  development build, and `make signoff` has not been run on a clean
+  checkout of this commit.
+- The clock tree's balance does not hold across routing for clock gates
+  that stand far along a tap's routed net. The base reads 340.2 ps of
+  insertion and 63.9 ps of skew with OCV at SS at the clock stage, and
+  389.3 and 129.1 ps routed, set by a copy of bank 3's write clock gate on
+  tap 3_1. The leaf drivers are now split by the side of a RAM and stand
+  beside their taps, which brought the port registers from 66.1 to 31.5 ps
+  from the mean, but a clock gate copy can still serve registers on the
+  far side of a RAM (that gate copy stands east of bank 3, the latest
+  register west of it).
 - The crossbar keeps a flit-credit flag per source and output that nothing
   reads.
 - Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
@@ -222,8 +221,8 @@ content of its inputs changes.
   the RTL, not before it; those of the batch-end rule (Q2) came first.
   Counterexamples CE7 to CE11 have no directed bench case
   (`doc/ordering_model.rst`).
-- Timing margins are thin: functional setup +4.9 ps at SS on the grade at
-  869 ps. The queue's offer path failed global route by 23.3 ps in its
+- Timing margins are thin: functional setup +7.8 ps at SS on the base,
+  and hold +6.56 ps at FF against the 5 ps kept for the chip. The queue's offer path failed global route by 23.3 ps in its
   first form and was rewritten (`runs/release_1.4.rst`).
 - The flow's own final timing report takes the port budgets' reference
   register at FF, where the ECO needs it, and applies it at SS too, so it
