@@ -222,8 +222,8 @@ content of its inputs changes.
   Counterexamples CE7 to CE11 have no directed bench case
   (`doc/ordering_model.rst`).
 - Timing margins are thin: functional setup +7.8 ps at SS on the base,
-  and hold +6.56 ps at FF against the 5 ps kept for the chip. The queue's offer path failed global route by 23.3 ps in its
-  first form and was rewritten (`runs/release_1.4.rst`).
+  on a `ras{r}_ready` input path, and hold +6.56 ps at FF against the 5 ps
+  kept for the chip.
 - The flow's own final timing report takes the port budgets' reference
   register at FF, where the ECO needs it, and applies it at SS too, so it
   reads setup lower than sign-off. Sign-off alone is judged.
