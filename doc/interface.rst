@@ -354,13 +354,24 @@ the following traffic.
 
 With the same links, rasters and descriptors, unicast batches that send
 each raster an equal share of their PRIMs move at least 1.95 primitives per
-cycle for every batch of up to 32 PRIMs, whether the destinations come in a
-random order, dealt in turn or in one block for each raster. Longer batches
-move less. A raster reads one batch at a time, so a source's records for
-the other rasters wait in its input queue (8 entries) and its reorder-buffer
-regions (16 records each). Batches of 64 PRIMs move 1.895 primitives per
-cycle at worst in a random order and 1.258 in blocks. No figure is given
-for longer batches.
+cycle for every batch of up to 32 PRIMs when the destinations come in a
+random order, dealt in turn, or in one block for each raster with batch n
+beginning its blocks at raster n mod 4, so that the four links' blocks name
+four different rasters. In other block orders the four links ask for one
+raster in the same cycles, and each output serves them in round robin.
+These move, at worst:
+
+- blocks in the same raster order on every link: 1.999 up to 12 PRIMs a
+  batch, 1.600 with 16 and 1.103 with 32;
+- blocks in a raster order drawn at random for each batch: 1.964 up to 8
+  PRIMs a batch, 1.931 with 12, 1.854 with 16 and 1.607 with 32.
+
+A raster reads one batch at a time, so a source's records for the other
+rasters wait in its input queue (8 entries) and its reorder-buffer regions
+(16 records each). Batches of 64 PRIMs move at worst 1.895 primitives per
+cycle in a random order, 1.258 in blocks beginning at raster n mod 4, 2.000
+in blocks in the same order on every link and 1.317 in blocks in a random
+order. No figure is given for longer batches.
 
 Outside reset, ``geo{s}_ready`` is low only after the input unit has stopped
 taking flits, and only until it has taken the flits that its two-entry skid

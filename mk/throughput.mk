@@ -8,6 +8,7 @@ THROUGHPUT_DIR ?= build/throughput
 THROUGHPUT_PATCH := tests/cases/throughput/sweep.patch
 THROUGHPUT_BATCHES := 4 8 12 16 32 64
 THROUGHPUT_SEEDS := 1 2 3
+THROUGHPUT_ORDERS := random dealt blocks blocks-same blocks-random
 THROUGHPUT_TIMEOUT := 300
 
 # The flop of par_sync comes from the kit's Liberty. read_liberty leaves clock gates out, so the gate
@@ -42,9 +43,9 @@ throughput: bench-source
 
 # runs
 	@start=$$(date +%s); failed=0; runs=0; table=$(THROUGHPUT_DIR)/throughput.txt; \
-	{ echo "JOIN_DEPTH $(JOIN_DEPTH)"; echo; printf '%-7s %5s %4s %11s %7s\n' order batch seed prims/cycle cycles; } > $$table; \
-	for order in random dealt blocks; do \
-	  seeds=1; test $$order = random && seeds="$(THROUGHPUT_SEEDS)"; \
+	{ echo "JOIN_DEPTH $(JOIN_DEPTH)"; echo; printf '%-13s %5s %4s %11s %7s\n' order batch seed prims/cycle cycles; } > $$table; \
+	for order in $(THROUGHPUT_ORDERS); do \
+	  case $$order in *random) seeds="$(THROUGHPUT_SEEDS)";; *) seeds=1;; esac; \
 	  for batch in $(THROUGHPUT_BATCHES); do \
 	    for seed in $$seeds; do \
 	      log=$(THROUGHPUT_DIR)/runs/$$order.$$batch.$$seed.log; runs=$$((runs + 1)); \
@@ -53,20 +54,20 @@ throughput: bench-source
 	      figure=$$(sed -n "s/^FIGURE sweep batch=$$batch order=$$order prims_per_cycle \([0-9.]*\)$$/\1/p" $$log); \
 	      cycles=$$(sed -n 's/^test sweep: \([0-9]*\) cycles$$/\1/p' $$log); \
 	      if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && [ -n "$$figure" ]; then \
-	        printf '%-7s %5s %4s %11s %7s\n' $$order $$batch $$seed $$figure $$cycles >> $$table; \
+	        printf '%-13s %5s %4s %11s %7s\n' $$order $$batch $$seed $$figure $$cycles >> $$table; \
 	      else \
 	        failed=$$((failed + 1)); \
 	        if [ $$status -eq 124 ]; then error="timed out after $(THROUGHPUT_TIMEOUT) s"; \
 	        else error=$$(grep -m 1 -E 'BENCH FAIL|%Error|Assertion' $$log || echo "status $$status, no FIGURE line"); fi; \
-	        printf '%-7s %5s %4s %11s %7s  %s\n' $$order $$batch $$seed FAIL - "$$error" >> $$table; \
+	        printf '%-13s %5s %4s %11s %7s  %s\n' $$order $$batch $$seed FAIL - "$$error" >> $$table; \
 	        echo "throughput: +test=sweep +batch=$$batch +order=$$order +seed=$$seed failed: $$error"; \
 	      fi; \
 	    done; \
 	  done; \
 	done; \
 	lowest=$$(awk '$$4 ~ /^[0-9.]+$$/ && (!($$1 in low) || $$4 < low[$$1]) {low[$$1] = $$4 + 0; at[$$1] = "batch " $$2 " seed " $$3} \
-	  END {split("random dealt blocks", orders); for (k = 1; k <= 3; k++) if (orders[k] in low) \
-	    printf "%-7s %11.3f  %s\n", orders[k], low[orders[k]], at[orders[k]]}' $$table); \
+	  END {n = split("$(THROUGHPUT_ORDERS)", orders); for (k = 1; k <= n; k++) if (orders[k] in low) \
+	    printf "%-13s %11.3f  %s\n", orders[k], low[orders[k]], at[orders[k]]}' $$table); \
 	test -z "$$lowest" || { echo; echo "lowest per order"; echo "$$lowest"; } >> $$table; \
 	test $$failed -eq 0 || echo "$$failed of $$runs runs failed" >> $$table; \
 	cat $$table; \

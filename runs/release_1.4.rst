@@ -246,6 +246,56 @@ batches of 64 and 1.641 for blocks of 64, so the eight-entry queue bounds
 these figures together with the reorder buffer. The block stays at eight
 entries, and the figure for batches longer than 32 is listed as a miss.
 
+Block orders
+------------
+
+The sweep's blocks begin at raster n mod 4 in batch n, so that the four
+links' blocks always name four different rasters. Two more orders were
+added to the sweep (``tests/cases/throughput/sweep.patch``): blocks-same
+sends the quarters to rasters 0, 1, 2 and 3 in every batch on every link,
+and blocks-random to the rasters in an order drawn for each batch. ``make
+throughput`` at c7f9348's RTL, with that patch, at ``JOIN_DEPTH`` 4, 6, 8
+and 12, gave the same figures at every depth (primitives per cycle, lowest
+of seeds 1 to 3 for blocks-random):
+
+.. list-table::
+   :header-rows: 1
+
+   * - PRIMs a batch
+     - blocks from raster n mod 4
+     - blocks-same
+     - blocks-random
+   * - 4
+     - 2.000
+     - 2.000
+     - 1.999
+   * - 8
+     - 2.000
+     - 2.000
+     - 1.964
+   * - 12
+     - 1.999
+     - 1.999
+     - 1.931
+   * - 16
+     - 2.000
+     - 1.600
+     - 1.854
+   * - 32
+     - 2.000
+     - 1.103
+     - 1.607
+   * - 64
+     - 1.258
+     - 2.000
+     - 1.317
+
+In blocks-same, links that run in step ask for the same raster in the same
+cycles and share its output, which serves them in round robin; the cycles
+in which they do so were not counted. The interface's throughput figures for blocks
+now name the order that they hold for and give these figures for the
+others, and the pending row lists the orders that move under 1.9.
+
 Padding and shift-mode timing
 -----------------------------
 

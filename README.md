@@ -41,8 +41,10 @@ its figure:
   and the latest register in the channel west of it, so the tree below the
   gate crosses the RAM.
 - Start utilization is 56.8% of the frozen core against 48%.
-- Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
-  (`make throughput`).
+- Unicast batches with an equal share per raster move under 1.9
+  primitives per cycle in some orders (`make throughput`): batches of 64
+  PRIMs, and blocks of four PRIMs or more whose raster order is the same on
+  every link or drawn for each batch.
 
 ## Targets and measured results
 
@@ -63,7 +65,7 @@ specification gives their power. The grade's figures are in
 | port registers from the mean | 47.2 ps | 31.5 ps at SS | `signoff run`, clocks |
 | throughput, random-order unicast workload | at least 1.9 primitives/cycle | 1.958 | `signoff run`, bench and goals |
 | throughput, unicast batches of eight dealt in turn | at least 1.9 primitives/cycle | 2.000 | `signoff run`, bench |
-| throughput, unicast batches with an equal share per raster | two primitives/cycle | 1.954 or more up to 32 PRIMs a batch; 64 PRIMs 1.895 (random), 1.258 (blocks) (miss) | `make throughput` |
+| throughput, unicast batches with an equal share per raster | two primitives/cycle | up to 32 PRIMs a batch: 1.954 or more in random or dealt order and in blocks beginning at raster n mod 4; blocks in the same order on every link 1.103 at 32, in a random order per batch 1.607 at 32; 64 PRIMs 1.895 (random), 1.258 (blocks from raster n mod 4) (miss) | `make throughput` |
 | coverage, mutants | 90%; 85% / 70% | 100% lines and branches; 100% and 100% control, by the design's own bench | `signoff run`, coverage and mutants |
 | cells (logic, buffers and ties aside) | about 50,000, ceiling 100,000 | 61,445 (release 1.3: 49,895) | `signoff run`, size |
 | die | 35,600 um2, outline of release 1.0 | 35,580 um2, 206.226 x 172.530 um | `signoff run`, goals |
@@ -97,7 +99,7 @@ configurations again (`runs/release_1.4.rst`):
   that cycle, so its first header follows the old batch's last attribute
   flit. The pipeline model was changed and checked first (review row Q2,
   counterexamples CE10 and CE11). `make throughput` measures batches of 4
-  to 64 PRIMs with an equal share per raster in three orders.
+  to 64 PRIMs with an equal share per raster in five orders.
 - Padding. Every pin but the supplies now counts for the five-pin padding
   rule, so the scan flops are padded, and the padding figure is judged from
   the kit's pins (`runs/place_padding_scan_en.rst`).
@@ -206,10 +208,14 @@ content of its inputs changes.
   register west of it).
 - The crossbar keeps a flit-credit flag per source and output that nothing
   reads.
-- Unicast batches longer than 32 PRIMs move under 1.9 primitives per cycle
-  (64 PRIMs: 1.895 in a random order, 1.258 in one block per raster, `make
-  throughput`), against the two that the requirements give for unicast
-  traffic. A raster reads one batch at a time, and the eight-entry input
+- Unicast batches with an equal share per raster move under 1.9
+  primitives per cycle in some orders (`make throughput`), against the two
+  that the requirements give for unicast traffic. Batches of 64 PRIMs move
+  1.895 in a random order and 1.258 in blocks beginning at raster n mod 4.
+  Blocks in the same raster order on every link move 1.600 with 16 PRIMs a
+  batch and 1.103 with 32, and blocks in a raster order drawn for each
+  batch 1.854 and 1.607: the four links then ask for one raster in the same
+  cycles. A raster reads one batch at a time, and the eight-entry input
   queue and the reorder buffer's regions fill meanwhile. Listed in
   `signoff/pending`.
 - `+test=credits` expects the eight descriptors of the delivered
