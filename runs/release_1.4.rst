@@ -834,6 +834,126 @@ are clustered by distance alone, not by the side of a RAM; this was not
 changed in this round.
 
 
+Sign-off from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a fresh clone of commit c7f9348, with an empty
+build folder, from 13:45 to 17:11 (3 h 26 min): both layouts side by side
+from synthesis to GDS (base ECO 3 rounds, grade 2), their views, then
+``signoff run`` and the project's steps on each. Its summary read::
+
+    FAIL  route-clock-report
+    FAIL  start-utilisation
+    FAIL  grade-route-clock-report
+    FAIL  grade-start-utilisation
+    SIGNOFF PASS par: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS par_1150: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: 30 passed, 4 failed
+
+The other 30 steps passed. The sign-off command's ``rebuilt`` check held
+the committed views to the rebuilt ones (8 of 8 items) and ``record`` the
+figures to ``runs/signoff.csv`` (16 of 16). Every figure of both
+``report.json`` files equals the fourth development build's, except the
+RTL simulation's run time, and so do the clock reports: insertion and skew
+with OCV at SS 389.3 and 129.1 ps in the base, 351.2 and 90.1 ps in the
+grade, whose skew reads 81.0 ps at TT. The four failed steps are the two
+listed misses of each configuration, route-clock-report and start
+utilization (``signoff/pending``), so by the requirements' definition the
+design is not signed off while they stand.
+
+Clock gate copies by RAM side (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest register of both configurations hangs below a copy of bank 3's
+write clock gate that stands east of the RAM while its registers stand on
+both sides. The clock stage clusters a gate's registers by distance alone
+(60 um span, at least 16 registers), and a RAM is narrower than the span.
+The trial changes only that step of ``flow/par/cts.tcl``: each cluster is
+split by the side of a RAM that its registers stand on, as the leaf
+drivers already are, and a side group of fewer than 16 registers joins
+the nearest other group of the same gate whose middle it reaches without
+crossing a RAM. It starts from the fourth build's placed database, in a
+build of its own, and is not in the delivered flow.
+
+The clock stage made 67 gate copies (43 before) and split 10 last buffers
+(33 before). At the clock stage's placement estimate nothing moved
+(insertion 341.1 ps and skew with OCV 63.9 ps at SS, against 340.2 and
+63.9 ps), but the global route's parasitics showed the crossing wires:
+
+.. list-table:: Clock at SS on the global route (``flow/scripts/clock_report.tcl``)
+   :header-rows: 1
+
+   * - figure
+     - base, a716d74
+     - base, trial
+     - grade, a716d74
+     - grade, trial
+   * - insertion (ps)
+     - 422.1
+     - 361.0
+     - 382.1
+     - 369.9
+   * - skew with OCV (ps)
+     - 136.9
+     - 72.8
+     - 96.3
+     - 80.3
+   * - latency spread (ps)
+     - 95.8
+     - 37.5
+     - 58.3
+     - 42.5
+   * - port registers from the mean (ps)
+     - 26.6
+     - 20.4
+     - 29.7
+     - 21.9
+   * - setup (ps)
+     - -10.4
+     - -7.3
+     - -2.7
+     - -12.9
+
+No layer overflowed in either. The grade's worst path at global route
+became ``u_xbar.bound_spare[2]_reg`` to ``u_input0.header_select[2]_reg``:
+its launch arrives 11.8 ps later than before (``clock_trunk_node_0_0``
+drives more gates) and its logic 9.8 ps slower.
+
+The base was then routed to GDS with the flow's own stages (drt, trunk, 3
+ECO rounds in 3,046 s on eight threads against 4,657 s). Its final
+database, in the flow's session, reads +18.1 ps of setup and +4.9 ps of
+hold (the fourth build: +11.0 and +3.7), and the ECO's last round left
+6.35 ps of hold at FF in functional mode and 6.40 ps in shift mode.
+``make route-clock-report`` passes at every corner:
+
+.. list-table:: Routed base clock, trial (``make route-clock-report``)
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - skew with OCV (ps)
+     - port registers from the mean (ps)
+     - clock pin slew (ps)
+   * - SS
+     - 337.0
+     - 73.2
+     - 21.1
+     - 45.2
+   * - TT
+     - 275.6
+     - 65.9
+     - 19.0
+     - 31.1
+   * - FF
+     - 249.7
+     - 68.2
+     - 25.0
+     - 23.7
+
+The latest register at SS is now ``u_input3.entry_record[858]_reg`` below
+an input queue entry's gate on tap 0_0, and the earliest stays
+``u_join3.port_desc[105]_reg``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -883,3 +1003,19 @@ Of the fourth development build:
 - Unicast batches longer than 32 PRIMs (``make throughput``).
 - ``+test=credits`` at ``JOIN_DEPTH`` 4 and 6.
 - DRC drew 76 of the die's 378 windows in each run.
+
+Of the sign-off from a clean checkout (c7f9348):
+
+- Insertion and skew with OCV at SS in both (``make route-clock-report``),
+  as in the fourth development build.
+- Start utilization, 56.8% against 48% +- 2.
+- Unicast batches of 64 PRIMs, and blocks of four PRIMs or more in the
+  same raster order on every link or in a raster order drawn for each
+  batch (``make throughput``).
+- ``+test=credits`` at ``JOIN_DEPTH`` 4 and 6.
+- DRC drew 76 of the die's 378 windows in each run.
+
+Of the trial of clock gate copies by RAM side:
+
+- Only the base was routed before this record was written; the grade's
+  setup read -12.9 ps at global route. Neither was held to sign-off.

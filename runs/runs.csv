@@ -71,3 +71,7 @@ release 1.4 base at 943 ps (third development build at 9818751: batch ends back 
 release 1.4 grade at 869 ps (third development build at 9818751: batch ends back to back; sign-off passes but for the record),final,4.9,,7.1,0,0,35580,release_1.4.rst
 release 1.4 base at 943 ps (fourth development build at a716d74: leaf drivers by RAM side; sign-off passes with the stale rows removed),final,7.8,,6.6,0,0,35580,release_1.4.rst
 release 1.4 grade at 869 ps (fourth development build at a716d74: leaf drivers by RAM side; sign-off passes with the stale row removed),final,12.1,,6.7,0,0,35580,release_1.4.rst
+release 1.4 base at 943 ps (make signoff on a clean checkout of c7f9348: SIGNOFF PASS; route-clock-report and start utilization miss),final,7.8,,6.6,0,0,35580,release_1.4.rst
+release 1.4 grade at 869 ps (make signoff on a clean checkout of c7f9348: SIGNOFF PASS; route-clock-report and start utilization miss),final,12.1,,6.6,0,0,35580,release_1.4.rst
+release 1.4 base at 943 ps (trial: clock gate copies split by RAM side; global route),grt,-7.3,-29.3,0.4,0,,,release_1.4.rst
+release 1.4 grade at 869 ps (trial: clock gate copies split by RAM side; global route),grt,-12.9,-79.7,-5.6,0,,,release_1.4.rst

@@ -25,21 +25,28 @@ buffers are not drawn.*
 
 ## Status
 
-Release 1.4 is not signed off. Both layouts were built from commit a716d74
-in a development build, not by `make signoff` from a clean checkout
-(`runs/release_1.4.rst`, Fourth development build). On those databases
-`signoff run signoff/par.toml` and `signoff run signoff/par_1150.toml`
-give SIGNOFF PASS, 30 checks passed each. `runs/signoff.csv` holds their
-figures and `views/` their views, so a clean-checkout run of `make signoff` at this commit can be held to them;
-that run has not been made. Every miss stands in `signoff/pending` with
-its figure:
+Release 1.4 is not signed off: the sign-off command passes, and two of the
+project's own steps miss their targets. One `make signoff` run on a clean
+checkout of commit c7f9348 rebuilt both configurations from synthesis to
+GDS and views (`runs/release_1.4.rst`, Sign-off from a clean checkout):
+
+- `signoff run signoff/par.toml` and `signoff run signoff/par_1150.toml`
+  gave SIGNOFF PASS, 30 checks passed each, with the committed views
+  equal to the rebuilt ones and the figures equal to `runs/signoff.csv`.
+- 30 of the 34 steps passed. The four that failed are the two listed
+  misses below, in each configuration.
+
+Later commits change the throughput sweep, documents and run records only.
+Every miss stands in `signoff/pending` with its figure:
 
 - Clock insertion and skew with OCV at SS, 389.3 and 129.1 ps in the base
   (351.2 and 90.1 ps in the grade) against 350 and 80 ps (`make
   route-clock-report`). The latest registers hang below a copy of bank 3's
   write clock gate on tap 3_1. The gate copy stands east of bank 3's RAM
   and the latest register in the channel west of it, so the tree below the
-  gate crosses the RAM.
+  gate crosses the RAM. A trial that splits gate copies by the side of a
+  RAM, not in the delivered flow, met 337.0 and 73.2 ps in a routed base
+  (`runs/release_1.4.rst`, Clock gate copies by RAM side).
 - Start utilization is 56.8% of the frozen core against 48%.
 - Unicast batches with an equal share per raster move under 1.9
   primitives per cycle in some orders (`make throughput`): batches of 64
@@ -48,9 +55,11 @@ its figure:
 
 ## Targets and measured results
 
-Figures of the 1.06 GHz block from the fourth development build, at
-commit a716d74 (`runs/release_1.4.rst`): `signoff run signoff/par.toml` and the project's
-own steps on its final database. Figures that rest on the RAMs are
+Figures of the 1.06 GHz block from `make signoff` on a clean checkout of
+commit c7f9348 (`runs/release_1.4.rst`, Sign-off from a clean checkout):
+`signoff run signoff/par.toml` and the project's own steps on its final
+database. They equal those of the fourth development build at a716d74,
+from which the views and `runs/signoff.csv` were committed. Figures that rest on the RAMs are
 estimates, since the kit gives them only a typical Liberty view and the
 specification gives their power. The grade's figures are in
 `runs/release_1.4.rst`.
@@ -194,9 +203,8 @@ content of its inputs changes.
 
 ## Known weaknesses
 
-- Release 1.4 is not signed off (Status above). Its layouts come from a
-  development build, and `make signoff` has not been run on a clean
-  checkout of this commit.
+- Release 1.4 is not signed off (Status above): route-clock-report and
+  start utilization miss their targets in both configurations.
 - The clock tree's balance does not hold across routing for clock gates
   that stand far along a tap's routed net. The base reads 340.2 ps of
   insertion and 63.9 ps of skew with OCV at SS at the clock stage, and
