@@ -654,6 +654,9 @@ build, apart from its SLVT share, which is from the second. Release 1.3's
 release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 c8c8ee4) rebuilt the record run's databases and views, gave the same
 figures, and signed the grade off. The views in ``views/par_1150/`` come
-from a later build that is not signed off, the release 1.4 fourth
-development build at commit a716d74 (Release 1.4: unicast throughput,
-padding count and shift-mode timing, Fourth development build).
+from the release 1.4 fourth development build at commit a716d74 (Release
+1.4: unicast throughput, padding count and shift-mode timing, Fourth
+development build). ``make signoff`` on a clean checkout of c7f9348 rebuilt
+them equal, with SIGNOFF PASS for both configurations; release 1.4 is not
+signed off, since its clock insertion and skew and its start utilization
+miss their targets (same record, Sign-off from a clean checkout).
