@@ -954,6 +954,43 @@ The latest register at SS is now ``u_input3.entry_record[858]_reg`` below
 an input queue entry's gate on tap 0_0, and the earliest stays
 ``u_join3.port_desc[105]_reg``.
 
+Views were written from the trial's final database and ``signoff run
+signoff/par.toml --record`` ran on it in the trial's own checkout, whose
+views and ``runs/signoff.csv`` took the trial's (neither is committed
+here). It gave ``SIGNOFF PASS par: 29 passed`` (record not applicable in a
+record run). Against the fourth build's figures:
+
+.. list-table:: Base sign-off figures, fourth build and trial
+   :header-rows: 1
+
+   * - figure
+     - a716d74
+     - trial
+   * - setup at SS (ps)
+     - +7.8
+     - +8.6
+   * - hold at FF (ps)
+     - +6.56
+     - +6.35
+   * - shift setup at SS (ps)
+     - +165.6
+     - +165.6
+   * - clock skew, sign-off's figure (ps)
+     - 90.7
+     - 43.7
+   * - port skew, sign-off's figure (ps)
+     - 33.0
+     - 25.0
+   * - power (mW)
+     - 111.6
+     - 111.2
+   * - IR drop
+     - 1.98%
+     - 1.98%
+
+The trial's model-check, scan-sim (32 chains), xcheck (16 of 16),
+route-clock-report, route-figures and scan-en-timing steps passed too.
+
 What failed or went unchecked
 -----------------------------
 
@@ -1017,5 +1054,7 @@ Of the sign-off from a clean checkout (c7f9348):
 
 Of the trial of clock gate copies by RAM side:
 
-- Only the base was routed before this record was written; the grade's
-  setup read -12.9 ps at global route. Neither was held to sign-off.
+- The flow change, its views and figures are not committed; the
+  delivered flow and views are still those of the fourth build.
+- The grade's setup read -12.9 ps at global route, and its routed result
+  was not in when this record was written.
