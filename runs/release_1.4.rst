@@ -873,7 +873,9 @@ split by the side of a RAM that its registers stand on, as the leaf
 drivers already are, and a side group of fewer than 16 registers joins
 the nearest other group of the same gate whose middle it reaches without
 crossing a RAM. It starts from the fourth build's placed database, in a
-build of its own, and is not in the delivered flow.
+build of its own, and is not in the delivered flow. The change is kept as
+``runs/release_1.4_gate_sides.patch`` (``git apply`` at the top of the
+checkout).
 
 The clock stage made 67 gate copies (43 before) and split 10 last buffers
 (33 before). At the clock stage's placement estimate nothing moved
