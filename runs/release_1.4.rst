@@ -993,6 +993,14 @@ record run). Against the fourth build's figures:
 The trial's model-check, scan-sim (32 chains), xcheck (16 of 16),
 route-clock-report, route-figures and scan-en-timing steps passed too.
 
+The grade was routed the same way (3 ECO rounds in 2,620 s on seven
+threads; the fourth build took 2). Its final database reads +16.5 ps of
+setup and +2.7 ps of hold in the flow's session (fourth build: +16.4 and
++3.1), the ECO left 6.80 ps of hold at FF in both modes, and the clock
+report at SS reads 335.7 ps of insertion and 74.6 ps of skew with OCV
+(fourth build: 351.2 and 90.1 ps), with the latest register
+``u_join3.g_record[6].entry[80]_reg`` below a join record gate on tap 3_0.
+
 What failed or went unchecked
 -----------------------------
 
@@ -1058,5 +1066,5 @@ Of the trial of clock gate copies by RAM side:
 
 - The flow change, its views and figures are not committed; the
   delivered flow and views are still those of the fourth build.
-- The grade's setup read -12.9 ps at global route, and its routed result
-  was not in when this record was written.
+- The grade's sign-off run and its clock reports at TT and FF were not in
+  when this record was written.
