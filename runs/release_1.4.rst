@@ -1000,6 +1000,12 @@ setup and +2.7 ps of hold in the flow's session (fourth build: +16.4 and
 report at SS reads 335.7 ps of insertion and 74.6 ps of skew with OCV
 (fourth build: 351.2 and 90.1 ps), with the latest register
 ``u_join3.g_record[6].entry[80]_reg`` below a join record gate on tap 3_0.
+At TT it reads 279.7 and 72.5 ps (fourth build: skew 81.0 ps) and at FF
+254.3 and 75.2 ps, so ``make grade-route-clock-report`` passes. ``signoff
+run signoff/par_1150.toml --record`` in the trial's checkout gave
+``SIGNOFF PASS par_1150: 29 passed``: setup +7.9 ps at SS (fourth build
++12.1), hold +6.80 ps at FF (+6.65), sign-off clock skew 49.5 ps (55.1),
+port skew 30.7 ps (27.1), power 121.2 mW, IR drop 2.16%.
 
 What failed or went unchecked
 -----------------------------
@@ -1066,5 +1072,4 @@ Of the trial of clock gate copies by RAM side:
 
 - The flow change, its views and figures are not committed; the
   delivered flow and views are still those of the fourth build.
-- The grade's sign-off run and its clock reports at TT and FF were not in
-  when this record was written.
+- The grade's setup margin fell from +12.1 to +7.9 ps at SS.

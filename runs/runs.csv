@@ -76,3 +76,4 @@ release 1.4 grade at 869 ps (make signoff on a clean checkout of c7f9348: SIGNOF
 release 1.4 base at 943 ps (trial: clock gate copies split by RAM side; global route),grt,-7.3,-29.3,0.4,0,,,release_1.4.rst
 release 1.4 grade at 869 ps (trial: clock gate copies split by RAM side; global route),grt,-12.9,-79.7,-5.6,0,,,release_1.4.rst
 release 1.4 base at 943 ps (trial: clock gate copies split by RAM side; routed; sign-off passes; clock report passes),final,8.6,,6.4,0,0,35580,release_1.4.rst
+release 1.4 grade at 869 ps (trial: clock gate copies split by RAM side; routed; sign-off passes; clock report passes),final,7.9,,6.8,0,0,35580,release_1.4.rst

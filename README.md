@@ -46,8 +46,9 @@ Every miss stands in `signoff/pending` with its figure:
   and the latest register in the channel west of it, so the tree below the
   gate crosses the RAM. A trial that splits gate copies by the side of a
   RAM, not in the delivered flow, met 337.0 and 73.2 ps in a routed base
-  and 335.7 and 74.6 ps in the grade, and the base passed sign-off
-  (`runs/release_1.4.rst`, Clock gate copies by RAM side).
+  and 335.7 and 74.6 ps in the grade, and both passed sign-off in the
+  trial's own build (`runs/release_1.4.rst`, Clock gate copies by RAM
+  side).
 - Start utilization is 56.8% of the frozen core against 48%.
 - Unicast batches with an equal share per raster move under 1.9
   primitives per cycle in some orders (`make throughput`): batches of 64
